@@ -1,0 +1,343 @@
+.. ==========================================================================
+.. plan.rst  oneida_rfi specification, floorplan and clocking
+.. ==========================================================================
+
+=====================================
+oneida_rfi time-frequency RFI excisor
+=====================================
+
+1. Design
+=========
+
+oneida_rfi removes radio-frequency interference from the raw range lines of one
+polarization channel of an L-band SAR processor. It takes lines of complex
+samples from the BAQ decoder, transforms each line into a short-time spectrum of
+256-point frames with 50% overlap, masks every cell whose power stands out from
+statistics tracked per bin across lines, refills each masked cell from the same
+cell of the neighbouring lines, and resynthesizes the line by overlap-add for the
+range-compression block. Two instances serve the two polarizations.
+
+The block is one flat level, ``oneida_rfi``, on IHP SG13G2. It runs on ``clk``
+at 136 MHz (7.35 ns), four times the 34 MSa/s range sample rate, and has a
+register port on ``reg_clk`` at 25 MHz, asynchronous to ``clk``. It contains 16
+SRAM macros. The sizing parameter ``FRAME_BINS`` is 256.
+
+Every number that verification needs is stated in this document once. Section
+4 defines the arithmetic bit-exactly. The Python reference model in ``model/``
+follows it and produces the expected output of every testbench case.
+
+2. Ports
+========
+
+The ports are listed in the following table. Every input is captured by a
+flip-flop and every output is driven by a flip-flop.
+
+======================  =====  =====  ==============================================
+Port                    Dir    Edge   Function
+======================  =====  =====  ==============================================
+``clk``                 in     south  Sample clock, 136 MHz
+``rst_n``               in     south  Reset of the ``clk`` domain, active low
+``reg_clk``             in     south  Register port clock, 25 MHz
+``reg_rst_n``           in     south  Reset of the ``reg_clk`` domain, active low
+``in_data[31:0]``       in     west   Sample, I in bits 31:16, Q in bits 15:0
+``in_valid``            in     west   Sample valid
+``in_line``             in     west   Last sample of a line
+``in_tile``             in     west   Last sample of the last line of a tile
+``in_ready``            out    west   Sample accepted when high with ``in_valid``
+``out_data[31:0]``      out    east   Cleaned sample, I in 31:16, Q in 15:0
+``out_valid``           out    east   Output sample valid
+``out_line``            out    east   Last sample of a line
+``out_tile``            out    east   Last sample of the last line of a tile
+``out_ready``           in     east   Output sample taken when high with ``out_valid``
+``reg_req``             in     south  Register request, four-phase
+``reg_we``              in     south  Write when high, read when low
+``reg_addr[7:0]``       in     south  Byte address, word aligned
+``reg_wdata[31:0]``     in     south  Write data
+``reg_ack``             out    south  Register acknowledge
+``reg_rdata[31:0]``     out    south  Read data, valid while ``reg_ack`` is high
+``scan_en``             in     south  Scan shift enable
+``test_mode``           in     south  Test mode: reset synchronizers bypassed
+``scan_in[8:0]``        in     south  Scan chain inputs
+``scan_out[8:0]``       out    south  Scan chain outputs, low until scan insertion
+======================  =====  =====  ==============================================
+
+Samples are signed two's complement. A transfer on either stream takes place in
+each ``clk`` cycle in which valid and ready are both high. ``in_line`` and
+``in_tile`` are read only with a transferred sample, and ``in_tile`` only
+together with ``in_line``.
+
+3. Line, frame and tile structure
+=================================
+
+3.1 Lines and frames
+--------------------
+
+A tile is a run of lines that share statistics. A line of a tile with F frames
+per line (``TILE_LEN``, 3 or 4) carries L = 128 (F + 1) samples, that is 512
+samples at F = 3 and 640 at F = 4. The samples of a line form hops h = 0 to F of
+128 samples each. Frame j (j = 0 to F - 1) holds hops j and j + 1, so it covers
+line samples 128 j to 128 j + 255, and every sample lies in two frames except
+those of hop 0 and hop F.
+
+The first line after a reset is the first line of a tile. The line after a line
+whose last sample carries ``in_tile`` is the first line of the next tile.
+
+3.2 Malformed lines
+-------------------
+
+A line is closed by the sample that carries ``in_line``. A line that is closed
+early is padded with zero samples to L samples. In a line that reaches L samples
+without ``in_line``, sample L - 1 is the line's last sample. Further samples
+are accepted and discarded up to and including the one that carries ``in_line``.
+The ``in_tile`` bit of that closing sample applies to the line. Both cases set
+STATUS bit 0. The next line is framed from its first sample, so one malformed
+line affects no other line.
+
+A reset of the ``clk`` domain in mid-line discards the line. The rest of that
+line, as it arrives after the reset, is framed as a short line.
+
+3.3 Line descriptor
+-------------------
+
+Configuration is latched into a descriptor when the first sample of a line is
+transferred on the input port. The descriptor travels with the line, and detect,
+refill and overlap-add each use the descriptor of the line that they work on.
+The descriptor holds the fields in the following table.
+
+===================  ========================================================
+Field                Source
+===================  ========================================================
+F                    ``TILE_LEN`` at the first line of a tile, else the tile's
+enable               CTRL bit 0
+epoch start          first line of a tile, or a restart pending in CTRL bit 1
+line index           0 at an epoch start, then counting, held at 3
+k, step_m, step_s    THRESH_K
+w_prev, w_next       WEIGHTS
+tile first           first line of a tile
+tile last            ``in_tile`` on the line's closing sample
+===================  ========================================================
+
+4. Arithmetic
+=============
+
+All shifts below are arithmetic. ``sat16`` clamps to -32768 to 32767 and
+``sat15`` to -16384 to 16383. ``rnd(x, n)`` is ``(x + 2**(n-1)) >> n``, rounding
+halves up.
+
+4.1 Window
+----------
+
+The analysis and synthesis windows are both the periodic square-root Hann
+window in unsigned Q1.15, ``wn[n] = round(32768 sin(pi n / 256))`` for n = 0 to
+255 (halves rounded away from zero, ``wn[128]`` = 32768). In frame 0 the first
+half (n < 128) uses 32768 instead, and in frame F - 1 the second half (n >= 128)
+uses 32768 instead, in both windows. The product of the windows then sums to one
+over every sample of the line.
+
+Frame j, window sample n of line sample s = 128 j + n, is fed to the transform as
+``xw = rnd(x * w[n], 16)`` for each of I and Q. This includes a gain of 1/2 that
+keeps every butterfly within range.
+
+4.2 Transform
+-------------
+
+The engine computes a 256-point DFT, radix 2 squared, decimation in time. Its
+input stream is in bit-reversed order (stream position i carries window sample
+``bitrev8(i)``) and its output is in natural order (stream position k carries bin
+k). Between input and output the stream passes eight butterfly stages s = 0 to 7.
+Stage s pairs stream positions i and i + D, D = 2**s, for every i with
+``i mod 2D < D``, and replaces them by ``a + b`` and ``a - b`` (a at i, b at
+i + D). Ahead of the butterflies two kinds of rotation are applied to single
+positions:
+
+* ahead of stage s = 2m + 1 (m = 0 to 3), position i is multiplied by -j when
+  ``(i >> 2m) & 3`` is 3. (a + jb)(-j) is taken as (b, sat16(-a)).
+* ahead of stage s = 2m (m = 1 to 3), position i is multiplied by the twiddle
+  W = cos t - j sin t, t = 2 pi e / 4**(m+1), with
+  ``e = r2[(i >> 2m) & 3] * (i & (4**m - 1))`` and r2 = (0, 2, 1, 3). The
+  twiddle is held as ``wr = round(16384 cos t)`` and ``wi = round(-16384 sin t)``
+  (halves away from zero), and the product of a + jb is
+  ``(sat16(rnd(a wr - b wi, 14)), sat16(rnd(a wi + b wr, 14)))``.
+
+The forward transform scales every butterfly by one half,
+``rnd(a + b, 1)`` and ``rnd(a - b, 1)``. The inverse transform does not scale
+and saturates, ``sat16(a + b)`` and ``sat16(a - b)``. The inverse conjugates its
+input (``(re, sat16(-im))``), runs the same stages and conjugates its output the
+same way. Both transforms use the same twiddles.
+
+4.3 Tile word
+-------------
+
+The forward output X of each bin is stored as ``t = sat15(rnd(X, 1))`` for each of I
+and Q. The tile word at the bin pair (2b, 2b + 1) holds
+``{mask[2b+1], Q[2b+1], I[2b+1], mask[2b], Q[2b], I[2b]}`` with 15-bit
+components, 62 of its 64 bits (bits 63:62 zero).
+
+4.4 Power code
+--------------
+
+The power of a cell is ``P = tI*tI + tQ*tQ`` (at most 2**29). Its 16-bit code is
+0 for P = 0 and otherwise ``(e + 1) * 2048 + mant``, where e is the position of
+the leading one of P and mant is the 11 bits below it, ``(P << 11 >> e) & 2047``.
+The code is monotonic in P and about 2048 (log2 P + 1).
+
+4.5 Statistics and mask
+-----------------------
+
+Each frame position j of each bin b has a median m and a spread s, 16 bits
+each, held in statistics memory j at address b. For the cell's code c, with the
+old m and s:
+
+* mask = enable and (line index >= 2) and ``c > m + ((k * s) >> 4)``, compared
+  without overflow. k is unsigned 4.4.
+* at an epoch start (line index 0): m' = c and s' = 0.
+* otherwise: m' = m + step_m (at most 65535) when c > m, m - step_m (at least 0)
+  when c < m, else m. With d = abs(c - m), s' = s + step_s (at most 65535) when
+  d > s, s - step_s (at least 0) when d < s, else s.
+
+The first two lines of an epoch are never masked (warm-up).
+
+4.6 Refill
+----------
+
+Refill works on line n with neighbours n - 1 and n + 1 in the same frame and
+bin. A neighbour outside the tile (n - 1 when n is the tile's first line, n + 1
+when n is its last) counts as masked. With the line's own cell (own, mask ms) and
+the neighbours' cells (prev, mp and next, mn), each component of the inverse
+input is:
+
+* own, sign-extended, when ms is 0.
+* 0 when ms is 1 and mp or mn is 1.
+* ``sat16(rnd(w_prev * prev + w_next * next, 7))`` when ms is 1 and mp and mn are
+  0. The weights are unsigned 1.7 (0x80 is 1.0).
+
+The weights that reach the multipliers are registered effective weights, each
+bit the AND of the line's programmed weight bit and the refill-enable
+``ms and not mp and not mn`` for its own neighbour.
+
+4.7 Overlap-add
+---------------
+
+The inverse output v of window sample n is weighted as
+``y = sat16(rnd(v * w[n], 13))``, which restores the gain of the forward path.
+Output sample 128 j + n of the line, for 0 < j < F and n < 128, is
+``sat16(y_j[n] + y_(j-1)[n + 128])``. Hop 0 is ``y_0[n]`` and hop F is
+``y_(F-1)[n + 128]``.
+
+A line with no masked cell is reconstructed within a few LSB of its input. The
+reference model prints the largest error of each case.
+
+5. Schedule
+===========
+
+5.1 Engine contexts
+-------------------
+
+A free-running phase bit alternates from the first cycle after reset. The engine
+takes forward points on phase 0 and inverse points on phase 1, one point per
+context every 2 cycles at most. Each context advances its delay lines only on its
+own valid points, so a context can pause at any point. In every stage a point
+leaves D pushes after it entered, so result k of a frame leaves at the push
+that carries point k of the next frame, 255 pushes after its own point 255.
+
+Each line takes F frames and one flush frame of 256 zero points in each
+context, so that every result leaves without later input. The results pushed out
+by a flush frame are discarded. This costs (F + 1) 512 cycles a line per context,
+equal to the line's 128 (F + 1) samples at 4 cycles a sample.
+
+5.2 Forward context
+-------------------
+
+The forward context is fed point i of frame j only when window sample
+``bitrev8(i)`` of the frame has been written to the framing memory, so gaps in
+``in_valid`` become bubbles. Frame j of line n starts only when every tile word
+of frame j of line n - 4, which shares the slot, has been read by the inverse of
+line n - 3.
+
+5.3 Inverse context
+-------------------
+
+Inverse frame j of line n starts after the last sample of line n + 1 has been
+transferred, or after line n's own last sample when it is the last line of its
+tile. Point i of the frame reads bin ``bitrev8(i)`` of lines n - 1, n and n + 1
+and is fed only when that bin of frame j has been written for each of the three
+lines. The release counts written words, not cycles, so a pause of the forward
+context delays the inverse and never lets it read an old word. The inverse
+context is fed a point only while the overlap-add memory has room for every
+point in flight, so ``out_ready`` low stops the inverse, then the slot rotation
+stops the forward context, and ``in_ready`` falls. No sample is dropped.
+
+5.4 Throughput and latency
+--------------------------
+
+The block sustains one sample every 4 cycles in and out. The latency from the
+transfer of the last sample of line n + 1 to the first output sample of line n is
+at most 1,024 cycles with ``out_ready`` high. For the last line of a tile it is
+counted from the line's own last sample plus one line time, 512 (F + 1) cycles.
+
+6. Memories
+===========
+
+Each memory group is organized as shown in the following table. Every single
+port macro reads on one phase and writes on the other, so it never sees a read
+and a write in one cycle. Every macro input is driven by a flip-flop and every
+output is captured by a flip-flop.
+
+===========  ==============================  ==========================================
+Group        Macros                          Organization
+===========  ==============================  ==========================================
+framing      RM_IHPSG13_1P_256x32 x 1        two 128-word halves by hop parity
+FFT          RM_IHPSG13_2P_256x32 x 2        delay stages 128 and 64, one region a context
+statistics   RM_IHPSG13_1P_256x32 x 4        memory j = frame position j, address = bin,
+                                             word = {median, spread}
+tile         RM_IHPSG13_1P_256x64 x 8        slot s = line mod 4 in macros 2s and 2s + 1
+                                             (frame position bit 1), address
+                                             {j[0], bin[7:1]}
+overlap-add  RM_IHPSG13_2P_256x32 x 1        two 128-word halves in ping-pong
+===========  ==============================  ==========================================
+
+``A_DLY`` and ``B_DLY`` are tied to 1, BIST inputs are tied inactive and bit
+masks are all ones.
+
+7. Registers
+============
+
+Registers are 32 bits at word addresses and live in the ``clk`` domain.
+Configuration takes effect at the next line start through the descriptor. Status
+bits are sticky and cleared by a read. The map is given in the following table.
+Addresses not listed read 0 and ignore writes.
+
+======  ==========  ======  =============================================  =============
+Addr    Name        Bits    Field                                          Reset
+======  ==========  ======  =============================================  =============
+0x00    CTRL        0       enable: masking on                             0
+                    1       restart: next line starts a statistics epoch;  0
+                            reads 1 while pending
+0x04    THRESH_K    7:0     k, unsigned 4.4                                0x30
+                    15:8    step_m, median step in code units              0x10
+                    23:16   step_s, spread step in code units              0x08
+0x08    WEIGHTS     7:0     w_prev, unsigned 1.7                           0x40
+                    15:8    w_next, unsigned 1.7                           0x40
+0x0C    TILE_LEN    2:0     F, frames per line, 3 or 4; other values are   4
+                            ignored and set STATUS bit 1
+0x10    STATUS      0       line length error                              0
+                    1       TILE_LEN rejected                              0
+                    2       masked cell seen                               0
+                    31:3    0
+0x14    ID          31:0    0x52464901                                     0x52464901
+======  ==========  ======  =============================================  =============
+
+A status bit set in the same cycle as the read that clears it stays set, so no
+event is lost.
+
+8. Resets
+=========
+
+``rst_n`` resets the ``clk`` domain: datapath, register file, statistics
+state, descriptors and slot rotation. While the ``clk`` domain is in reset,
+``in_ready`` and ``out_valid`` are low and no register access is acknowledged.
+``reg_rst_n`` resets only the register port in the ``reg_clk`` domain. Each reset
+is asserted asynchronously and released through a two-stage synchronizer of its
+own clock. Each must be held low for at least 4 ``reg_clk`` periods (160 ns),
+which covers both synchronizers and the handshake between the domains. The
+behaviour of each reset at the port is given in ``interface.rst``.

@@ -1,0 +1,73 @@
+// ============================================================================
+// rfi_sram_1p_256x64.v  single-port 256x64 SRAM wrapper
+// ============================================================================
+
+module rfi_sram_1p_256x64 (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        ren,
+    input  wire        wen,
+    input  wire [7:0]  addr,
+    input  wire [63:0] wdata,
+    output reg  [63:0] rdata
+);
+
+    // Input registers at the macro pins
+    reg        ren_q;
+    reg        wen_q;
+    reg [7:0]  addr_q;
+    reg [63:0] wdata_q;
+    reg        read_done;
+    wire [63:0] dout;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ren_q     <= 1'b0;
+            wen_q     <= 1'b0;
+            addr_q    <= 8'd0;
+            wdata_q   <= 64'd0;
+            read_done <= 1'b0;
+        end else begin
+            ren_q     <= ren;
+            wen_q     <= wen;
+            addr_q    <= addr;
+            wdata_q   <= wdata;
+            read_done <= ren_q;
+        end
+    end
+
+    // Output capture
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            rdata <= 64'd0;
+        else if (read_done)
+            rdata <= dout;
+    end
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (ren_q | wen_q),
+        .A_WEN       (wen_q),
+        .A_REN       (ren_q),
+        .A_ADDR      (addr_q),
+        .A_DIN       (wdata_q),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // Reads and writes use opposite phases
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(ren && wen)) else $error("rfi_sram_1p_256x64: read and write in one cycle");
+    end
+
+endmodule
