@@ -122,7 +122,8 @@ tile last            ``in_tile`` on the line's closing sample
 
 All shifts below are arithmetic. ``sat16`` clamps to -32768 to 32767 and
 ``sat15`` to -16384 to 16383. ``rnd(x, n)`` is ``(x + 2**(n-1)) >> n``, rounding
-halves up.
+halves up, and ``rne(x, n)`` is ``(x + 2**(n-1) - 1 + ((x >> n) & 1)) >> n``,
+rounding halves to even.
 
 4.1 Window
 ----------
@@ -160,15 +161,19 @@ positions:
   ``(sat16(rnd(a wr - b wi, 14)), sat16(rnd(a wi + b wr, 14)))``.
 
 The forward transform scales every butterfly by one half,
-``rnd(a + b, 1)`` and ``rnd(a - b, 1)``. The inverse transform does not scale
+``rne(a + b, 1)`` and ``rne(a - b, 1)``. The inverse transform does not scale
 and saturates, ``sat16(a + b)`` and ``sat16(a - b)``. The inverse conjugates its
 input (``(re, sat16(-im))``), runs the same stages and conjugates its output the
 same way. Both transforms use the same twiddles.
 
+Halves are rounded to even in the forward butterflies and in the tile word
+because rounding them up adds the same bias to every bin, which the inverse
+turns into an error of about 500 LSB at the first sample of each line.
+
 4.3 Tile word
 -------------
 
-The forward output X of each bin is stored as ``t = sat15(rnd(X, 1))`` for each of I
+The forward output X of each bin is stored as ``t = sat15(rne(X, 1))`` for each of I
 and Q. The tile word at the bin pair (2b, 2b + 1) holds
 ``{mask[2b+1], Q[2b+1], I[2b+1], mask[2b], Q[2b], I[2b]}`` with 15-bit
 components, 62 of its 64 bits (bits 63:62 zero).
@@ -224,8 +229,9 @@ Output sample 128 j + n of the line, for 0 < j < F and n < 128, is
 ``sat16(y_j[n] + y_(j-1)[n + 128])``. Hop 0 is ``y_0[n]`` and hop F is
 ``y_(F-1)[n + 128]``.
 
-A line with no masked cell is reconstructed within a few LSB of its input. The
-reference model prints the largest error of each case.
+A line with no masked cell is reconstructed with an error of about 25 LSB rms
+and at most about 110 LSB, set by the rounding of the tile word and independent
+of the input level. The reference model prints the largest error of each case.
 
 5. Schedule
 ===========
