@@ -246,10 +246,15 @@ own valid points, so a context can pause at any point. In every stage a point
 leaves D pushes after it entered, so result k of a frame leaves at the push
 that carries point k of the next frame, 255 pushes after its own point 255.
 
-Each line takes F frames and one flush frame of 256 zero points in each
-context, so that every result leaves without later input. The results pushed out
-by a flush frame are discarded. This costs (F + 1) 512 cycles a line per context,
-equal to the line's 128 (F + 1) samples at 4 cycles a sample.
+A line takes F frames in each context. A frame's results leave only while
+later points enter, so a context is fed a flush frame of 256 zero points
+whenever it would otherwise stop after a line's last frame, and every result
+then leaves without later input. The results of a flush frame are discarded.
+The forward context always flushes after a line, which costs (F + 1) 512
+cycles a line, equal to the line's 128 (F + 1) samples at 4 cycles a sample.
+The inverse context flushes only when the next line's inverse cannot start at
+once, so after a backlog it works at F 512 cycles a line and catches up. A
+backlog arises where a tile of F = 4 is followed by one of F = 3.
 
 5.2 Forward context
 -------------------
@@ -280,6 +285,9 @@ The block sustains one sample every 4 cycles in and out. The latency from the
 transfer of the last sample of line n + 1 to the first output sample of line n is
 at most 1,024 cycles with ``out_ready`` high. For the last line of a tile it is
 counted from the line's own last sample plus one line time, 512 (F + 1) cycles.
+The bound holds where lines n and n + 1 are well formed. A short line is padded
+at the rate of the forward context, so the line ahead of it can exceed the
+bound by up to one line time, and a long line delays it by its extra samples.
 
 6. Memories
 ===========

@@ -133,11 +133,13 @@ module rfi_regs (
         .q     (ack_seen)
     );
 
-    rfi_sync u_running_sync (
-        .clk   (reg_clk),
-        .rst_n (reg_rst_n),
-        .d     (rst_n),
-        .q     (clk_running)
+    // Cleared at once by the clk-domain reset, so no acknowledge rises
+    // while that domain is in reset
+    rfi_reset_sync u_running_sync (
+        .clk       (reg_clk),
+        .rst_n_in  (rst_n),
+        .test_mode (1'b0),
+        .rst_n_out (clk_running)
     );
 
     // ========================================================================

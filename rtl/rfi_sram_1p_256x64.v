@@ -2,6 +2,9 @@
 // rfi_sram_1p_256x64.v  single-port 256x64 SRAM wrapper
 // ============================================================================
 
+// Kept as a module so synthesis never merges the input registers of
+// macros that share an address or data bus
+(* keep_hierarchy *)
 module rfi_sram_1p_256x64 (
     input  wire        clk,
     input  wire        rst_n,
@@ -67,7 +70,7 @@ module rfi_sram_1p_256x64 (
     // Reads and writes use opposite phases
     always @(posedge clk) begin
         if (rst_n)
-            assert (!(ren && wen)) else $error("rfi_sram_1p_256x64: read and write in one cycle");
+            assert (!(ren && wen));
     end
 
 endmodule

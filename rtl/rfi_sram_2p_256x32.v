@@ -2,6 +2,9 @@
 // rfi_sram_2p_256x32.v  two-port 256x32 SRAM wrapper, write A, read B
 // ============================================================================
 
+// Kept as a module so synthesis never merges the input registers of
+// macros that share an address or data bus
+(* keep_hierarchy *)
 module rfi_sram_2p_256x32 (
     input  wire        clk,
     input  wire        rst_n,
