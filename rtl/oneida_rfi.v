@@ -196,6 +196,7 @@ module oneida_rfi (
     wire [6:0]  written_word;
     wire        ola_room;
     wire        line_push;
+    wire        flush_push;
     wire [2:0]  push_f;
     wire        prev_outside;
     wire        next_outside;
@@ -244,6 +245,7 @@ module oneida_rfi (
         .written_word    (written_word),
         .ola_room        (ola_room),
         .line_push       (line_push),
+        .flush_push      (flush_push),
         .push_f          (push_f),
         .prev_outside    (prev_outside),
         .next_outside    (next_outside),
@@ -368,6 +370,7 @@ module oneida_rfi (
         .line_push      (line_push),
         .line_f         (push_f),
         .line_tile_last (next_outside),
+        .flush_push     (flush_push),
         .ola_room       (ola_room),
         .out_data       (out_data),
         .out_valid      (out_valid),

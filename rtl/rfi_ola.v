@@ -16,6 +16,7 @@ module rfi_ola #(
     input  wire        line_push,
     input  wire [2:0]  line_f,
     input  wire        line_tile_last,
+    input  wire        flush_push,
     output reg         ola_room,
     output reg  [31:0] out_data,
     output reg         out_valid,
@@ -33,10 +34,12 @@ module rfi_ola #(
     // ========================================================================
 
     // Entries are written when a line's inverse starts, read by the result
-    // side until the line's flush results end and by the drain side until
-    // the line's last sample is read
-    reg [2:0] queue_f    [0:1];
-    reg       queue_last [0:1];
+    // side until the line's last results end and by the drain side until
+    // the line's last sample is read. The flush flag of the newest line is
+    // set when a flush frame is fed after it.
+    reg [2:0] queue_f     [0:1];
+    reg       queue_last  [0:1];
+    reg       queue_flush [0:1];
     reg       write_slot;
     reg       result_slot;
     reg       drain_slot;
@@ -47,15 +50,20 @@ module rfi_ola #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_f[0]    <= 3'd4;
-            queue_f[1]    <= 3'd4;
-            queue_last[0] <= 1'b0;
-            queue_last[1] <= 1'b0;
-            write_slot    <= 1'b0;
+            queue_f[0]     <= 3'd4;
+            queue_f[1]     <= 3'd4;
+            queue_last[0]  <= 1'b0;
+            queue_last[1]  <= 1'b0;
+            queue_flush[0] <= 1'b0;
+            queue_flush[1] <= 1'b0;
+            write_slot     <= 1'b0;
         end else if (line_push) begin
-            queue_f[write_slot]    <= line_f;
-            queue_last[write_slot] <= line_tile_last;
-            write_slot             <= ~write_slot;
+            queue_f[write_slot]     <= line_f;
+            queue_last[write_slot]  <= line_tile_last;
+            queue_flush[write_slot] <= 1'b0;
+            write_slot              <= ~write_slot;
+        end else if (flush_push) begin
+            queue_flush[~write_slot] <= 1'b1;
         end
     end
 
@@ -80,6 +88,8 @@ module rfi_ola #(
     wire        first_half;
     wire        flush;
     wire        last_frame;
+    wire        direct;
+    wire        line_done;
     wire        arrive;
     wire        opens;
     wire [15:0] table_weight;
@@ -90,22 +100,27 @@ module rfi_ola #(
     assign first_half = ~inv_bin[7];
     assign flush      = (result_frame == result_f);
     assign last_frame = (result_frame == result_f - 3'd1);
+    assign direct     = last_frame & ~queue_flush[result_slot];
+    assign line_done  = flush | direct;
     assign arrive     = inv_valid & ~flush;
-    assign result_end = inv_valid & flush & (inv_bin == 8'd255);
+    assign result_end = inv_valid & line_done & (inv_bin == 8'd255);
 
     // Hop 0 and every second half take a new word, first halves of later
     // frames add into the word left by the frame before
     assign opens = arrive & (~first_half | (result_frame == 3'd0));
 
+    // The drain reads F + 1 halves a line and the result side changes half
+    // once a frame, so a line that the next one follows directly, with no
+    // flush frame, keeps its last half for the next line's hop 0
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_frame <= 3'd0;
             a_half       <= 1'b0;
             result_slot  <= 1'b0;
         end else if (inv_valid & (inv_bin == 8'd255)) begin
-            result_frame <= flush ? 3'd0 : result_frame + 3'd1;
-            a_half       <= ~a_half;
-            result_slot  <= result_slot ^ flush;
+            result_frame <= line_done ? 3'd0 : result_frame + 3'd1;
+            a_half       <= a_half ^ ~direct;
+            result_slot  <= result_slot ^ line_done;
         end
     end
 
@@ -468,6 +483,7 @@ module rfi_ola #(
             assert (!(line_push && drain_lines == 2'd2 && !drain_end)) else $error("rfi_ola: line queue overflow");
             assert (!(line_push && result_lines == 2'd2 && !result_end)) else $error("rfi_ola: line queue overflow");
             assert (!inv_valid || result_lines != 2'd0) else $error("rfi_ola: result before its line was pushed");
+            assert (!(flush_push && drain_lines == 2'd0)) else $error("rfi_ola: flush with no line");
             assert (held <= 9'd256) else $error("rfi_ola: overlap-add memory overrun");
             assert (!(pending[2] && skid_valid && !out_load)) else $error("rfi_ola: output skid overrun");
         end

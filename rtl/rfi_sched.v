@@ -39,6 +39,7 @@ module rfi_sched (
     input  wire [6:0]  written_word,
     input  wire        ola_room,
     output reg         line_push,
+    output reg         flush_push,
     output reg  [2:0]  push_f,
     output reg         prev_outside,
     output reg         next_outside,
@@ -156,6 +157,7 @@ module rfi_sched (
     wire [46:0] fwd_desc;
     wire [46:0] label_desc;
     wire [46:0] inv_desc;
+    wire [46:0] next_desc;
 
     // ------------------------------------------------------------------------
     // Forward frame labels
@@ -233,9 +235,15 @@ module rfi_sched (
     reg  [2:0] inv_line;
     reg  [2:0] inv_frame;
     reg  [7:0] inv_point;
+    reg  [3:0] in_flight;
     wire [2:0] close_ahead;
     wire       start;
+    wire [2:0] next_line;
+    wire [2:0] next_ahead;
+    wire       next_ready;
     wire       flush_frame;
+    wire       flush_wait;
+    wire       skip;
     wire [7:0] point_bin;
     wire [2:0] read_target;
     wire [2:0] write_ahead;
@@ -247,7 +255,18 @@ module rfi_sched (
     assign start       = ~inv_active & (close_ahead != 3'd0) &
                          (inv_desc[0] | (close_ahead != 3'd1));
 
+    assign next_line   = inv_line + 3'd1;
+    assign next_desc   = desc[next_line[1:0]];
+    assign next_ahead  = close_line - next_line;
+    assign next_ready  = (next_ahead != 3'd0) & (next_desc[0] | (next_ahead != 3'd1));
+
+    // A line is flushed only when the next line cannot start as its last
+    // frame ends. Otherwise the next line starts once no point has been fed
+    // for four cycles, because refill reads this line's outside flags and
+    // weights up to five cycles after a point is fed.
     assign flush_frame = (inv_frame == push_f);
+    assign flush_wait  = flush_frame & (inv_point == 8'd0);
+    assign skip        = inv_active & flush_wait & next_ready & (in_flight == 4'd0);
     assign point_bin   = {inv_point[0], inv_point[1], inv_point[2], inv_point[3],
                           inv_point[4], inv_point[5], inv_point[6], inv_point[7]};
 
@@ -259,7 +278,7 @@ module rfi_sched (
                           ((written_frame > inv_frame[1:0]) |
                            ((written_frame == inv_frame[1:0]) & (written_word >= point_bin[7:1]))));
 
-    assign go = inv_active & ~phase & ola_room & (flush_frame | data_ready);
+    assign go = inv_active & ~phase & ola_room & (flush_frame ? ~(flush_wait & next_ready) : data_ready);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -267,13 +286,21 @@ module rfi_sched (
             inv_line   <= 3'd0;
             inv_frame  <= 3'd0;
             inv_point  <= 8'd0;
+            in_flight  <= 4'd0;
             line_push  <= 1'b0;
+            flush_push <= 1'b0;
         end else begin
-            line_push <= start;
+            in_flight  <= {in_flight[2:0], go};
+            line_push  <= start;
+            flush_push <= go & flush_wait;
             if (start) begin
                 inv_active <= 1'b1;
                 inv_frame  <= 3'd0;
                 inv_point  <= 8'd0;
+            end else if (skip) begin
+                inv_active <= 1'b0;
+                inv_line   <= inv_line + 3'd1;
+                inv_frame  <= 3'd0;
             end else if (go) begin
                 inv_point <= inv_point + 8'd1;
                 if (inv_point == 8'd255) begin
