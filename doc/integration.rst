@@ -1,0 +1,102 @@
+.. ==========================================================================
+.. integration.rst  notes for the chip top level
+.. ==========================================================================
+
+=============================
+oneida_rfi integration notes
+=============================
+
+1. Placement in the processor
+=============================
+
+The processor carries two instances of ``oneida_rfi``, one for each
+polarization. Each sits between the BAQ decoder, which drives its west edge,
+and the range-compression block, which takes its east edge. The register port,
+clocks, resets and scan pins are on the south edge. The block is a hard macro
+with its own LEF, Liberty views at the slow and fast corners, GDS and
+netlist, all built by ``make views``.
+
+2. Pins
+=======
+
+The pins are placed by edge as in the following table. Pin order along an edge
+follows the bus bit order.
+
+=============  ============================================================
+Edge           Pins
+=============  ============================================================
+west           ``in_data[31:0]``, ``in_valid``, ``in_line``, ``in_tile``,
+               ``in_ready``
+east           ``out_data[31:0]``, ``out_valid``, ``out_line``, ``out_tile``,
+               ``out_ready``
+south          ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``,
+               ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
+               ``scan_out[8:0]``
+=============  ============================================================
+
+Signal pins are on Metal2 to Metal5. Nothing of the block is drawn on
+TopMetal2, which is left to the top level.
+
+3. Clocks
+=========
+
+``clk`` and the sample interfaces on both edges are synchronous with the BAQ
+decoder and the range-compression block. The clock tree of the block has an
+insertion delay of at most 3.0 ns from the ``clk`` pin to every register and
+macro clock pin at every corner, with a skew of at most 0.6 ns. The top level
+balances its own branches to the neighbours against the measured insertion
+delay in the following table.
+
+PENDING
+
+``reg_clk`` is asynchronous to ``clk``. Every crossing goes through a
+two-stage synchronizer, so no relation between the two clocks is assumed at
+the top level.
+
+4. Port timing
+==============
+
+The port budgets are stated against the mean clock arrival at the block's
+registers. The block takes 2.9 ns of the ``clk`` period ahead of its input
+registers on ``in_*`` and leaves 3.2 ns after its output registers on
+``out_*``. The register port has 20 ns on both sides. Each input is driven by
+the equivalent of ``sg13g2_buf_4`` and each output may see 20 fF.
+
+5. Power
+========
+
+The block's supply pins are vertical TopMetal1 straps of VDD and VSS, 2.2 um
+wide at a pitch of 75.6 um. The top level is expected to run horizontal
+TopMetal2 straps across the block and to connect them to every TopMetal1
+strap that they cross. The static IR drop of the block is signed off with the
+supply fed only at those crossings, for a TopMetal2 pitch stated with the
+measured drop in the following table. The block's share of the static drop
+budget is 3% of the supply on each rail. The drop of the top level's own grid
+adds to it.
+
+PENDING
+
+Inside the block, Metal1 rails carry the standard cells, horizontal Metal5
+straps cross the vertical Metal4 supply bars of every SRAM (at least one strap
+over each macro's VDD! band and one over its VDDARRAY! band), and TopMetal1
+ties the Metal5 straps together.
+
+6. Resets
+=========
+
+``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and independent.
+Either can be asserted alone or both together, in any order. Each must be held
+low for at least 160 ns (4 ``reg_clk`` periods). The block leaves reset
+within 3 cycles of its own clock after the release. The configuration
+registers are reset by ``rst_n`` only, so they must be rewritten after every
+``rst_n`` before traffic restarts. The decoder may keep sending samples, and
+the rest of an interrupted line is framed as a short line.
+
+7. Test
+=======
+
+Scan has 9 chains: 8 in ``clk`` domain and 1 in ``reg_clk``. Shift runs at
+25 MHz on both clocks with ``scan_en`` and ``test_mode`` high. In
+``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` and
+``reg_rst_n`` control every flip-flop's reset directly. Clock gates are
+transparent while ``scan_en`` is high.

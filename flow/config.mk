@@ -1,0 +1,102 @@
+# ==============================================================================
+# config.mk  OpenROAD-flow-scripts settings of oneida_rfi
+# ==============================================================================
+
+PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_HOME)/flow
+SRAM_HOME    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME  = oneida_rfi
+export PLATFORM     = ihp-sg13g2
+export FLOW_VARIANT ?= base
+export NUM_CORES    = 8
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lef/$(sram).lef)
+export ADDITIONAL_GDS  = $(foreach sram,$(SRAMS),$(SRAM_HOME)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_slow_1p08V_125C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_HOME)/$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Synthesis maps against the slow corner, where setup binds
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES          ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))
+export SDC_FILE                = $(PROJECT_HOME)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 7350
+
+# The default ABC script leaves slow logic on this kit
+export ABC_AREA = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the starting utilization, computed in the PRE_FLOORPLAN hook
+export STARTING_UTILIZATION = 52
+export CORE_ASPECT          = 1.5
+export MIN_CORE_WIDTH       = 2100
+export DIE_MARGIN           = 10
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/outline.tcl
+export SCAN_FLOP_MAP        = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                              sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                              sg13g2_dfrbp_1  sg13g2_sdfrbp_1  \
+                              sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+
+export REMOVE_ABC_BUFFERS   = 1
+export MAKE_TRACKS          = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# Flip-flops become scan flip-flops before the power grid goes in
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+export MACRO_HALO           = 20
+export MACRO_PLACE_HALO     = $(MACRO_HALO) $(MACRO_HALO)
+export MIN_STREET           = 150
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export TAPCELL_TCL          = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.55
+export GPL_TIMING_DRIVEN     = 1
+export TNS_END_PERCENT       = 100
+export SCAN_CHAINS_CLK       = 8
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the clock tree too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.03
+
+# Repair waits for the port budgets on the built tree. SDC_FILE is gone by
+# then, so the hook reads the constraints under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export PROJECT_SDC            = $(SDC_FILE)
