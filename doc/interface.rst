@@ -52,7 +52,34 @@ with ``reg_rdata`` valid for a read, and lowers ``reg_ack`` after it sees
 2.2 Access timing
 -----------------
 
-PENDING
+The register port samples its inputs on every rising edge of ``reg_clk``. An
+access starts at the edge that sees ``reg_req`` high while no access is out.
+The address, write flag and data are copied at that edge. The access times are
+given in the following table, counted in ``reg_clk`` edges with ``clk`` at
+136 MHz.
+
+========================================  ==========================================
+Step                                      Edges of ``reg_clk``
+========================================  ==========================================
+``reg_req`` seen to ``reg_ack`` high      5 to 6
+``reg_req`` low to ``reg_ack`` low        2
+``reg_ack`` low to the next access start  1
+========================================  ==========================================
+
+``reg_rdata`` is loaded at the edge that raises ``reg_ack`` and holds until the
+next acknowledged access. A read returns the register and a write returns 0.
+Addresses whose bits 1:0 are not zero, and addresses not in the map, read 0 and
+ignore writes. Bits that a register does not implement read 0 and ignore
+writes. Writes to STATUS and ID are ignored. A configuration field changes in
+the ``clk`` cycle after the access is performed in the ``clk`` domain.
+
+TILE_LEN checks bits 2:0 only. A value of 3 or 4 is stored, and any other value
+leaves F unchanged and sets STATUS bit 1. CTRL bit 1 is set by writing 1, and a
+write of 0 does not cancel a pending restart. A STATUS read returns exactly the
+bits that it clears.
+
+If ``reg_req`` falls before ``reg_ack`` rises, which the protocol forbids, the
+access may still be performed and is not acknowledged.
 
 2.3 Requests that meet
 ----------------------
@@ -79,4 +106,55 @@ CTRL restart written twice before a line start  One restart, taken by the next l
 3. Resets
 =========
 
-PENDING
+Each reset is asserted asynchronously and held for at least 160 ns. The
+effect of each reset at the ports is given in the following table.
+
+=======================  ==========================================================
+Reset                    Effect
+=======================  ==========================================================
+``rst_n`` alone          Every ``clk`` register returns to its reset value,
+                         configuration included. ``in_ready`` and ``out_valid`` are
+                         low from the assertion until 2 ``clk`` cycles after the
+                         release. Every sample held in the block is discarded.
+                         ``reg_ack`` does not rise while the ``clk`` domain is in
+                         reset, and a ``reg_ack`` that is already high stays high
+                         until ``reg_req`` falls.
+``reg_rst_n`` alone      ``reg_ack`` falls and ``reg_rdata`` goes to 0 at once. The
+                         ``clk`` domain sees the request fall and ends its half of
+                         the handshake. Configuration, status and the sample
+                         streams are not affected.
+Both together            Both domains return to reset values. No access is
+                         performed after the release unless the host raises
+                         ``reg_req`` again.
+=======================  ==========================================================
+
+A register access that meets a reset ends as given in the following table.
+
+==============================================  ==================================================
+Case                                            Outcome
+==============================================  ==================================================
+Access waiting when ``rst_n`` asserts           Performed once the ``clk`` domain leaves reset,
+                                                then acknowledged.
+Access performed but not yet acknowledged when  Performed again after the reset, so a write is in
+``rst_n`` asserts                               effect after the reset and a STATUS read returns
+                                                the bits set after it.
+Read acknowledged within 2 ``reg_clk`` edges    The read data can be partly reset. This race is
+after ``rst_n`` asserts                         inherent in reading a register whose reset is
+                                                asynchronous to ``reg_clk``.
+Access in flight when ``reg_rst_n`` asserts     Either performed exactly as requested or not at
+                                                all. The ``clk`` side copies the fields when it
+                                                first sees the request and performs the access
+                                                only if the request is still up 3 ``clk`` cycles
+                                                later.
+First access after ``reg_rst_n``                ``reg_req`` high at the first edge after the
+                                                release starts the access at the second edge.
+First access after ``rst_n``                    Starts at once and is acknowledged once the
+                                                ``clk`` domain has left reset.
+==============================================  ==================================================
+
+4. Test ports
+=============
+
+``scan_en`` and ``test_mode`` are low in functional operation. Each
+``scan_out`` is the end of its chain gated by ``scan_en``, so it is low
+whenever ``scan_en`` is low. ``scan_in`` is ignored while ``scan_en`` is low.

@@ -355,3 +355,113 @@ is asserted asynchronously and released through a two-stage synchronizer of its
 own clock. Each must be held low for at least 4 ``reg_clk`` periods (160 ns),
 which covers both synchronizers and the handshake between the domains. The
 behaviour of each reset at the port is given in ``interface.rst``.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline follows from a starting utilization of 52%, taken as the
+standard-cell area of the scan-inserted netlist plus the macro area, over the
+core area, at an aspect ratio of 1.5. The figures are given in the following
+table.
+
+==============================  ===================  =====================
+Item                            Value                Source
+==============================  ===================  =====================
+Macro area                      1.2817 mm2           16 macros, LEF sizes
+Standard-cell area              0.9601 mm2           scan-inserted netlist
+Core                            2543.0 x 1693.4 um   (sum) / 0.52, at 1.5:1
+Die                             2563.2 x 1716.1 um   core + 10 um margin
+==============================  ===================  =====================
+
+The flow computes the outline from the netlist until RTL freeze, and the
+outline is fixed in ``flow/config.mk`` from then on.
+
+9.2 Macros
+----------
+
+Data flows from west to east, and every macro's pins, which lie on one long
+edge, face the logic that uses them. Every macro is placed R0 (pins facing
+south) or MX (pins facing north), so that its vertical Metal4 supply bars are
+crossed by the horizontal Metal5 straps. The rows are listed from north to
+south in the following table, with the y range of each row.
+
+=================  ====================================  ======  =================
+Row                Macros                                Orient  y (um)
+=================  ====================================  ======  =================
+FFT band           ``u_delay_ram64``, ``u_delay_ram128``  R0      1567.8 to 1704.8
+FFT logic          (standard cells)                              1260.3 to 1567.8
+Tile row 1         STAT0, T0, T1                         R0      1141.5 to 1260.3
+Tile street 1      detect, tile read, refill                     942.6 to 1141.5
+Tile row 2         STAT1, T2, T3                         MX      823.8 to 942.6
+Tile row 3         STAT2, T4, T5                         R0      665.0 to 783.8
+Tile street 2      detect, tile write packing                    466.1 to 665.0
+Tile row 4         STAT3, T6, T7                         MX      347.3 to 466.1
+South logic        window, registers, overlap-add                148.3 to 347.3
+South band         FRAMER (west), OLA (east)             MX      11.3 to 148.3
+=================  ====================================  ======  =================
+
+Rows 2 and 3 stand back to back, two halos apart. The tile rows span 2065.6 um
+(81% of the core width) and leave a channel of 238.7 um at each end. The FFT
+band spans 1445.7 um (57%). Each macro keeps a 20 um halo, and soft
+blockages keep logic out of channels narrower than a street. Every street is
+199 um high, above the 150 um minimum.
+
+9.3 Pins
+--------
+
+``in_*`` pins are on the west edge next to FRAMER and ``out_*`` pins on the
+east edge next to OLA. The register port, clocks, resets and scan pins are on
+the south edge.
+
+10. Clocking
+============
+
+``clk`` enters on the south edge. Its tree reaches every register, clock gate
+and the 16 macro clock pins with an insertion delay of at most 3.0 ns and a
+skew of at most 0.6 ns at every corner. Macro clock pins may lead the mean
+register arrival by up to 0.4 ns, which helps both the SRAM read path and the
+hold at the macro inputs. The fanout limit of 8 of the kit's cells binds the
+tree. ``reg_clk`` has its own small tree for about 80 registers. Register
+groups with a common enable sit behind a clock gate (``sg13g2_slgcp_1``)
+whose test enable is ``scan_en``.
+
+The SRAM read is the binding path. Clock to ``DOUT`` is about 5.4 ns at the
+slow corner, so with 5% derate and 0.2 ns uncertainty about 1.4 ns remain for
+the wire to the capture flip-flop, which is placed at the macro's pins.
+
+11. Power grid
+==============
+
+The grid is given in the following table. TopMetal1 straps are the block's
+supply pins and TopMetal2 is left to the top level.
+
+=============================  ==========  ==========  ===========
+Layer                          Width (um)  Pitch (um)  Direction
+=============================  ==========  ==========  ===========
+Metal1 rails                   0.44        row         horizontal
+Metal5 mesh                    2.20        90.72       horizontal
+Metal5 over macros             3.00        25.0        horizontal
+TopMetal1 (supply pins)        2.20        75.6        vertical
+=============================  ==========  ==========  ===========
+
+The 25 um pitch over the macros places straps over both the VDD! band (the
+lower 38.8 um in R0) and the VDDARRAY! band of every macro in either
+orientation. The static IR drop is at most 3% of the supply on each rail.
+
+12. Scan and spares
+===================
+
+Every flip-flop is a scan flip-flop. The ``clk`` domain forms 8 chains of
+about 1,160 flip-flops, stitched by location, and the ``reg_clk`` domain one
+chain of about 70. No chain ends on the first stage of a synchronizer. In
+``test_mode`` the reset synchronizers are bypassed.
+
+Spare cells make up 2.5% of the instances, in clusters of a scan flip-flop, a
+NAND2, a NOR2, an inverter and a MUX2. Clusters are placed from the actual
+standard-cell rows, one row centred in each street and band, so that every
+standard cell's centre lies within 80 um of a cluster. At least two clusters
+lie within 80 um of the refill weight registers. Spare flip-flops are leaves of
+the ``clk`` tree and members of the scan chains.
