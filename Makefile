@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/oneida_rfi.toml
 
-.PHONY: all model bench xcheck ci signoff clean
+.PHONY: all model bench xcheck ci check signoff clean
 
 all: bench
 
@@ -32,6 +32,7 @@ xcheck:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -1,0 +1,69 @@
+# ==============================================================================
+# checks.mk  own sign-off scripts for targets that signoff does not measure
+# ==============================================================================
+
+SHELL            := /bin/bash
+CHECK_RESULTS    ?= build/flow/results/ihp-sg13g2/oneida_rfi/base
+CHECK_PARASITICS ?= build/signoff/oneida_rfi/parasitics
+CHECK_LOGS       ?= build/checks
+CHECK_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+CHECK_OPENROAD   := openroad -no_init -no_splash -exit
+
+# ------------------------------------------------------------------------------
+# Databases and views
+# ------------------------------------------------------------------------------
+
+CLOCK_ODB          ?= $(CHECK_RESULTS)/6_final.odb
+CLOCK_SDC          ?= $(CHECK_RESULTS)/6_final.sdc
+SPEF_SLOW          ?= $(CHECK_PARASITICS)/slow_1p08V_125C.spef
+SPEF_FAST          ?= $(CHECK_PARASITICS)/fast_1p32V_m40C.spef
+SCAN_ODB           ?= $(CHECK_RESULTS)/6_final.odb
+SPARE_ODB          ?= $(CHECK_RESULTS)/6_final.odb
+SPARE_MAP          ?= $(CHECK_LOGS)/spare_map.csv
+TOPMETAL2_GDS      ?= $(CHECK_RESULTS)/6_final.gds
+XOR_BASE_GDS       ?= $(CHECK_RESULTS)/6_final.gds
+XOR_RESPIN_GDS     ?= build/flow/results/ihp-sg13g2/oneida_rfi/respin/6_final.gds
+UTILIZATION_ODB    ?= $(CHECK_RESULTS)/2_floorplan.odb
+UTILIZATION_TARGET ?= 52
+
+.PHONY: project-checks check-clock-tree check-scan-shift check-spares \
+        check-topmetal2 check-layer-xor check-utilization
+
+# Each target keeps its log, and its last line is PASS or FAIL
+project-checks: check-clock-tree check-scan-shift check-spares check-topmetal2 check-layer-xor check-utilization
+
+# ------------------------------------------------------------------------------
+# Clock tree, scan and spares
+# ------------------------------------------------------------------------------
+
+# Leave SPEF_SLOW and SPEF_FAST empty on a database before routing
+check-clock-tree:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; CLOCK_ODB=$(CLOCK_ODB) CLOCK_SDC=$(CLOCK_SDC) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	    $(CHECK_OPENROAD) scripts/clock_tree.tcl 2>&1 | grep -v STA-1212 | tee $(CHECK_LOGS)/clock_tree.log
+
+check-scan-shift:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; bash scripts/scan_shift.sh $(SCAN_ODB) $(CHECK_LOGS)/scan | tee $(CHECK_LOGS)/scan_shift.log
+
+check-spares:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; SPARE_ODB=$(SPARE_ODB) SPARE_MAP=$(SPARE_MAP) \
+	    $(CHECK_OPENROAD) scripts/spare_reach.tcl 2>&1 | tee $(CHECK_LOGS)/spare_reach.log
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+check-topmetal2:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_PYTHON) scripts/no_topmetal2.py $(TOPMETAL2_GDS) 2>&1 | tee $(CHECK_LOGS)/no_topmetal2.log
+
+check-layer-xor:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_PYTHON) scripts/layer_xor.py $(XOR_BASE_GDS) $(XOR_RESPIN_GDS) 2>&1 | tee $(CHECK_LOGS)/layer_xor.log
+
+check-utilization:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; UTILIZATION_ODB=$(UTILIZATION_ODB) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	    $(CHECK_OPENROAD) scripts/utilization.tcl 2>&1 | tee $(CHECK_LOGS)/utilization.log

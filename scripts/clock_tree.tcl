@@ -1,0 +1,250 @@
+# ==============================================================================
+# clock_tree.tcl  clk insertion delay and skew at every sink
+# ==============================================================================
+
+set insertion_limit 3.0
+set skew_limit      0.6
+set corners         {slow fast}
+set failures        {}
+
+proc stop {message} {
+    puts "clock_tree: FAIL $message"
+    exit 1
+}
+
+proc run {args} {
+    if {[catch {uplevel 1 $args} message]} {
+        stop "[lindex $args 0]: $message"
+    }
+}
+
+foreach name {CLOCK_ODB CLOCK_SDC} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        stop "$name is not set or names no file"
+    }
+}
+if {![info exists ::env(PDK_ROOT)]} {
+    stop "PDK_ROOT is not set"
+}
+
+# ------------------------------------------------------------------------------
+# Libraries and design
+# ------------------------------------------------------------------------------
+
+set cell_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set views     {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $views $corner] cell_view sram_view
+    run read_liberty -corner $corner $cell_libs/$cell_view.lib
+    foreach sram $srams {
+        run read_liberty -corner $corner $sram_libs/${sram}_$sram_view.lib
+    }
+}
+
+run read_db  $::env(CLOCK_ODB)
+run read_sdc $::env(CLOCK_SDC)
+
+# Arrivals are the tree's own delays, so on-chip variation is taken out
+unset_timing_derate
+
+# Extracted parasitics come as one SPEF file a corner, or not at all
+set spef_files {}
+foreach corner $corners {
+    set name SPEF_[string toupper $corner]
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        if {![file exists $::env($name)]} {
+            stop "$name names no file"
+        }
+        dict set spef_files $corner $::env($name)
+    }
+}
+if {[dict size $spef_files] == 1} {
+    stop "a SPEF file is given for one corner only"
+}
+if {[dict size $spef_files] == 2} {
+    foreach corner $corners {
+        run read_spef -corner $corner [dict get $spef_files $corner]
+    }
+    set parasitics "from SPEF"
+} else {
+    set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+    set rc_file   $flow_home/platforms/ihp-sg13g2/setRC.tcl
+    if {![file exists $rc_file]} {
+        stop "no SPEF given and no wire model $rc_file"
+    }
+    run source $rc_file
+    run estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+puts "clock_tree: [file tail $::env(CLOCK_ODB)], parasitics $parasitics, no derate"
+
+# ------------------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------------------
+
+set clock [get_clocks -quiet clk]
+if {$clock eq ""} {
+    stop "the constraints define no clock clk"
+}
+set sinks [all_registers -clock $clock -clock_pins -edge_triggered]
+if {[llength $sinks] == 0} {
+    stop "clk reaches no register"
+}
+
+# Every flip-flop must have a clock
+set clocked [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict set clocked [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+}
+set unclocked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL" && ![dict exists $clocked [$inst getName]]} {
+        lappend unclocked [$inst getName]
+    }
+}
+if {[llength $unclocked] > 0} {
+    lappend failures "[llength $unclocked] flip-flops have no clock, first [lindex $unclocked 0]"
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# Late and early arrival of the rising clk edge at a pin in each corner, in
+# ns, from the timer's clock tags ("<id> <corner> ^max clk ^ (clock ...")
+run report_clock_latency -clocks $clock > /dev/null
+proc arrivals {pin} {
+    set result [dict create]
+    foreach vertex [$pin vertices] {
+        foreach analysis {max min} {
+            set paths [$vertex path_iterator rise $analysis]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set tag  [$path tag]
+                if {![regexp {^\d+ (\S+) \^(max|min) (\S+) \^ \(clock} $tag -> corner kind clock_name]} {
+                    stop "unparsed clock tag '$tag' at [get_full_name $pin]"
+                }
+                if {$clock_name ne "clk"} {
+                    continue
+                }
+                set value [expr {[$path arrival] * 1e9}]
+                set key   "$corner $kind"
+                if {![dict exists $result $key]
+                        || ($kind eq "max" && $value > [dict get $result $key])
+                        || ($kind eq "min" && $value < [dict get $result $key])} {
+                    dict set result $key $value
+                }
+            }
+            $paths finish
+        }
+    }
+    return $result
+}
+
+set registers 0
+set macro_pins {}
+set table [dict create]
+foreach pin $sinks {
+    set name  [get_full_name $pin]
+    set macro [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+    set times [arrivals $pin]
+    foreach corner $corners {
+        foreach kind {max min} {
+            if {![dict exists $times "$corner $kind"]} {
+                stop "$name has no $kind clk arrival in the $corner corner"
+            }
+        }
+    }
+    dict set table $name $times
+    if {$macro} {
+        lappend macro_pins $name
+    } else {
+        incr registers
+    }
+}
+puts [format "clock_tree: %d register clock pins and %d macro clock pins on clk" $registers [llength $macro_pins]]
+
+# ------------------------------------------------------------------------------
+# Insertion and skew
+# ------------------------------------------------------------------------------
+
+# Skew is the latest late arrival less the earliest early arrival
+puts ""
+puts [format "%-6s  %9s  %9s  %9s  %8s  %s" corner "min (ns)" "mean (ns)" "max (ns)" "skew" "latest sink"]
+foreach corner $corners {
+    set low   1e9
+    set high  -1e9
+    set total 0.0
+    foreach {name times} $table {
+        set late  [dict get $times "$corner max"]
+        set early [dict get $times "$corner min"]
+        set total [expr {$total + $late}]
+        if {$early < $low} {
+            set low $early
+        }
+        if {$late > $high} {
+            set high   $late
+            set latest $name
+        }
+    }
+    set skew [expr {$high - $low}]
+    puts [format "%-6s  %9.3f  %9.3f  %9.3f  %8.3f  %s" $corner $low [expr {$total / [dict size $table]}] $high $skew $latest]
+    if {$high > $insertion_limit} {
+        lappend failures [format "insertion %.3f ns above %.1f ns in the %s corner" $high $insertion_limit $corner]
+    }
+    if {$skew > $skew_limit} {
+        lappend failures [format "skew %.3f ns above %.1f ns in the %s corner" $skew $skew_limit $corner]
+    }
+}
+
+puts ""
+puts [format "%-48s  %9s  %9s" "macro clock pin, late arrival" "slow (ns)" "fast (ns)"]
+foreach name [lsort $macro_pins] {
+    set times [dict get $table $name]
+    puts [format "%-48s  %9.3f  %9.3f" $name [dict get $times "slow max"] [dict get $times "fast max"]]
+}
+
+# ------------------------------------------------------------------------------
+# Tree fanout
+# ------------------------------------------------------------------------------
+
+# Printed for the tree's designer only. The fanout limit itself is judged by
+# sign-off on the final layout.
+set widest 0
+set widest_net ""
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > $widest} {
+        set widest     $loads
+        set widest_net [$net getName]
+    }
+}
+puts ""
+puts "clock_tree: widest clock net $widest_net, fanout $widest"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+puts ""
+if {[llength $failures] > 0} {
+    puts "clock_tree: FAIL [join $failures {; }]"
+    exit 1
+}
+puts "clock_tree: PASS insertion at most $insertion_limit ns and skew at most $skew_limit ns in both corners"
