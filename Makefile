@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/oneida_rfi.toml
 
-.PHONY: all model bench xcheck ci check signoff clean
+.PHONY: all model bench xcheck ci check signoff views clean
 
 all: bench
 
@@ -40,6 +40,21 @@ include scripts/checks.mk
 
 ci:
 	bash .ci/run
+
+# Every stage from a clean build folder, then the judgement and the own checks
+signoff: final
+	signoff run $(CONFIG) -v
+	$(MAKE) -k project-checks
+
+# Hand-off views from the final layout
+VIEWS := build/views
+
+views: final
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
+	$(ORFS) generate_abstract
+	cp $(FLOW_RESULTS)/oneida_rfi.lef $(FLOW_RESULTS)/oneida_rfi.lib $(VIEWS)/
+	cp build/signoff/oneida_rfi/parasitics/*.spef $(VIEWS)/
 
 clean:
 	rm -rf build/*

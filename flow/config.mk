@@ -84,15 +84,32 @@ export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export TNS_END_PERCENT       = 100
 export SCAN_CHAINS_CLK       = 8
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
+
+# Clock gates get a copy for every group of their registers this far apart
+export CLOCK_GATE_CELLS      = sg13g2_slgcp_1
+export SPLIT_GATE_RADIUS     = 150
+
+# Spare clusters of five cells. The tree and the repairs add about a tenth
+# to the instances after global placement, so 3% then leaves 2.5% at the end.
+export SPARE_PERCENT         = 3.0
+export SPARE_RADIUS          = 80
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the clock tree too
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# The kit's fanout limit of 8 binds the clock tree too. CTS_ARGS replaces
+# every CTS_* setting, so the cluster size is repeated here. A buffer every
+# 400 um, not 100, keeps the trunks short of stages, since a wire of that
+# length on Metal4 adds less delay than a buffer. Clock gates cluster four
+# at a time within 200 um, not across the die.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 \
+                                -distance_between_buffers 400 \
+                                -macro_clustering_size 4 \
+                                -macro_clustering_max_diameter 200
+export CLOCK_MAX_FANOUT       = 8
 export HOLD_SLACK_MARGIN      = 0.03
 
 # Repair waits for the port budgets on the built tree. SDC_FILE is gone by
@@ -100,3 +117,16 @@ export HOLD_SLACK_MARGIN      = 0.03
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export PROJECT_SDC            = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/before_detail_route.tcl
+
+# Metal fill on Metal1 to TopMetal1 (flow/fill.json, given in flow.mk). The
+# top level owns TopMetal2.
+export USE_FILL             = 1
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/spare_map.tcl

@@ -6,7 +6,12 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    := $(abspath build/flow)
 FLOW_CONFIG  := $(abspath flow/config.mk)
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/base
-ORFS         := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
+FILL_CONFIG  := $(abspath flow/fill.json)
+
+# The platform sets FILL_CONFIG after the design's settings, so the project's
+# own rules, without TopMetal2, go on the command line
+ORFS         := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+                FILL_CONFIG=$(FILL_CONFIG)
 
 .PHONY: synth floorplan place cts route final check-floorplan clean-flow
 

@@ -2,6 +2,8 @@
 # post_cts.tcl  port budgets on the built tree, then timing repair
 # ==============================================================================
 
+source [file join [file dirname [info script]] clock_fanout.tcl]
+
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now. Read the constraints again so that they take it, then
 # repair setup and hold against them.

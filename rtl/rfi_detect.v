@@ -49,6 +49,20 @@ module rfi_detect (
     assign tile_re = (round_re[16:15] == 2'b01) ? 15'h3fff : round_re[15:1];
     assign tile_im = (round_im[16:15] == 2'b01) ? 15'h3fff : round_im[15:1];
 
+    // Magnitudes of the tile values
+    // For negative x the magnitude is (~x + 2 - x[1]) >> 1, so one adder
+    // forms it straight from the transform output. Only +16384 leaves the
+    // 15-bit range, and it saturates to 16383.
+    wire        negative_re = fft_re[15];
+    wire        negative_im = fft_im[15];
+    wire [16:0] total_re    = {1'b0, fft_re ^ {16{negative_re}}} + {15'd0, negative_re & ~fft_re[1], fft_re[1]};
+    wire [16:0] total_im    = {1'b0, fft_im ^ {16{negative_im}}} + {15'd0, negative_im & ~fft_im[1], fft_im[1]};
+    wire [14:0] magnitude_re;
+    wire [14:0] magnitude_im;
+
+    assign magnitude_re = (total_re[15] & ~negative_re) ? 15'h3fff : total_re[15:1];
+    assign magnitude_im = (total_im[15] & ~negative_im) ? 15'h3fff : total_im[15:1];
+
     // ------------------------------------------------------------------------
     // Stage 0: hold until the read phase
     // ------------------------------------------------------------------------
@@ -67,17 +81,20 @@ module rfi_detect (
     reg [7:0]  step_m0;
     reg [7:0]  step_s0;
     wire       stage0_clk;
-    wire       issue;
+    reg        issue;
 
-    // Results come every other cycle on a fixed parity, so a held result
-    // waits at most one cycle and is never overwritten before it issues
-    assign issue = valid0 & phase;
-
+    // Results arrive on phase 1 only, so a held result waits exactly one
+    // cycle, in which its squares are formed, and issues on the next phase 1
+    // before the next result arrives. The cadence is counted from the
+    // arrival, which keeps the widely spread phase signal out of the stage.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             valid0 <= 1'b0;
-        else
-            valid0 <= arrive | (valid0 & ~issue);
+            issue  <= 1'b0;
+        end else begin
+            valid0 <= arrive;
+            issue  <= valid0;
+        end
     end
 
     rfi_clock_gate u_stage0_gate (
@@ -104,8 +121,8 @@ module rfi_detect (
         end else begin
             i0           <= tile_re;
             q0           <= tile_im;
-            magnitude_i0 <= tile_re[14] ? (15'd0 - tile_re) : tile_re;
-            magnitude_q0 <= tile_im[14] ? (15'd0 - tile_im) : tile_im;
+            magnitude_i0 <= magnitude_re;
+            magnitude_q0 <= magnitude_im;
             bin0     <= fft_bin;
             line0    <= label_line;
             frame0   <= label_frame;
@@ -114,6 +131,40 @@ module rfi_detect (
             k0       <= label_k;
             step_m0  <= label_step_m;
             step_s0  <= label_step_s;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Squares in the cycle that waits for the read phase
+    // ------------------------------------------------------------------------
+
+    reg  [29:0] power_sum0;
+    reg  [29:0] power_carry0;
+    wire [29:0] power_sum;
+    wire [29:0] power_carry;
+    wire        wait_clk;
+
+    rfi_detect_power u_power (
+        .magnitude_i (magnitude_i0),
+        .magnitude_q (magnitude_q0),
+        .sum         (power_sum),
+        .carry       (power_carry)
+    );
+
+    rfi_clock_gate u_wait_gate (
+        .clk     (clk),
+        .enable  (valid0),
+        .scan_en (scan_en),
+        .gclk    (wait_clk)
+    );
+
+    always @(posedge wait_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_sum0   <= 30'd0;
+            power_carry0 <= 30'd0;
+        end else begin
+            power_sum0   <= power_sum;
+            power_carry0 <= power_carry;
         end
     end
 
@@ -134,13 +185,6 @@ module rfi_detect (
     reg [7:0]  step_m1;
     reg [7:0]  step_s1;
     wire       stage1_clk;
-    wire [29:0] power;
-
-    rfi_detect_power u_power (
-        .magnitude_i (magnitude_i0),
-        .magnitude_q (magnitude_q0),
-        .power       (power)
-    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -170,7 +214,7 @@ module rfi_detect (
             step_m1  <= 8'd0;
             step_s1  <= 8'd0;
         end else begin
-            power1   <= power;
+            power1   <= power_sum0 + power_carry0;
             i1       <= i0;
             q1       <= q0;
             bin1     <= bin0;
@@ -467,7 +511,10 @@ module rfi_detect (
     // ------------------------------------------------------------------------
 
     wire        stage5_clk;
-    wire [23:0] spread_k;
+    wire [24:0] spread_wide;
+    wire [24:0] k_wide;
+    wire [24:0] distance_wide;
+    wire [24:0] mask_margin;
     wire [16:0] median_up;
     wire [16:0] median_down;
     wire [16:0] spread_up;
@@ -476,8 +523,13 @@ module rfi_detect (
     wire [15:0] spread_next;
 
     // The code exceeds median + (k * spread >> 4) exactly when k * spread
-    // is below 16 times the distance, which needs no wide adder
-    assign spread_k    = spread4 * k4;
+    // is below 16 times the distance. The margin is one multiply-add, so
+    // only its sign needs a carry chain.
+    assign spread_wide   = {9'd0, spread4};
+    assign k_wide        = {17'd0, k4};
+    assign distance_wide = {5'd0, distance4, 4'd0};
+    assign mask_margin   = distance_wide - spread_wide * k_wide - 25'd1;
+
     assign median_up   = median4 + step_m4;
     assign median_down = {1'b0, median4} - step_m4;
     assign spread_up   = spread4 + step_s4;
@@ -517,7 +569,7 @@ module rfi_detect (
         end else begin
             median5    <= epoch4 ? code4 : median_next;
             spread5    <= epoch4 ? 16'd0 : spread_next;
-            cell_mask  <= mask_on4 & above4 & (spread_k < {4'd0, distance4, 4'd0});
+            cell_mask  <= mask_on4 & above4 & ~mask_margin[24];
             cell_i     <= i4;
             cell_q     <= q4;
             cell_bin   <= bin4;
@@ -531,8 +583,9 @@ module rfi_detect (
     // Statistics reads on phase 1, write-backs on phase 0
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!cell_valid || !phase) else $error("rfi_detect: write-back outside phase 0");
-            assert (!(arrive && valid0 && !issue)) else $error("rfi_detect: held result overwritten");
+            assert (!cell_valid || !phase);
+            assert (!arrive || phase);
+            assert (!issue || phase);
         end
     end
 

@@ -2,6 +2,9 @@
 // rfi_detect_code.v  logarithmic power code
 // ============================================================================
 
+// Kept as a module so that synthesis maps the leading-one search for speed
+// on its own, instead of trading it for area against deeper logic elsewhere
+(* keep_hierarchy *)
 module rfi_detect_code (
     input  wire [29:0] power,
     output wire [15:0] code

@@ -1,42 +1,48 @@
 // ============================================================================
-// rfi_detect_power.v  sum of two squares of 15-bit magnitudes
+// rfi_detect_power.v  sum of two squares in carry-save form
 // ============================================================================
 
 module rfi_detect_power (
     input  wire [14:0] magnitude_i,
     input  wire [14:0] magnitude_q,
-    output wire [29:0] power
+    output wire [29:0] sum,
+    output wire [29:0] carry
 );
 
     // Each cross product appears twice in a square, so only the products
     // above the diagonal are formed and placed one bit higher
-    wire [29:0] diagonal_i;
-    wire [29:0] diagonal_q;
-    wire [29:0] row_i [0:13];
-    wire [29:0] row_q [0:13];
+    wire [29:0] rows [0:85];
 
     genvar g;
     generate
         for (g = 0; g < 15; g = g + 1) begin : square
-            assign diagonal_i[2*g] = magnitude_i[g];
-            assign diagonal_q[2*g] = magnitude_q[g];
-        end
-        for (g = 0; g < 15; g = g + 1) begin : gap
-            assign diagonal_i[2*g+1] = 1'b0;
-            assign diagonal_q[2*g+1] = 1'b0;
+            assign rows[0][2*g]   = magnitude_i[g];
+            assign rows[0][2*g+1] = 1'b0;
+            assign rows[1][2*g]   = magnitude_q[g];
+            assign rows[1][2*g+1] = 1'b0;
         end
         for (g = 0; g < 14; g = g + 1) begin : product
-            assign row_i[g] = {16'd0, magnitude_i[14:g+1] & {(14-g){magnitude_i[g]}}} << (2*g+2);
-            assign row_q[g] = {16'd0, magnitude_q[14:g+1] & {(14-g){magnitude_q[g]}}} << (2*g+2);
+            assign rows[g+2]  = {16'd0, magnitude_i[14:g+1] & {(14-g){magnitude_i[g]}}} << (2*g+2);
+            assign rows[g+16] = {16'd0, magnitude_q[14:g+1] & {(14-g){magnitude_q[g]}}} << (2*g+2);
         end
     endgenerate
 
-    assign power = diagonal_i + diagonal_q +
-                   row_i[0]  + row_i[1]  + row_i[2]  + row_i[3]  + row_i[4]  +
-                   row_i[5]  + row_i[6]  + row_i[7]  + row_i[8]  + row_i[9]  +
-                   row_i[10] + row_i[11] + row_i[12] + row_i[13] +
-                   row_q[0]  + row_q[1]  + row_q[2]  + row_q[3]  + row_q[4]  +
-                   row_q[5]  + row_q[6]  + row_q[7]  + row_q[8]  + row_q[9]  +
-                   row_q[10] + row_q[11] + row_q[12] + row_q[13];
+    // Reduction tree
+    // Compressor k takes rows 3k to 3k+2 and appends two rows, which reduces
+    // the 30 rows to two in eight levels.
+    genvar k;
+    generate
+        for (k = 0; k < 28; k = k + 1) begin : tree
+            wire [29:0] x = rows[3*k];
+            wire [29:0] y = rows[3*k+1];
+            wire [29:0] z = rows[3*k+2];
+
+            assign rows[30+2*k] = x ^ y ^ z;
+            assign rows[31+2*k] = {(x[28:0] & y[28:0]) | (x[28:0] & z[28:0]) | (y[28:0] & z[28:0]), 1'b0};
+        end
+    endgenerate
+
+    assign sum   = rows[84];
+    assign carry = rows[85];
 
 endmodule

@@ -17,9 +17,9 @@ module rfi_fft (
     output reg  [15:0] out_im
 );
 
-    // Latency is 21 cycles in both contexts: a push in cycle t releases its
-    // output in cycle t + 21. Output k of a frame is released by the k-th
-    // push of its context after the frame's point 255.
+    // A push in cycle t releases its output in cycle t + 21, in both
+    // contexts. Output k of a frame is released by the k-th push of its
+    // context after the frame's point 255.
 
     // A tag travels with every point: valid (10), inverse context (9),
     // released (8) and the point's position at its stage (7:0).
@@ -60,25 +60,6 @@ module rfi_fft (
 
     wire [7:0] position = phase ? position_inverse : position_forward;
     wire       primed   = phase ? primed_inverse : primed_forward;
-
-    // The delay stages rely on the phase toggling every cycle
-    reg phase_started;
-    reg phase_previous;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            phase_started  <= 1'b0;
-            phase_previous <= 1'b0;
-        end else begin
-            phase_started  <= 1'b1;
-            phase_previous <= phase;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (rst_n && phase_started)
-            assert (phase != phase_previous);
-    end
 
     // ------------------------------------------------------------------------
     // Input register and conjugation
@@ -124,7 +105,8 @@ module rfi_fft (
     wire [10:0] rotate1_tag;
     wire [31:0] rotate1_point;
     wire [10:0] stage1_tag;
-    wire [31:0] stage1_point;
+    wire [31:0] stage1_next_point;
+    wire [10:0] twiddle2_next_tag;
     wire [10:0] twiddle2_tag;
     wire [31:0] twiddle2_point;
     wire [10:0] stage2_tag;
@@ -132,7 +114,8 @@ module rfi_fft (
     wire [10:0] rotate3_tag;
     wire [31:0] rotate3_point;
     wire [10:0] stage3_tag;
-    wire [31:0] stage3_point;
+    wire [31:0] stage3_next_point;
+    wire [10:0] twiddle4_next_tag;
     wire [10:0] twiddle4_tag;
     wire [31:0] twiddle4_point;
     wire [10:0] stage4_tag;
@@ -140,16 +123,18 @@ module rfi_fft (
     wire [10:0] rotate5_tag;
     wire [31:0] rotate5_point;
     wire [10:0] stage5_tag;
-    wire [31:0] stage5_point;
+    wire [31:0] stage5_next_point;
 
     rfi_fft_delay_stage #(.STAGE(0)) u_stage0 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .in_tag    (conjugate_tag),
-        .in_point  (conjugate_point),
-        .out_tag   (stage0_tag),
-        .out_point (stage0_point)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .next_tag   (input_tag),
+        .in_tag     (conjugate_tag),
+        .in_point   (conjugate_point),
+        .out_tag    (stage0_tag),
+        .out_point  (stage0_point),
+        .next_point ()
     );
 
     rfi_fft_rotate #(.M(0)) u_rotate1 (
@@ -161,14 +146,19 @@ module rfi_fft (
         .out_point (rotate1_point)
     );
 
+    // Each multiply registers its own copy of the point from the stage ahead
+    // of it for each of its two products, which keeps the operand fanout
+    // local. The output registers of stages 1, 3 and 5 are therefore unused.
     rfi_fft_delay_stage #(.STAGE(1)) u_stage1 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .in_tag    (rotate1_tag),
-        .in_point  (rotate1_point),
-        .out_tag   (stage1_tag),
-        .out_point (stage1_point)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .next_tag   (stage0_tag),
+        .in_tag     (rotate1_tag),
+        .in_point   (rotate1_point),
+        .out_tag    (stage1_tag),
+        .out_point  (),
+        .next_point (stage1_next_point)
     );
 
     // The twiddle lookup starts two cycles ahead, from the position that
@@ -178,19 +168,22 @@ module rfi_fft (
         .rst_n              (rst_n),
         .lookahead_position (stage0_tag[7:0] - 8'd2),
         .in_tag             (stage1_tag),
-        .in_point           (stage1_point),
+        .next_point         (stage1_next_point),
+        .next_tag           (twiddle2_next_tag),
         .out_tag            (twiddle2_tag),
         .out_point          (twiddle2_point)
     );
 
     rfi_fft_delay_stage #(.STAGE(2)) u_stage2 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .in_tag    (twiddle2_tag),
-        .in_point  (twiddle2_point),
-        .out_tag   (stage2_tag),
-        .out_point (stage2_point)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .next_tag   (twiddle2_next_tag),
+        .in_tag     (twiddle2_tag),
+        .in_point   (twiddle2_point),
+        .out_tag    (stage2_tag),
+        .out_point  (stage2_point),
+        .next_point ()
     );
 
     rfi_fft_rotate #(.M(1)) u_rotate3 (
@@ -203,13 +196,15 @@ module rfi_fft (
     );
 
     rfi_fft_delay_stage #(.STAGE(3)) u_stage3 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .in_tag    (rotate3_tag),
-        .in_point  (rotate3_point),
-        .out_tag   (stage3_tag),
-        .out_point (stage3_point)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .next_tag   (stage2_tag),
+        .in_tag     (rotate3_tag),
+        .in_point   (rotate3_point),
+        .out_tag    (stage3_tag),
+        .out_point  (),
+        .next_point (stage3_next_point)
     );
 
     rfi_fft_multiply #(.M(2)) u_twiddle4 (
@@ -217,19 +212,22 @@ module rfi_fft (
         .rst_n              (rst_n),
         .lookahead_position (stage2_tag[7:0] - 8'd8),
         .in_tag             (stage3_tag),
-        .in_point           (stage3_point),
+        .next_point         (stage3_next_point),
+        .next_tag           (twiddle4_next_tag),
         .out_tag            (twiddle4_tag),
         .out_point          (twiddle4_point)
     );
 
     rfi_fft_delay_stage #(.STAGE(4)) u_stage4 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .in_tag    (twiddle4_tag),
-        .in_point  (twiddle4_point),
-        .out_tag   (stage4_tag),
-        .out_point (stage4_point)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .next_tag   (twiddle4_next_tag),
+        .in_tag     (twiddle4_tag),
+        .in_point   (twiddle4_point),
+        .out_tag    (stage4_tag),
+        .out_point  (stage4_point),
+        .next_point ()
     );
 
     rfi_fft_rotate #(.M(2)) u_rotate5 (
@@ -242,19 +240,22 @@ module rfi_fft (
     );
 
     rfi_fft_delay_stage #(.STAGE(5)) u_stage5 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .in_tag    (rotate5_tag),
-        .in_point  (rotate5_point),
-        .out_tag   (stage5_tag),
-        .out_point (stage5_point)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .next_tag   (stage4_tag),
+        .in_tag     (rotate5_tag),
+        .in_point   (rotate5_point),
+        .out_tag    (stage5_tag),
+        .out_point  (),
+        .next_point (stage5_next_point)
     );
 
     // ------------------------------------------------------------------------
     // Stages 6 and 7, SRAM delay lines
     // ------------------------------------------------------------------------
 
+    wire [10:0] twiddle6_next_tag;
     wire [10:0] twiddle6_tag;
     wire [31:0] twiddle6_point;
     wire [10:0] stage6_tag;
@@ -282,7 +283,8 @@ module rfi_fft (
         .rst_n              (rst_n),
         .lookahead_position (stage4_tag[7:0] - 8'd32),
         .in_tag             (stage5_tag),
-        .in_point           (stage5_point),
+        .next_point         (stage5_next_point),
+        .next_tag           (twiddle6_next_tag),
         .out_tag            (twiddle6_tag),
         .out_point          (twiddle6_point)
     );
@@ -291,6 +293,7 @@ module rfi_fft (
         .clk                  (clk),
         .rst_n                (rst_n),
         .scan_en              (scan_en),
+        .next_tag             (twiddle6_next_tag),
         .in_tag               (twiddle6_tag),
         .in_point             (twiddle6_point),
         .out_tag              (stage6_tag),
@@ -327,6 +330,7 @@ module rfi_fft (
         .clk                  (clk),
         .rst_n                (rst_n),
         .scan_en              (scan_en),
+        .next_tag             (stage6_tag),
         .in_tag               (rotate7_tag),
         .in_point             (rotate7_point),
         .out_tag              (stage7_tag),

@@ -2,6 +2,9 @@
 // rfi_fft_add.v  butterfly adder, halving or saturating
 // ============================================================================
 
+// Kept as a module so that synthesis maps each adder for speed on its own,
+// instead of trading it for area against deeper logic elsewhere
+(* keep_hierarchy *)
 module rfi_fft_add #(
     parameter SUBTRACT = 0
 ) (
@@ -16,8 +19,8 @@ module rfi_fft_add #(
     wire [1:0]  low;
     wire [16:0] full;
 
-    // Halving rounds halves to even: a result ending in binary 11 is
-    // raised by 2, which the two low bits decide ahead of the carry chain
+    // Halving rounds halves to even. A sum ending in binary 11 is raised by 2
+    // before the shift, and the two low bits decide this ahead of the carry.
     wire        round_up = forward & low[1] & low[0];
     wire [16:0] round    = {15'd0, round_up, 1'b0};
 

@@ -7,18 +7,35 @@ module rfi_fft_butterfly #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire [10:0] next_tag,
     input  wire [10:0] in_tag,
     input  wire [31:0] in_point,
     input  wire [31:0] held_point,
     output wire [31:0] store_point,
     output reg  [10:0] out_tag,
-    output reg  [31:0] out_point
+    output reg  [31:0] out_point,
+    output wire [31:0] next_point
 );
 
     localparam [7:0] DELAY = 8'd1 << STAGE;
 
-    wire forward = ~in_tag[9];
-    wire second  = in_tag[STAGE];
+    // Controls of the next point, registered here so that the tag register
+    // does not drive every adder. Both are the inverse of the tag bit they
+    // follow, which also keeps synthesis from merging them into it.
+    reg forward;
+    reg first;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forward <= 1'b1;
+            first   <= 1'b1;
+        end else begin
+            forward <= ~next_tag[9];
+            first   <= ~next_tag[STAGE];
+        end
+    end
+
+    wire second = ~first;
 
     // Sum and difference
     wire [15:0] sum_re;
@@ -59,6 +76,8 @@ module rfi_fft_butterfly #(
 
     wire [31:0] result = second ? {sum_re, sum_im} : held_point;
 
+    assign next_point = result;
+
     // Output register
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -67,6 +86,16 @@ module rfi_fft_butterfly #(
         end else begin
             out_tag   <= {in_tag[10:8], in_tag[7:0] - DELAY};
             out_point <= result;
+        end
+    end
+
+    // The registered controls and held points rely on the contexts taking
+    // turns, so a valid point is always followed by one of the other context
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!in_tag[10] || (next_tag[9] != in_tag[9]));
+            assert (forward == ~in_tag[9]);
+            assert (second == in_tag[STAGE]);
         end
     end
 

@@ -8,10 +8,12 @@ module rfi_fft_delay_stage #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
+    input  wire [10:0] next_tag,
     input  wire [10:0] in_tag,
     input  wire [31:0] in_point,
     output wire [10:0] out_tag,
-    output wire [31:0] out_point
+    output wire [31:0] out_point,
+    output wire [31:0] next_point
 );
 
     localparam DEPTH = 1 << STAGE;
@@ -23,25 +25,27 @@ module rfi_fft_delay_stage #(
     wire [31:0] held_inverse;
     reg  [31:0] held_point;
 
-    // The contexts alternate every cycle, so the next point belongs to the
-    // other context, whose line does not move now. Its tail is registered
-    // here to keep the context select out of the butterfly path.
+    // The next point belongs to the other context, whose line does not move
+    // in this cycle, so its tail is registered here to keep the context
+    // select out of the butterfly path
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             held_point <= 32'd0;
         else
-            held_point <= in_tag[9] ? held_forward : held_inverse;
+            held_point <= next_tag[9] ? held_inverse : held_forward;
     end
 
     rfi_fft_butterfly #(.STAGE(STAGE)) u_butterfly (
         .clk         (clk),
         .rst_n       (rst_n),
+        .next_tag    (next_tag),
         .in_tag      (in_tag),
         .in_point    (in_point),
         .held_point  (held_point),
         .store_point (store_point),
         .out_tag     (out_tag),
-        .out_point   (out_point)
+        .out_point   (out_point),
+        .next_point  (next_point)
     );
 
     // One delay line per context

@@ -8,6 +8,7 @@ module rfi_fft_memory_stage #(
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
+    input  wire [10:0] next_tag,
     input  wire [10:0] in_tag,
     input  wire [31:0] in_point,
     output wire [10:0] out_tag,
@@ -27,17 +28,29 @@ module rfi_fft_memory_stage #(
     wire [31:0] store_point;
     wire [31:0] held_forward;
     wire [31:0] held_inverse;
-    wire [31:0] held_point = inverse ? held_inverse : held_forward;
+    reg  [31:0] held_point;
+
+    // The head that the next point will find is registered to keep the
+    // context select out of the butterfly path. A returning read can still
+    // load that head in this cycle, so the queue's next head is taken.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            held_point <= 32'd0;
+        else
+            held_point <= next_tag[9] ? held_inverse : held_forward;
+    end
 
     rfi_fft_butterfly #(.STAGE(STAGE)) u_butterfly (
         .clk         (clk),
         .rst_n       (rst_n),
+        .next_tag    (next_tag),
         .in_tag      (in_tag),
         .in_point    (in_point),
         .held_point  (held_point),
         .store_point (store_point),
         .out_tag     (out_tag),
-        .out_point   (out_point)
+        .out_point   (out_point),
+        .next_point  ()
     );
 
     // Circular buffer, one region per context
@@ -47,8 +60,8 @@ module rfi_fft_memory_stage #(
 
     wire [STAGE-1:0] write_index = in_tag[STAGE-1:0];
     wire [STAGE-1:0] read_index  = write_index + LEAD;
-    wire [6:0]       write_word  = write_index;
-    wire [6:0]       read_word   = read_index;
+    wire [6:0]       write_word  = 7'(write_index);
+    wire [6:0]       read_word   = 7'(read_index);
 
     assign memory_write         = push;
     assign memory_write_address = {inverse, write_word};
@@ -81,7 +94,7 @@ module rfi_fft_memory_stage #(
         .load       (load_forward),
         .load_point (memory_read_data),
         .pop        (push_forward),
-        .head       (held_forward)
+        .head_next  (held_forward)
     );
 
     rfi_fft_prefetch u_prefetch_inverse (
@@ -91,7 +104,7 @@ module rfi_fft_memory_stage #(
         .load       (load_inverse),
         .load_point (memory_read_data),
         .pop        (push_inverse),
-        .head       (held_inverse)
+        .head_next  (held_inverse)
     );
 
 endmodule

@@ -9,7 +9,7 @@ module rfi_fft_prefetch (
     input  wire        load,
     input  wire [31:0] load_point,
     input  wire        pop,
-    output wire [31:0] head
+    output wire [31:0] head_next
 );
 
     // Reset leaves the queue full, standing for the two words that the
@@ -63,7 +63,8 @@ module rfi_fft_prefetch (
             second <= load_point;
     end
 
-    assign head = first;
+    // The head as it will stand in the next cycle
+    assign head_next = first_load ? first_next : first;
 
     // A push must find its word here, and a returning read must find room
     always @(posedge clk) begin

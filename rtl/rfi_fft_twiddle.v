@@ -1,15 +1,18 @@
 // ============================================================================
-// rfi_fft_twiddle.v  twiddle lookup, Booth-recoded, two cycles
+// rfi_fft_twiddle.v  twiddle lookup, Booth-recoded
 // ============================================================================
 
+// Kept as a module so that the table lookup, the deepest logic of the
+// multiply, does not set the delay to which synthesis relaxes its final adder
+(* keep_hierarchy *)
 module rfi_fft_twiddle #(
     parameter M = 1
 ) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire [7:0]  position,
-    output reg  [23:0] real_digits,
-    output reg  [23:0] imag_digits
+    output wire [23:0] real_digits,
+    output wire [23:0] imag_digits
 );
 
     // Exponent e = r2[select] * low with r2 = (0, 2, 1, 3)
@@ -29,6 +32,7 @@ module rfi_fft_twiddle #(
     wire [6:0] fraction   = {1'b0, angle[5:0]};
     wire [6:0] complement = 7'd64 - fraction;
 
+    // Quarter-wave symmetry
     reg  [6:0] real_index;
     reg  [6:0] imag_index;
     reg        real_flip;
@@ -82,15 +86,9 @@ module rfi_fft_twiddle #(
         .negative (imag_negative)
     );
 
-    // Negating every digit negates the factor
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            real_digits <= 24'd0;
-            imag_digits <= 24'd0;
-        end else begin
-            real_digits <= {real_negative ^ {8{real_flip}}, real_two, real_one};
-            imag_digits <= {imag_negative ^ {8{imag_flip}}, imag_two, imag_one};
-        end
-    end
+    // Negating every digit negates the factor. Each product registers its
+    // own copy of the digits.
+    assign real_digits = {real_negative ^ {8{real_flip}}, real_two, real_one};
+    assign imag_digits = {imag_negative ^ {8{imag_flip}}, imag_two, imag_one};
 
 endmodule

@@ -466,11 +466,10 @@ module rfi_input (
 
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(transfer && entry_count == 2'd2)) else $error("rfi_input: input buffer overrun");
-            assert (!(queue_push && queue_count == 2'd2)) else $error("rfi_input: line queue overflow");
-            assert (!(write_now && offset == 7'd127 && gap == 2'd3)) else $error("rfi_input: hop count overflow");
-            assert (!(transfer && line_begin && tile_first) || cfg_tile_len == 3'd3 || cfg_tile_len == 3'd4)
-                else $error("rfi_input: TILE_LEN out of range");
+            assert (!(transfer && entry_count == 2'd2));
+            assert (!(queue_push && queue_count == 2'd2));
+            assert (!(write_now && offset == 7'd127 && gap == 2'd3));
+            assert (!(transfer && line_begin && tile_first) || cfg_tile_len == 3'd3 || cfg_tile_len == 3'd4);
         end
     end
 

@@ -12,33 +12,48 @@ module rfi_input_scale #(
     output reg  signed [31-SHIFT:0] scaled
 );
 
-    localparam signed [32:0] ROUND = 33'sd1 <<< (SHIFT - 1);
+    localparam [32:0] ROUND = 33'd1 << (SHIFT - 1);
 
     // ------------------------------------------------------------------------
-    // Stage 1: one partial product per weight nibble
+    // Stage 1: partial products in carry-save form
     // ------------------------------------------------------------------------
 
-    // Byte-wide partial products missed the period at the slow corner
-    reg  signed [20:0] partial0;
-    reg  signed [20:0] partial1;
-    reg  signed [20:0] partial2;
-    reg  signed [20:0] partial3;
-    wire signed [4:0]  nibble0 = {1'b0, weight[3:0]};
-    wire signed [4:0]  nibble1 = {1'b0, weight[7:4]};
-    wire signed [4:0]  nibble2 = {1'b0, weight[11:8]};
-    wire signed [4:0]  nibble3 = {1'b0, weight[15:12]};
+    // One sign-extended row per weight bit. The product fits in 33 bits, so
+    // the rows and the tree may wrap.
+    wire [32:0] sample_wide = {{17{sample[15]}}, sample};
+    wire [32:0] rows [0:43];
+
+    genvar j;
+    generate
+        for (j = 0; j < 16; j = j + 1) begin : partial
+            assign rows[j] = (sample_wide << j) & {33{weight[j]}};
+        end
+    endgenerate
+
+    // Compressor k takes rows 3k to 3k+2 and appends two rows, which reduces
+    // the 16 rows to two in six levels
+    genvar k;
+    generate
+        for (k = 0; k < 14; k = k + 1) begin : tree
+            wire [32:0] x = rows[3*k];
+            wire [32:0] y = rows[3*k+1];
+            wire [32:0] z = rows[3*k+2];
+
+            assign rows[16+2*k] = x ^ y ^ z;
+            assign rows[17+2*k] = {(x[31:0] & y[31:0]) | (x[31:0] & z[31:0]) | (y[31:0] & z[31:0]), 1'b0};
+        end
+    endgenerate
+
+    reg [32:0] sum;
+    reg [32:0] carry;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            partial0 <= 21'sd0;
-            partial1 <= 21'sd0;
-            partial2 <= 21'sd0;
-            partial3 <= 21'sd0;
+            sum   <= 33'd0;
+            carry <= 33'd0;
         end else begin
-            partial0 <= sample * nibble0;
-            partial1 <= sample * nibble1;
-            partial2 <= sample * nibble2;
-            partial3 <= sample * nibble3;
+            sum   <= rows[42];
+            carry <= rows[43];
         end
     end
 
@@ -46,7 +61,7 @@ module rfi_input_scale #(
     // Stage 2: sum and round
     // ------------------------------------------------------------------------
 
-    wire signed [32:0] product = partial0 + (partial1 <<< 4) + (partial2 <<< 8) + (partial3 <<< 12) + ROUND;
+    wire [32:0] product = sum + carry + ROUND;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)

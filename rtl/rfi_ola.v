@@ -294,15 +294,23 @@ module rfi_ola #(
             weighted_re <= weighted;
     end
 
+    wire [15:0] merged_re;
+    wire [15:0] merged_im;
+
     rfi_ola_saturate u_sum_re_sat (
-        .value  ({{5{weighted_re[15]}}, weighted_re} + (merge5 ? {{5{overlap_word[31]}}, overlap_word[31:16]} : 21'd0)),
-        .result (sum_re)
+        .value  ({{5{weighted_re[15]}}, weighted_re} + {{5{overlap_word[31]}}, overlap_word[31:16]}),
+        .result (merged_re)
     );
 
     rfi_ola_saturate u_sum_im_sat (
-        .value  ({{5{weighted_im[15]}}, weighted_im} + (merge5 ? {{5{overlap_word[15]}}, overlap_word[15:0]} : 21'd0)),
-        .result (sum_im)
+        .value  ({{5{weighted_im[15]}}, weighted_im} + {{5{overlap_word[15]}}, overlap_word[15:0]}),
+        .result (merged_im)
     );
+
+    // The merge select comes after the adders to keep its fanout off the
+    // carry path
+    assign sum_re = merge5 ? merged_re : weighted_re;
+    assign sum_im = merge5 ? merged_im : weighted_im;
 
     // ========================================================================
     // Memory
@@ -479,13 +487,13 @@ module rfi_ola #(
 
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(arrive && valid1)) else $error("rfi_ola: results in consecutive cycles");
-            assert (!(line_push && drain_lines == 2'd2 && !drain_end)) else $error("rfi_ola: line queue overflow");
-            assert (!(line_push && result_lines == 2'd2 && !result_end)) else $error("rfi_ola: line queue overflow");
-            assert (!inv_valid || result_lines != 2'd0) else $error("rfi_ola: result before its line was pushed");
-            assert (!(flush_push && drain_lines == 2'd0)) else $error("rfi_ola: flush with no line");
-            assert (held <= 9'd256) else $error("rfi_ola: overlap-add memory overrun");
-            assert (!(pending[2] && skid_valid && !out_load)) else $error("rfi_ola: output skid overrun");
+            assert (!(arrive && valid1));
+            assert (!(line_push && drain_lines == 2'd2 && !drain_end));
+            assert (!(line_push && result_lines == 2'd2 && !result_end));
+            assert (!inv_valid || result_lines != 2'd0);
+            assert (!(flush_push && drain_lines == 2'd0));
+            assert (held <= 9'd256);
+            assert (!(pending[2] && skid_valid && !out_load));
         end
     end
 

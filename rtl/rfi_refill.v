@@ -129,15 +129,47 @@ module rfi_refill (
     reg        [14:0] own_q3;
     reg        [14:0] factor_prev;
     reg        [14:0] factor_next;
-    reg signed [23:0] sum_i;
-    reg signed [23:0] sum_q;
+    reg        [23:0] sum_i;
+    reg        [23:0] carry_i;
+    reg        [23:0] sum_q;
+    reg        [23:0] carry_q;
     wire              stage3_clk;
     wire              sum_q_clk;
     wire              factor_clk;
-    wire signed [23:0] weighted;
+    wire       [23:0] weighted_sum;
+    wire       [23:0] weighted_carry;
 
-    assign weighted = $signed(factor_prev) * $signed({1'b0, eff_w_prev}) +
-                      $signed(factor_next) * $signed({1'b0, eff_w_next});
+    // The products stay in carry-save form until the rounding adder. There
+    // is one sign-extended row per weight bit, and the sum fits in 24 bits,
+    // so the rows and the tree may wrap.
+    wire [23:0] prev_wide = {{9{factor_prev[14]}}, factor_prev};
+    wire [23:0] next_wide = {{9{factor_next[14]}}, factor_next};
+    wire [23:0] rows [0:43];
+
+    genvar j;
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : partial
+            assign rows[j]   = (prev_wide << j) & {24{eff_w_prev[j]}};
+            assign rows[j+8] = (next_wide << j) & {24{eff_w_next[j]}};
+        end
+    endgenerate
+
+    // Compressor k takes rows 3k to 3k+2 and appends two rows, which reduces
+    // the 16 rows to two in six levels
+    genvar k;
+    generate
+        for (k = 0; k < 14; k = k + 1) begin : tree
+            wire [23:0] x = rows[3*k];
+            wire [23:0] y = rows[3*k+1];
+            wire [23:0] z = rows[3*k+2];
+
+            assign rows[16+2*k] = x ^ y ^ z;
+            assign rows[17+2*k] = {(x[22:0] & y[22:0]) | (x[22:0] & z[22:0]) | (y[22:0] & z[22:0]), 1'b0};
+        end
+    endgenerate
+
+    assign weighted_sum   = rows[42];
+    assign weighted_carry = rows[43];
 
     rfi_clock_gate u_factor_gate (
         .clk     (clk),
@@ -180,11 +212,13 @@ module rfi_refill (
             own_i3    <= 15'd0;
             own_q3    <= 15'd0;
             sum_i     <= 24'd0;
+            carry_i   <= 24'd0;
         end else begin
             keep_own3 <= keep_own2;
             own_i3    <= own_i1;
             own_q3    <= own_q1;
-            sum_i     <= weighted;
+            sum_i     <= weighted_sum;
+            carry_i   <= weighted_carry;
         end
     end
 
@@ -196,26 +230,29 @@ module rfi_refill (
     );
 
     always @(posedge sum_q_clk or negedge rst_n) begin
-        if (!rst_n)
-            sum_q <= 24'd0;
-        else
-            sum_q <= weighted;
+        if (!rst_n) begin
+            sum_q   <= 24'd0;
+            carry_q <= 24'd0;
+        end else begin
+            sum_q   <= weighted_sum;
+            carry_q <= weighted_carry;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Stage 4: round, saturate, select
     // ------------------------------------------------------------------------
 
-    wire signed [23:0] round_sum_i;
-    wire signed [23:0] round_sum_q;
+    wire        [23:0] round_sum_i;
+    wire        [23:0] round_sum_q;
     wire signed [16:0] round_i;
     wire signed [16:0] round_q;
     wire        [15:0] fill_i;
     wire        [15:0] fill_q;
     wire               out_clk;
 
-    assign round_sum_i = sum_i + 24'sd64;
-    assign round_sum_q = sum_q + 24'sd64;
+    assign round_sum_i = sum_i + carry_i + 24'd64;
+    assign round_sum_q = sum_q + carry_q + 24'd64;
     assign round_i     = round_sum_i[23:7];
     assign round_q     = round_sum_q[23:7];
 
@@ -253,8 +290,8 @@ module rfi_refill (
     // Inverse points reach the engine on phase 1 only
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!out_valid || phase) else $error("rfi_refill: point outside phase 1");
-            assert (!(cell_valid && valid1)) else $error("rfi_refill: cells in consecutive cycles");
+            assert (!out_valid || phase);
+            assert (!(cell_valid && valid1));
         end
     end
 

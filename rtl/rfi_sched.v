@@ -401,10 +401,8 @@ module rfi_sched (
     // Label queue bounds
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(fwd_frame_start && (label_write - label_read == 3'd4) && !label_pop))
-                else $error("rfi_sched: label queue overflow");
-            assert (!(label_pop && (label_write == label_read)))
-                else $error("rfi_sched: engine result without a label");
+            assert (!(fwd_frame_start && (label_write - label_read == 3'd4) && !label_pop));
+            assert (!(label_pop && (label_write == label_read)));
         end
     end
 

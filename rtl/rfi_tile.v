@@ -339,8 +339,8 @@ module rfi_tile (
     // Writes on phase 0, reads on phase 1
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!write_go || !phase) else $error("rfi_tile: write outside phase 0");
-            assert (!rd_valid || phase) else $error("rfi_tile: read outside phase 1");
+            assert (!write_go || !phase);
+            assert (!rd_valid || phase);
         end
     end
 
