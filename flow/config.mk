@@ -122,8 +122,9 @@ export PROJECT_SDC            = $(SDC_FILE)
 # Routing and fill
 # ------------------------------------------------------------------------------
 
+# Filler cells go in after detailed routing, since the router's antenna
+# repair needs free sites for its diodes. No decap cells.
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/before_detail_route.tcl
 
 # Metal fill on Metal1 to TopMetal1 (flow/fill.json, given in flow.mk). The
 # top level owns TopMetal2.
