@@ -77,7 +77,7 @@
       "+test=tiles",
       "+test=errors",
       "+test=backpressure",
-      "+test=backpressure +seed=2",
+      "+test=saturation",
       "+test=gaps",
       "+test=config",
       "+test=reset_clk",

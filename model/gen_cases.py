@@ -82,15 +82,15 @@ class Case:
         self.stimulus = []
         self.configs = []
 
-    def echo(self, count):
-        return noise(self.generator, count, ECHO_RMS)
+    def echo(self, count, rms):
+        return noise(self.generator, count, rms)
 
-    def add_line(self, words, extra=None, length=None, tile_last=False):
+    def add_line(self, words, extra=None, length=None, tile_last=False, rms=ECHO_RMS):
         """Adds one line of echo, plus extra(count) when given."""
         self.registers.write_line(words)
         self.previous = make_descriptor(self.registers, self.previous, tile_last)
         count = HOP * (self.previous.frames + 1) if length is None else length
-        signal = self.echo(count)
+        signal = self.echo(count, rms)
         if extra is not None:
             signal = add(signal, extra(count))
         for i, value in enumerate(signal):
@@ -230,6 +230,35 @@ def case_resume():
     return case
 
 
+def case_saturation():
+    case = Case("saturation", 109)
+
+    # Steps of 0 hold every median at line 0's code, and only line 3 has
+    # masking enabled. Its neighbours carry a clipped tone in bin 73, whose
+    # refill at weights near 2.0 saturates at 16 bits, so that the inverse
+    # butterflies and negations of line 3's frame 0 saturate as well.
+    words = dict(k=0x00, step_m=0x00, step_s=0x00, w_prev=0xFF, w_next=0xFF, tile_len=3)
+    clipped = partial(tone, amplitude=1.0e6, cycles_per_sample=73 / 256, phase=math.pi / 2)
+    partner = partial(tone, amplitude=4000, cycles_per_sample=201 / 256, phase=0.3)
+
+    def masked(count):
+        # bin 73 above its median in hop 0 only, bin 201 below its median
+        return add(tone(count, 2000, 73 / 256, phase=1.0, stop=HOP),
+                   tone(count, 1500, 201 / 256, phase=-math.pi / 2))
+
+    # line: enable, echo level, extra
+    lines = (
+        (0, ECHO_RMS, partner),
+        (0, ECHO_RMS, None),
+        (0, ECHO_RMS, clipped),
+        (1, 300, masked),
+        (0, ECHO_RMS, clipped),
+    )
+    for n, (enable, rms, extra) in enumerate(lines):
+        case.add_line(config(enable=enable, **words), extra, tile_last=n == len(lines) - 1, rms=rms)
+    return case
+
+
 CASES = (
     case_clean,
     case_narrow,
@@ -239,6 +268,7 @@ CASES = (
     case_config,
     case_workload,
     case_resume,
+    case_saturation,
 )
 
 # ----------------------------------------------------------------------------
