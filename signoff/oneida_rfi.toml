@@ -2,7 +2,7 @@
 # oneida_rfi.toml - sign-off configuration of the base revision
 # ==============================================================================
 
-include = "signoff/oneida_rfi.limits.toml"
+include = ["signoff/oneida_rfi.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 patience = 4
 
@@ -14,6 +14,11 @@ stage   = "6_final"
 synth = "$results/1_2_yosys.v"
 odb   = "$results/$stage.odb"
 gds   = "$results/6_final.gds"
+
+# Outline fixed at RTL freeze from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 4590000
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
