@@ -30,7 +30,11 @@ Marker          Meaning
 ==============  =============================================================
 
 Every output line has exactly 128 (F + 1) samples, whatever the length of the
-input line was. Lines leave in the order in which they arrived. A line waits for
+input line was. While the block discards the tail of an over-long line, it
+accepts a sample in every cycle from sample L + 2 of that line up to its
+closing sample. After a short line, ``in_ready`` can stay low for up to about
+one line time while the padding is written. When output samples are waiting,
+the output port delivers one every 3 cycles. Lines leave in the order in which they arrived. A line waits for
 the closing sample of the next line before its output starts, except the last
 line of a tile, which does not wait. The latency bound is stated in
 ``plan.rst`` section 5.4.
