@@ -47,7 +47,17 @@ macro clock pin at every corner, with a skew of at most 0.6 ns. The top level
 balances its own branches to the neighbours against the measured insertion
 delay in the following table.
 
-PENDING
+================  ==============  ==============  ===========
+Corner            Earliest (ns)   Latest (ns)     Skew (ns)
+================  ==============  ==============  ===========
+slow, 1.08 V      2.292           3.055           0.762
+fast, 1.32 V      0.983           1.495           0.512
+================  ==============  ==============  ===========
+
+These are the figures of run R1 on the extracted wires, measured by
+``scripts/clock_tree.tcl`` over every register and macro clock pin. The slow
+corner is above both limits (``runs/04_signoff_r1.rst``), so the top level
+must not balance to these figures until the block is closed.
 
 ``reg_clk`` is asynchronous to ``clk``. Every crossing goes through a
 two-stage synchronizer, so no relation between the two clocks is assumed at
@@ -74,7 +84,16 @@ measured drop in the following table. The block's share of the static drop
 budget is 3% of the supply on each rail. The drop of the top level's own grid
 adds to it.
 
-PENDING
+======  =================  ==============  =============
+Net     Feed points        Drop (%)        Drop (mV)
+======  =================  ==============  =============
+VDD     408, 150 um pitch  0.19            2.3
+VSS     385, 150 um pitch  3.47            41.6
+======  =================  ==============  =============
+
+The points are written by ``scripts/feed_points.tcl`` into
+``signoff/feed_points.toml``. The VSS figure of run R1 is above the block's
+share.
 
 Inside the block, Metal1 rails carry the standard cells, horizontal Metal5
 straps cross the vertical Metal4 supply bars of every SRAM (at least one strap
