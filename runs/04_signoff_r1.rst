@@ -22,7 +22,10 @@ rounds of antenna repair, no antenna violation.
 ``signoff`` passed design, size, bench, coverage, mutants, gatesim, equiv,
 structure, crossings, placement, macros, grid, antenna, parasitics, corners,
 constrained, sdc, exceptions and power (152.2 mW, typical corner, workload).
-It failed these items::
+The verdict was SIGNOFF FAIL: 20 checks passed, and rtl, routing, ir, drc,
+lvs, slack, clocks, electrical and record failed. The kit's DRC ran 862 rules
+in 52 minutes and found only the TopVia1 spacing markers below. It failed
+these items::
 
     fail setup/func/slow_1p08V_125C: -2.9321 ns (at least 0),
          u_fft.u_twiddle4/u_real/y_digits[15]$_DFF_PN0_/Q to
@@ -33,6 +36,7 @@ It failed these items::
          u_detect.valid3$_DFF_PN0_/Q 525.1 fF (at most 300)
     fail shorts: 1 shorts: VDD to VSS on Metal5 at 61.480 211.835 um
     fail drop/VSS: 3.4681 % (at most 3), 41.6 mV at delaybuf_69_clk (1547.76, 661.11)
+    fail rule/TV1.b: 776 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um' at (61.06, 892.42)
 
 The worst setup path shows the cause. A register output and one gate each
 drive 0.3 to 0.4 pF, with slews of 2.4 and 3.7 ns, on nets that were short at

@@ -32,7 +32,7 @@ unless the row says otherwise. The design is **not signed off**.
 | Routing | no violation, open or short | 0 violations, 0 opens, 1 VDD-VSS short on Metal5 | no | `signoff` routing |
 | Antennas | none | none | yes | `signoff` antenna |
 | Static IR drop | 3% a rail | VDD 0.19%, VSS 3.47% (fed at the assumed TopMetal2 crossings) | no | `signoff` ir |
-| DRC, LVS | clean | DRC: 776 TopVia1 spacing (TV1.b) markers on the VDD straps, and one of the six extra-rule decks had not finished when R1 was recorded; LVS: the VDD-VSS short | no | `signoff` drc, lvs |
+| DRC, LVS | clean | DRC: 862 rules run, 776 TopVia1 spacing (TV1.b) markers on the VDD straps and no other; LVS: the VDD-VSS short | no | `signoff` drc, lvs |
 | Starting utilization | 52% | 52.44% | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | floorplan |
 | Spare cells | 2.5%, 80 um reach | 2.65%, 120.9 um (4 cells beyond 80 um) | no | `scripts/spare_reach.tcl` |
