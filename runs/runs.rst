@@ -12,20 +12,25 @@ global routes at global routing, the flow's extraction at the end) unless the
 stage is marked as sign-off. Hold is the worst hold slack over the corners.
 Area is the flow's design area, macros included.
 
-======  ========================  ==============  ========  =========  =========  ========  =====  ============
-Run     Stage reached             Commit (flow)   WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)
-======  ========================  ==============  ========  =========  =========  ========  =====  ============
-00      unit synthesis            5c8835e         (none)    (none)     (none)     (none)    (none) 0.80 cells
-P0      detailed placement        e8e04cc         -0.86     -23.45     (none)     (none)    (none) 2.27
-P1      detailed placement        e8e04cc         -0.23     -1.56      -0.68      (none)    (none) 2.27
-01-03   detailed route, final     9543dbe         -0.27     (none)     -0.29      0         0      2.42
-R1      detailed placement        9df8f36         0.00      0.00       (none)     (none)    (none) 2.46
-R1      tree and repair           9df8f36         0.00      0.00       (none)     (none)    (none) 2.58
-R1      global route              9df8f36         -0.78     -5.41      (none)     0         (none) 2.66
-R1      final                     9df8f36         -2.18     -46.75     (none)     0         0      2.67
-R1      sign-off                  1313655         -2.93     -112       -0.104     0         0      2.67
-======  ========================  ==============  ========  =========  =========  ========  =====  ============
+=====  =====================  =============  ========  ========  =========  ========  ======  ==========
+Run    Stage reached          Commit (flow)  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC     Area (mm2)
+=====  =====================  =============  ========  ========  =========  ========  ======  ==========
+00     unit synthesis         5c8835e        (none)    (none)    (none)     (none)    (none)  0.80 cells
+P0     detailed placement     e8e04cc        -0.86     -23.45    (none)     (none)    (none)  2.27
+P1     detailed placement     e8e04cc        -0.23     -1.56     -0.68      (none)    (none)  2.27
+01-03  detailed route, final  9543dbe        -0.27     (none)    -0.29      0         0       2.42
+04     final, extracted       9543dbe        -0.35     -1.27     -0.114     0         0       2.66
+05     final, repair margins  9df8f36 + wd   -0.27     -1.45     -0.135     0         0       2.68
+R1     detailed placement     9df8f36        0.00      0.00      (none)     (none)    (none)  2.46
+R1     tree and repair        9df8f36        0.00      0.00      (none)     (none)    (none)  2.58
+R1     global route           9df8f36        -0.78     -5.41     (none)     0         (none)  2.66
+R1     final                  9df8f36        -2.18     -46.75    (none)     0         0       2.67
+R1     sign-off               1313655        -2.93     -112      -0.104     0         0       2.67
+=====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
 flow of those records. Run R1 is the first build from a clean checkout of the
-frozen RTL and is the one that ``signoff`` judged.
+frozen RTL and is the one that ``signoff`` judged. Runs 04 and 05 read the
+routed databases of runs 03 and 05 with the flow's extraction, metal fill
+included. Run 05 ran the flow of 9df8f36 with the repair margins that
+followed it (wd: working copy), on the RTL of runs 01 to 03.
