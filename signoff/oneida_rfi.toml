@@ -15,11 +15,6 @@ synth = "$results/1_2_yosys.v"
 odb   = "$results/$stage.odb"
 gds   = "$results/6_final.gds"
 
-# Outline fixed at RTL freeze from 52% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 4590000
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
