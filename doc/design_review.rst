@@ -66,3 +66,21 @@ DR12   serious   A tile edge between F = 3 and F = 4 makes      A neighbour outs
 DR13   moderate  A reset in mid-line, or a short line, shifts   Short lines are padded, long lines cut, and     ``errors``, ``reset_clk`` with case
                  the framing of every later line.               framing restarts at the next line (3.2).       ``resume``
 =====  ========  =============================================  ==============================================  ==========================================
+
+4. Third round
+==============
+
+A reading of the statistics rule against clean noise found the fault in the
+following table. The fix is in the specification (4.5), the reference model and
+the detect stage of the RTL.
+
+=====  ========  =============================================  ==============================================  ==========================================
+Id     Severity  Failing case                                   Fix                                             Covered by
+=====  ========  =============================================  ==============================================  ==========================================
+DR14   serious   Clean noise from an epoch start, reset values  The spread starts at 4096, the median steps     Case ``warmup`` and run ``warmup``: 24
+                 with masking on. The spread starts at 0 and    fall from 8192 to 1024 over a warm-up of 16     lines of clean noise from a tile start, no
+                 grows by 8 a line against a noise spread of    lines, and masking starts at line 16 (4.5).     cell masked
+                 about 2,250, so about 500 of the 1,024 cells
+                 of every line from line 2 on are masked and
+                 refilled.
+=====  ========  =============================================  ==============================================  ==========================================

@@ -110,7 +110,7 @@ Field                Source
 F                    ``TILE_LEN`` at the first line of a tile, else the tile's
 enable               CTRL bit 0
 epoch start          first line of a tile, or a restart pending in CTRL bit 1
-line index           0 at an epoch start, then counting, held at 3
+line index           0 at an epoch start, then counting, held at 16
 k, step_m, step_s    THRESH_K
 w_prev, w_next       WEIGHTS
 tile first           first line of a tile
@@ -190,17 +190,37 @@ The code is monotonic in P and about 2048 (log2 P + 1).
 -----------------------
 
 Each frame position j of each bin b has a median m and a spread s, 16 bits
-each, held in statistics memory j at address b. For the cell's code c, with the
-old m and s:
+each, held in statistics memory j at address b. The line index n of the
+line's descriptor counts the lines of the statistics epoch. For the cell's
+code c, with the old m and s:
 
-* mask = enable and (line index >= 2) and ``c > m + ((k * s) >> 4)``, compared
-  without overflow. k is unsigned 4.4.
-* at an epoch start (line index 0): m' = c and s' = 0.
-* otherwise: m' = m + step_m (at most 65535) when c > m, m - step_m (at least 0)
-  when c < m, else m. With d = abs(c - m), s' = s + step_s (at most 65535) when
-  d > s, s - step_s (at least 0) when d < s, else s.
+* mask = enable and (n >= 16) and ``c > m + ((k * s) >> 4)``, compared without
+  overflow. k is unsigned 4.4.
+* at an epoch start (n = 0): m' = c and s' = 4096.
+* otherwise: m' = m + u (at most 65535) when c > m, m - u (at least 0) when
+  c < m, else m. The median step u is ``8192 >> floor(log2 n)`` for n = 1 to
+  15, which gives 8192 at line 1, 4096 from line 2, 2048 from line 4 and 1024
+  from line 8, and u is step_m from line 16 on. With d = abs(c - m),
+  s' = s + step_s (at most 65535) when d > s, s - step_s (at least 0) when
+  d < s, else s.
 
-The first two lines of an epoch are never masked (warm-up).
+The first 16 lines of an epoch (W = 16) are its warm-up and are never masked,
+so an epoch of 16 lines or fewer passes unmasked. At the register reset values
+with masking enabled, no cell of the testbench's clean-noise cases is masked
+after the warm-up, and the reference model masks fewer than 5 in a million
+clean cells in lines 16 to 300 of an epoch.
+
+A median started from one code can lie many octaves from the true one, because
+the log power of a noise cell varies widely, and the falling steps bring 99% of
+the medians within two octaves by the end of the warm-up. The spread starts at
+two octaves, about 1.8 times the median absolute deviation of the clean-noise
+code (about 2,250), so that at the default k of 3.0 the threshold clears clean
+noise while the median settles.
+
+At the default step_s the spread then falls toward that deviation by about 3
+code units a line. In an epoch longer than about 300 lines, clean cells begin
+to exceed the threshold at k = 3.0, up to about one in a thousand once the
+spread has settled. A k of 4.0 keeps clean noise below one in a million.
 
 4.6 Refill
 ----------
@@ -230,7 +250,7 @@ Output sample 128 j + n of the line, for 0 < j < F and n < 128, is
 ``y_(F-1)[n + 128]``.
 
 A line with no masked cell is reconstructed with an error of about 25 LSB rms
-and at most about 110 LSB, set by the rounding of the tile word and independent
+and at most about 125 LSB, set by the rounding of the tile word and independent
 of the input level. The reference model prints the largest error of each case.
 
 5. Schedule

@@ -175,6 +175,10 @@ def power_code(value):
     return (exponent + 1) * 2048 + mantissa
 
 
+WARM_UP_LINES = 16
+SPREAD_START  = 4096
+
+
 def step_toward(value, target, step):
     if target > value:
         return min(value + step, 65535)
@@ -183,16 +187,23 @@ def step_toward(value, target, step):
     return value
 
 
+def median_step(descriptor):
+    # 8192 at line 1, halved at lines 2, 4 and 8
+    if descriptor.line_index < WARM_UP_LINES:
+        return 8192 >> (descriptor.line_index.bit_length() - 1)
+    return descriptor.step_m
+
+
 def update_statistics(median, spread, code, descriptor):
     if descriptor.line_index == 0:
-        return code, 0
-    new_median = step_toward(median, code, descriptor.step_m)
+        return code, SPREAD_START
+    new_median = step_toward(median, code, median_step(descriptor))
     new_spread = step_toward(spread, abs(code - median), descriptor.step_s)
     return new_median, new_spread
 
 
 def is_masked(median, spread, code, descriptor):
-    if not descriptor.enable or descriptor.line_index < 2:
+    if not descriptor.enable or descriptor.line_index < WARM_UP_LINES:
         return False
     return code > median + ((descriptor.k * spread) >> 4)
 
@@ -297,7 +308,7 @@ def make_descriptor(registers, previous, tile_last):
     tile_first = previous is None or previous.tile_last
     frames = registers.tile_len if tile_first else previous.frames
     epoch_start = tile_first or bool(registers.ctrl & 2)
-    line_index = 0 if epoch_start else min(previous.line_index + 1, 3)
+    line_index = 0 if epoch_start else min(previous.line_index + 1, WARM_UP_LINES)
     return Descriptor(
         frames=frames,
         enable=bool(registers.ctrl & 1),
