@@ -188,6 +188,7 @@ module oneida_rfi (
     wire [1:0]  label_frame;
     wire        label_mask_on;
     wire        label_epoch;
+    wire [3:0]  label_warm;
     wire [7:0]  label_k;
     wire [7:0]  label_step_m;
     wire [7:0]  label_step_s;
@@ -237,6 +238,7 @@ module oneida_rfi (
         .label_frame     (label_frame),
         .label_mask_on   (label_mask_on),
         .label_epoch     (label_epoch),
+        .label_warm      (label_warm),
         .label_k         (label_k),
         .label_step_m    (label_step_m),
         .label_step_s    (label_step_s),
@@ -285,6 +287,7 @@ module oneida_rfi (
         .label_frame   (label_frame),
         .label_mask_on (label_mask_on),
         .label_epoch   (label_epoch),
+        .label_warm    (label_warm),
         .label_k       (label_k),
         .label_step_m  (label_step_m),
         .label_step_s  (label_step_s),

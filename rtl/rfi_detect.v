@@ -17,6 +17,7 @@ module rfi_detect (
     input  wire [1:0]  label_frame,
     input  wire        label_mask_on,
     input  wire        label_epoch,
+    input  wire [3:0]  label_warm,
     input  wire [7:0]  label_k,
     input  wire [7:0]  label_step_m,
     input  wire [7:0]  label_step_s,
@@ -77,6 +78,7 @@ module rfi_detect (
     reg [1:0]  frame0;
     reg        mask_on0;
     reg        epoch0;
+    reg [3:0]  warm0;
     reg [7:0]  k0;
     reg [7:0]  step_m0;
     reg [7:0]  step_s0;
@@ -115,6 +117,7 @@ module rfi_detect (
             frame0   <= 2'd0;
             mask_on0 <= 1'b0;
             epoch0   <= 1'b0;
+            warm0    <= 4'd0;
             k0       <= 8'd0;
             step_m0  <= 8'd0;
             step_s0  <= 8'd0;
@@ -128,6 +131,7 @@ module rfi_detect (
             frame0   <= label_frame;
             mask_on0 <= label_mask_on;
             epoch0   <= label_epoch;
+            warm0    <= label_warm;
             k0       <= label_k;
             step_m0  <= label_step_m;
             step_s0  <= label_step_s;
@@ -181,6 +185,7 @@ module rfi_detect (
     reg [1:0]  frame1;
     reg        mask_on1;
     reg        epoch1;
+    reg [3:0]  warm1;
     reg [7:0]  k1;
     reg [7:0]  step_m1;
     reg [7:0]  step_s1;
@@ -210,6 +215,7 @@ module rfi_detect (
             frame1   <= 2'd0;
             mask_on1 <= 1'b0;
             epoch1   <= 1'b0;
+            warm1    <= 4'd0;
             k1       <= 8'd0;
             step_m1  <= 8'd0;
             step_s1  <= 8'd0;
@@ -222,6 +228,7 @@ module rfi_detect (
             frame1   <= frame0;
             mask_on1 <= mask_on0;
             epoch1   <= epoch0;
+            warm1    <= warm0;
             k1       <= k0;
             step_m1  <= step_m0;
             step_s1  <= step_s0;
@@ -241,6 +248,7 @@ module rfi_detect (
     reg [1:0]  frame2;
     reg        mask_on2;
     reg        epoch2;
+    reg [3:0]  warm2;
     reg [7:0]  k2;
     reg [7:0]  step_m2;
     reg [7:0]  step_s2;
@@ -276,6 +284,7 @@ module rfi_detect (
             frame2   <= 2'd0;
             mask_on2 <= 1'b0;
             epoch2   <= 1'b0;
+            warm2    <= 4'd0;
             k2       <= 8'd0;
             step_m2  <= 8'd0;
             step_s2  <= 8'd0;
@@ -288,6 +297,7 @@ module rfi_detect (
             frame2   <= frame1;
             mask_on2 <= mask_on1;
             epoch2   <= epoch1;
+            warm2    <= warm1;
             k2       <= k1;
             step_m2  <= step_m1;
             step_s2  <= step_s1;
@@ -307,6 +317,7 @@ module rfi_detect (
     reg [1:0]  frame3;
     reg        mask_on3;
     reg        epoch3;
+    reg [3:0]  warm3;
     reg [7:0]  k3;
     reg [7:0]  step_m3;
     reg [7:0]  step_s3;
@@ -336,6 +347,7 @@ module rfi_detect (
             frame3   <= 2'd0;
             mask_on3 <= 1'b0;
             epoch3   <= 1'b0;
+            warm3    <= 4'd0;
             k3       <= 8'd0;
             step_m3  <= 8'd0;
             step_s3  <= 8'd0;
@@ -348,6 +360,7 @@ module rfi_detect (
             frame3   <= frame2;
             mask_on3 <= mask_on2;
             epoch3   <= epoch2;
+            warm3    <= warm2;
             k3       <= k2;
             step_m3  <= step_m2;
             step_s3  <= step_s2;
@@ -440,7 +453,7 @@ module rfi_detect (
     reg [1:0]  frame4;
     reg        mask_on4;
     reg        epoch4;
-    reg [7:0]  step_m4;
+    reg [15:0] step_m4;
     reg [7:0]  step_s4;
     wire       stage4_clk;
     wire [31:0] stat_word;
@@ -484,7 +497,7 @@ module rfi_detect (
             frame4    <= 2'd0;
             mask_on4  <= 1'b0;
             epoch4    <= 1'b0;
-            step_m4   <= 8'd0;
+            step_m4   <= 16'd0;
             step_s4   <= 8'd0;
         end else begin
             code4     <= code3;
@@ -501,7 +514,7 @@ module rfi_detect (
             frame4    <= frame3;
             mask_on4  <= mask_on3;
             epoch4    <= epoch3;
-            step_m4   <= step_m3;
+            step_m4   <= (warm3 != 4'd0) ? {2'd0, warm3, 10'd0} : {8'd0, step_m3};
             step_s4   <= step_s3;
         end
     end
@@ -568,7 +581,8 @@ module rfi_detect (
             cell_frame <= 2'd0;
         end else begin
             median5    <= epoch4 ? code4 : median_next;
-            spread5    <= epoch4 ? 16'd0 : spread_next;
+            // Two octaves, so that the threshold clears noise during the warm-up
+            spread5    <= epoch4 ? 16'd4096 : spread_next;
             cell_mask  <= mask_on4 & above4 & ~mask_margin[24];
             cell_i     <= i4;
             cell_q     <= q4;

@@ -31,6 +31,7 @@ module rfi_sched (
     output wire [1:0]  label_frame,
     output wire        label_mask_on,
     output wire        label_epoch,
+    output wire [3:0]  label_warm,
     output wire [7:0]  label_k,
     output wire [7:0]  label_step_m,
     output wire [7:0]  label_step_s,
@@ -61,19 +62,27 @@ module rfi_sched (
     // of these numbers never wrap.
     reg  [2:0] start_line;
     reg  [2:0] close_line;
-    reg  [1:0] last_index;
+    reg  [4:0] last_index;
     wire       epoch_start;
-    wire [1:0] line_index;
+    wire [4:0] line_index;
+    wire [3:0] warm_step;
 
     assign epoch_start   = line_tile_first | cfg_restart;
-    assign line_index    = epoch_start ? 2'd0 : (last_index == 2'd3) ? 2'd3 : last_index + 2'd1;
+    assign line_index    = epoch_start ? 5'd0 : last_index[4] ? 5'd16 : last_index + 5'd1;
     assign restart_taken = line_start & cfg_restart;
+
+    // Warm-up median step, one-hot: 8192 at line 1, then 4096, 2048 and
+    // 1024 from lines 2, 4 and 8
+    assign warm_step[3] = (line_index == 5'd1);
+    assign warm_step[2] = (line_index[4:1] == 4'd1);
+    assign warm_step[1] = (line_index[4:2] == 3'd1);
+    assign warm_step[0] = (line_index[4:3] == 2'd1);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             start_line <= 3'd0;
             close_line <= 3'd0;
-            last_index <= 2'd0;
+            last_index <= 5'd0;
         end else begin
             if (line_start) begin
                 start_line <= start_line + 3'd1;
@@ -88,13 +97,14 @@ module rfi_sched (
     // Line descriptors, one per slot
     // ------------------------------------------------------------------------
 
-    // Fields: F, mask on, epoch start, k, step_m, step_s, w_prev, w_next,
-    // tile first, tile last
-    wire [46:0] desc [0:3];
+    // Fields: warm-up step, F, mask on, epoch start, k, step_m, step_s,
+    // w_prev, w_next, tile first, tile last
+    wire [50:0] desc [0:3];
 
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : slot
+            reg  [3:0] warm;
             reg  [2:0] f;
             reg        mask_on;
             reg        epoch;
@@ -109,7 +119,7 @@ module rfi_sched (
             wire       desc_clk;
 
             assign load    = line_start & (start_line[1:0] == s);
-            assign desc[s] = {f, mask_on, epoch, k, step_m, step_s, w_prev, w_next, first, last};
+            assign desc[s] = {warm, f, mask_on, epoch, k, step_m, step_s, w_prev, w_next, first, last};
 
             rfi_clock_gate u_desc_gate (
                 .clk     (clk),
@@ -120,6 +130,7 @@ module rfi_sched (
 
             always @(posedge desc_clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    warm    <= 4'd0;
                     f       <= 3'd4;
                     mask_on <= 1'b0;
                     epoch   <= 1'b0;
@@ -130,8 +141,9 @@ module rfi_sched (
                     w_next  <= 8'd0;
                     first   <= 1'b0;
                 end else begin
+                    warm    <= warm_step;
                     f       <= line_f;
-                    mask_on <= cfg_enable & line_index[1];
+                    mask_on <= cfg_enable & line_index[4];
                     epoch   <= epoch_start;
                     k       <= cfg_k;
                     step_m  <= cfg_step_m;
@@ -154,10 +166,10 @@ module rfi_sched (
         end
     endgenerate
 
-    wire [46:0] fwd_desc;
-    wire [46:0] label_desc;
-    wire [46:0] inv_desc;
-    wire [46:0] next_desc;
+    wire [50:0] fwd_desc;
+    wire [50:0] label_desc;
+    wire [50:0] inv_desc;
+    wire [50:0] next_desc;
 
     // ------------------------------------------------------------------------
     // Forward frame labels
@@ -223,6 +235,7 @@ module rfi_sched (
     assign label_desc    = desc[label_line[1:0]];
     assign label_mask_on = label_desc[43];
     assign label_epoch   = label_desc[42];
+    assign label_warm    = label_desc[50:47];
     assign label_k       = label_desc[41:34];
     assign label_step_m  = label_desc[33:26];
     assign label_step_s  = label_desc[25:18];
