@@ -33,6 +33,7 @@ xcheck:
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off
