@@ -208,6 +208,7 @@ module oneida_rfi (
     wire [1:0]  rd_slot;
     wire [1:0]  rd_frame;
     wire [7:0]  rd_bin;
+    wire        reads_pending;
 
     rfi_sched u_sched (
         .clk             (clk),
@@ -245,6 +246,7 @@ module oneida_rfi (
         .written_line    (written_line),
         .written_frame   (written_frame),
         .written_word    (written_word),
+        .reads_pending   (reads_pending),
         .ola_room        (ola_room),
         .line_push       (line_push),
         .flush_push      (flush_push),
@@ -333,6 +335,7 @@ module oneida_rfi (
         .rd_bin        (rd_bin),
         .cell_valid    (read_valid),
         .cell_zero     (read_zero),
+        .reads_pending (reads_pending),
         .cell_own      (read_own),
         .cell_prev     (read_prev),
         .cell_next     (read_next)

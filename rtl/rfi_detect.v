@@ -71,8 +71,8 @@ module rfi_detect (
     reg        valid0;
     reg [14:0] i0;
     reg [14:0] q0;
-    reg [14:0] magnitude_i0;
-    reg [14:0] magnitude_q0;
+    reg [14:1] magnitude_i0;
+    reg [14:1] magnitude_q0;
     reg [7:0]  bin0;
     reg [2:0]  line0;
     reg [1:0]  frame0;
@@ -110,8 +110,8 @@ module rfi_detect (
         if (!rst_n) begin
             i0           <= 15'd0;
             q0           <= 15'd0;
-            magnitude_i0 <= 15'd0;
-            magnitude_q0 <= 15'd0;
+            magnitude_i0 <= 14'd0;
+            magnitude_q0 <= 14'd0;
             bin0     <= 8'd0;
             line0    <= 3'd0;
             frame0   <= 2'd0;
@@ -124,8 +124,8 @@ module rfi_detect (
         end else begin
             i0           <= tile_re;
             q0           <= tile_im;
-            magnitude_i0 <= magnitude_re;
-            magnitude_q0 <= magnitude_im;
+            magnitude_i0 <= magnitude_re[14:1];
+            magnitude_q0 <= magnitude_im[14:1];
             bin0     <= fft_bin;
             line0    <= label_line;
             frame0   <= label_frame;
@@ -148,9 +148,10 @@ module rfi_detect (
     wire [29:0] power_carry;
     wire        wait_clk;
 
+    // A magnitude and its value have the same bit 0, so i0 and q0 supply it
     rfi_detect_power u_power (
-        .magnitude_i (magnitude_i0),
-        .magnitude_q (magnitude_q0),
+        .magnitude_i ({magnitude_i0, i0[0]}),
+        .magnitude_q ({magnitude_q0, q0[0]}),
         .sum         (power_sum),
         .carry       (power_carry)
     );

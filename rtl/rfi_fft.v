@@ -264,6 +264,8 @@ module rfi_fft (
     wire [31:0] rotate7_point;
     wire [10:0] stage7_tag;
     wire [31:0] stage7_point;
+    reg         late_valid;
+    reg  [10:9] stage7_return;
 
     wire        ram64_write;
     wire [7:0]  ram64_write_address;
@@ -296,6 +298,7 @@ module rfi_fft (
         .next_tag             (twiddle6_next_tag),
         .in_tag               (twiddle6_tag),
         .in_point             (twiddle6_point),
+        .return_tag           (stage7_tag[10:9]),
         .out_tag              (stage6_tag),
         .out_point            (stage6_point),
         .memory_write         (ram64_write),
@@ -333,6 +336,7 @@ module rfi_fft (
         .next_tag             (stage6_tag),
         .in_tag               (rotate7_tag),
         .in_point             (rotate7_point),
+        .return_tag           (stage7_return),
         .out_tag              (stage7_tag),
         .out_point            (stage7_point),
         .memory_write         (ram128_write),
@@ -378,6 +382,18 @@ module rfi_fft (
             out_bin   <= stage7_tag[7:0];
             out_re    <= stage7_point[31:16];
             out_im    <= stage7_tag[9] ? output_negated_im : stage7_point[15:0];
+        end
+    end
+
+    // Stage 7's reads return one cycle after the output register, which
+    // already holds the context bit
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_valid    <= 1'b0;
+            stage7_return <= 2'd0;
+        end else begin
+            late_valid    <= stage7_tag[10];
+            stage7_return <= {late_valid, out_ctx};
         end
     end
 

@@ -11,6 +11,7 @@ module rfi_fft_memory_stage #(
     input  wire [10:0] next_tag,
     input  wire [10:0] in_tag,
     input  wire [31:0] in_point,
+    input  wire [10:9] return_tag,
     output wire [10:0] out_tag,
     output wire [31:0] out_point,
     output wire        memory_write,
@@ -69,22 +70,11 @@ module rfi_fft_memory_stage #(
     assign memory_read          = push;
     assign memory_read_address  = {inverse, read_word};
 
-    // Reads in flight
-    reg [2:0] read_valid;
-    reg [2:0] read_inverse;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_valid   <= 3'd0;
-            read_inverse <= 3'd0;
-        end else begin
-            read_valid   <= {read_valid[1:0], push};
-            read_inverse <= {read_inverse[1:0], inverse};
-        end
-    end
-
-    wire load_forward = read_valid[2] & ~read_inverse[2];
-    wire load_inverse = read_valid[2] & read_inverse[2];
+    // Returning reads
+    // The tag of the push three cycles back comes from the registers that
+    // carry it downstream, so no second copy of it is kept here.
+    wire load_forward = return_tag[10] & ~return_tag[9];
+    wire load_inverse = return_tag[10] & return_tag[9];
 
     // Read-ahead queues
     rfi_fft_prefetch u_prefetch_forward (

@@ -33,20 +33,26 @@ module rfi_fft_twiddle #(
     wire [6:0] complement = 7'd64 - fraction;
 
     // Quarter-wave symmetry
-    reg  [6:0] real_index;
-    reg  [6:0] imag_index;
-    reg        real_flip;
-    reg        imag_flip;
+    // Both indices are zero below bit LOW and equal at bit LOW, so the
+    // imaginary index registers only the bits above it
+    localparam LOW = 2 * (3 - M);
+
+    reg  [6:0]     real_index;
+    reg  [6:LOW+1] imag_high;
+    reg            real_flip;
+    reg            imag_flip;
+    wire [6:0]     imag_next  = (quadrant == 2'd1) ? fraction : complement;
+    wire [6:0]     imag_index = {imag_high, real_index[LOW:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             real_index <= 7'd0;
-            imag_index <= 7'd0;
+            imag_high  <= {(6 - LOW){1'b0}};
             real_flip  <= 1'b0;
             imag_flip  <= 1'b0;
         end else begin
             real_index <= (quadrant == 2'd1) ? complement : fraction;
-            imag_index <= (quadrant == 2'd1) ? fraction : complement;
+            imag_high  <= imag_next[6:LOW+1];
             real_flip  <= (quadrant != 2'd0);
             imag_flip  <= (quadrant != 2'd2);
         end

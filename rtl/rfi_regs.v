@@ -13,7 +13,7 @@ module rfi_regs (
     input  wire [7:0]  reg_addr,
     input  wire [31:0] reg_wdata,
     output reg         reg_ack,
-    output reg  [31:0] reg_rdata,
+    output wire [31:0] reg_rdata,
     output reg         cfg_enable,
     output reg         cfg_restart,
     input  wire        restart_taken,
@@ -57,7 +57,8 @@ module rfi_regs (
     wire       access_clk;
     wire       rdata_clk;
     reg        acknowledge;
-    reg [31:0] rdata_hold;
+    reg [24:0] rdata_hold;
+    reg [24:0] read_data;
 
     // A new access waits until the clk side has dropped its acknowledge
     assign start   = request & ~request_sent & ~reg_ack & ~ack_seen;
@@ -120,10 +121,12 @@ module rfi_regs (
 
     always @(posedge rdata_clk or negedge reg_rst_n) begin
         if (!reg_rst_n)
-            reg_rdata <= 32'd0;
+            read_data <= 25'd0;
         else
-            reg_rdata <= rdata_hold;
+            read_data <= rdata_hold;
     end
+
+    assign reg_rdata = {ID_VALUE[31:24] & {8{read_data[24]}}, read_data[23:0]};
 
     // Crossings into reg_clk
     rfi_sync u_ack_sync (
@@ -351,14 +354,15 @@ module rfi_regs (
     );
 
     // Loaded in the cycle that applies the access, so a STATUS read returns
-    // exactly the bits that it clears
+    // exactly the bits that it clears. Only ID has bits above 23, so one
+    // flip-flop (bit 24) stands for all of its upper byte.
     always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n)
-            rdata_hold <= 32'd0;
+            rdata_hold <= 25'd0;
         else if (cap_we)
-            rdata_hold <= 32'd0;
+            rdata_hold <= 25'd0;
         else
-            rdata_hold <= read_value;
+            rdata_hold <= {|read_value[31:24], read_value[23:0]};
     end
 
 endmodule

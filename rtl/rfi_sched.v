@@ -38,6 +38,7 @@ module rfi_sched (
     input  wire [2:0]  written_line,
     input  wire [1:0]  written_frame,
     input  wire [6:0]  written_word,
+    input  wire        reads_pending,
     input  wire        ola_room,
     output reg         line_push,
     output reg         flush_push,
@@ -248,7 +249,6 @@ module rfi_sched (
     reg  [2:0] inv_line;
     reg  [2:0] inv_frame;
     reg  [7:0] inv_point;
-    reg  [3:0] in_flight;
     wire [2:0] close_ahead;
     wire       start;
     wire [2:0] next_line;
@@ -276,10 +276,11 @@ module rfi_sched (
     // A line is flushed only when the next line cannot start as its last
     // frame ends. Otherwise the next line starts once no point has been fed
     // for four cycles, because refill reads this line's outside flags and
-    // weights up to five cycles after a point is fed.
+    // weights up to five cycles after a point is fed. The read request and
+    // the tile's read pipeline cover those four cycles.
     assign flush_frame = (inv_frame == push_f);
     assign flush_wait  = flush_frame & (inv_point == 8'd0);
-    assign skip        = inv_active & flush_wait & next_ready & (in_flight == 4'd0);
+    assign skip        = inv_active & flush_wait & next_ready & ~rd_valid & ~reads_pending;
     assign point_bin   = {inv_point[0], inv_point[1], inv_point[2], inv_point[3],
                           inv_point[4], inv_point[5], inv_point[6], inv_point[7]};
 
@@ -299,11 +300,9 @@ module rfi_sched (
             inv_line   <= 3'd0;
             inv_frame  <= 3'd0;
             inv_point  <= 8'd0;
-            in_flight  <= 4'd0;
             line_push  <= 1'b0;
             flush_push <= 1'b0;
         end else begin
-            in_flight  <= {in_flight[2:0], go};
             line_push  <= start;
             flush_push <= go & flush_wait;
             if (start) begin

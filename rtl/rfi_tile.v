@@ -24,6 +24,7 @@ module rfi_tile (
     input  wire [7:0]  rd_bin,
     output wire        cell_valid,
     output wire        cell_zero,
+    output wire        reads_pending,
     output reg  [30:0] cell_own,
     output reg  [30:0] cell_prev,
     output reg  [30:0] cell_next
@@ -215,14 +216,12 @@ module rfi_tile (
     reg        zero3;
     reg        read_half;
     reg [7:0]  sel_own;
-    reg [7:0]  sel_prev;
-    reg [7:0]  sel_next;
+    wire [7:0] sel_prev;
+    wire [7:0] sel_next;
     wire       align1_clk;
     wire       align2_clk;
     wire       align3_clk;
     wire [2:0] macro_own;
-    wire [2:0] macro_prev;
-    wire [2:0] macro_next;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -278,9 +277,7 @@ module rfi_tile (
         end
     end
 
-    assign macro_own  = {slot2, frame2};
-    assign macro_prev = {slot2 - 2'd1, frame2};
-    assign macro_next = {slot2 + 2'd1, frame2};
+    assign macro_own = {slot2, frame2};
 
     rfi_clock_gate u_align3_gate (
         .clk     (clk),
@@ -295,16 +292,16 @@ module rfi_tile (
             zero3     <= 1'b0;
             read_half <= 1'b0;
             sel_own   <= 8'd0;
-            sel_prev  <= 8'd0;
-            sel_next  <= 8'd0;
         end else begin
             zero3     <= zero2;
             read_half <= half2;
             sel_own   <= 8'd1 << macro_own;
-            sel_prev  <= 8'd1 << macro_prev;
-            sel_next  <= 8'd1 << macro_next;
         end
     end
+
+    // The neighbour slots are the own slot rotated by one slot (two macros)
+    assign sel_prev = {sel_own[1:0], sel_own[7:2]};
+    assign sel_next = {sel_own[5:0], sel_own[7:6]};
 
     // ------------------------------------------------------------------------
     // Slot multiplexer
@@ -333,8 +330,9 @@ module rfi_tile (
         end
     end
 
-    assign cell_valid = valid3;
-    assign cell_zero  = zero3;
+    assign cell_valid    = valid3;
+    assign cell_zero     = zero3;
+    assign reads_pending = valid1 | valid2 | valid3;
 
     // Writes on phase 0, reads on phase 1
     always @(posedge clk) begin
