@@ -46,3 +46,44 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# ------------------------------------------------------------------------------
+# Metal-only respin
+# ------------------------------------------------------------------------------
+
+# The respin starts from the routed base and ends as FLOW_VARIANT respin.
+# Synthesis of the patched RTL runs inside the respin tree, whose build
+# folder is this one.
+RESPIN_BASE     ?= $(FLOW_RESULTS)/6_final.odb
+RESPIN_MAP      ?= $(FLOW_WORK)/reports/ihp-sg13g2/oneida_rfi/base/spare_map.csv
+RESPIN_THREADS  ?= 2
+RESPIN_TREE     ?= build/respin/tree
+RESPIN_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/respin
+RESPIN_REPORTS  := $(FLOW_WORK)/reports/ihp-sg13g2/oneida_rfi/respin
+RESPIN_ORFS     := $(ORFS) FLOW_VARIANT=respin NUM_CORES=$(RESPIN_THREADS)
+
+.PHONY: respin respin-eco respin-finish respin-synth respin-signoff check-respin-gates
+
+respin: respin-finish check-respin-gates
+
+# The base is built first unless another routed base is named
+respin-eco: $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(RESPIN_BASE)),final)
+	$(RESPIN_ORFS) run RUN_SCRIPT=$(abspath eco/respin.tcl) RESPIN_BASE=$(abspath $(RESPIN_BASE)) \
+	    RUN_LOG_NAME_STEM=6_0_respin
+
+respin-finish: respin-eco
+	$(RESPIN_ORFS) do-6_report
+	cp $(RESPIN_RESULTS)/6_1_fill.sdc $(RESPIN_RESULTS)/6_final.sdc
+	$(RESPIN_ORFS) do-gds
+
+check-respin-gates:
+	@mkdir -p $(RESPIN_REPORTS)
+	set -o pipefail; GATES_BASE=$(RESPIN_BASE) GATES_RESPIN=$(RESPIN_RESULTS)/6_final.odb GATES_MAP=$(RESPIN_MAP) \
+	    GATES_REPORT=$(RESPIN_REPORTS)/respin_gates.rpt \
+	    openroad -no_init -no_splash -exit scripts/respin_gates.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+respin-synth: respin-tree
+	cd $(RESPIN_TREE) && $(MAKE) synth FLOW_VARIANT=respin_synth NUM_CORES=$(RESPIN_THREADS)
+
+respin-signoff: respin respin-synth
+	cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v

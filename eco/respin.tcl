@@ -1,0 +1,278 @@
+# ==============================================================================
+# respin.tcl  metal-only respin of the routed base from spares
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set base_odb $::env(RESPIN_BASE)
+set base_sdc [file rootname $base_odb].sdc
+log_cmd read_db $base_odb
+log_cmd read_sdc $base_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+
+# The router follows every connection change from here on
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Registers and spare clusters
+# ------------------------------------------------------------------------------
+
+# Registers go by their RTL names, with the escapes and the mapping suffix
+# ($_DFF_PN0_) of the netlist taken off. Tie cells that synthesis named
+# after a register have no clock pin and are left out.
+set registers {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set end  [string first {$_} $name]
+    if {$end > 0 && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        dict set registers [string range $name 0 [expr {$end - 1}]] $inst
+    }
+}
+
+proc register {name} {
+    if {![dict exists $::registers $name]} {
+        utl::error FLW 131 "respin: no register $name in the base"
+    }
+    return [dict get $::registers $name]
+}
+
+proc pin_net {name pin} {
+    set net [[[register $name] findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 132 "respin: $name/$pin is not connected"
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A cluster is free while its gates still hang on its low tie
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_mux$} [$inst getName] -> index]} {
+        dict set clusters $index [centre $inst]
+    }
+}
+if {[dict size $clusters] == 0} {
+    utl::error FLW 133 "respin: the base holds no spare clusters"
+}
+
+proc is_free {index} {
+    set low [[$::block findNet spare_${index}_low_net] getName]
+    foreach kind {nand nor inv mux} {
+        foreach iterm [[$::block findInst spare_${index}_$kind] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne $low} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Nearest free cluster to the mean position of some registers
+proc nearest_cluster {names} {
+    set x 0
+    set y 0
+    foreach name $names {
+        lassign [centre [register $name]] px py
+        set x [expr {$x + $px / double([llength $names])}]
+        set y [expr {$y + $py / double([llength $names])}]
+    }
+    set best ""
+    dict for {index point} $::clusters {
+        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+        if {($best eq "" || $distance < [lindex $best 1]) && [is_free $index]} {
+            set best [list $index $distance]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 134 "respin: no free spare cluster left"
+    }
+    lassign $best index distance
+    puts [format "respin: cluster %d, %.1f um from %s" $index [ord::dbu_to_microns [expr {round($distance)}]] [join $names " "]]
+    return $index
+}
+
+# ------------------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------------------
+
+# Every net that gains or loses a pin is routed again. Spares and their tie
+# nets are dont_touch, which blocks connection changes, so it is lifted for
+# the edit and put back afterwards.
+set touched {}
+set held {}
+set used {}
+
+proc release {object} {
+    if {[$object isDoNotTouch]} {
+        dict set ::held $object 1
+        $object setDoNotTouch 0
+    }
+}
+
+proc reconnect {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    release $inst
+    release $net
+    if {$old ne "NULL"} {
+        release $old
+        dict set ::touched [$old getName] $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set ::touched [$net getName] $net
+}
+
+proc new_net {name} {
+    if {[$::block findNet $name] ne "NULL"} {
+        utl::error FLW 135 "respin: net $name exists already"
+    }
+    return [odb::dbNet_create $::block $name]
+}
+
+# One spare gate of a cluster onto a new output net, for the change that
+# the net name starts with
+proc gate {index kind output inputs} {
+    set inst [$::block findInst spare_${index}_$kind]
+    set net  [new_net $output]
+    foreach {pin source} $inputs {
+        reconnect $inst $pin $source
+    }
+    reconnect $inst [expr {$kind eq "mux" ? "X" : "Y"}] $net
+    dict lappend ::used [lindex [split $output _] 1] [$inst getName]
+    return $net
+}
+
+# ------------------------------------------------------------------------------
+# Change A: full weight from the one clear neighbour
+# ------------------------------------------------------------------------------
+
+# Bit 7 of each effective weight also rises when the own cell is masked and
+# exactly the other neighbour is masked. The old D net already holds the
+# weight bit ANDed with the refill-enable, so a mux on the other neighbour's
+# mask selects between it and the new term.
+set own  [pin_net u_refill.mask_own Q]
+set prev [pin_net u_refill.mask_prev Q]
+set next [pin_net u_refill.mask_next Q]
+set prev_old [pin_net {u_refill.eff_w_prev[7]} D]
+set next_old [pin_net {u_refill.eff_w_next[7]} D]
+
+set index [nearest_cluster {u_refill.eff_w_prev[7]}]
+set own_clear  [gate $index inv eco_a_own_n [list A $own]]
+set prev_clear [gate $index nor eco_a_prev_clear [list A $own_clear B $prev]]
+set prev_bit   [gate $index mux eco_a_prev_weight [list S $next A0 $prev_old A1 $prev_clear]]
+reconnect [register {u_refill.eff_w_prev[7]}] D $prev_bit
+
+set index [nearest_cluster {u_refill.eff_w_next[7]}]
+set next_clear [gate $index nor eco_a_next_clear [list A $own_clear B $next]]
+set next_bit   [gate $index mux eco_a_next_weight [list S $prev A0 $next_old A1 $next_clear]]
+reconnect [register {u_refill.eff_w_next[7]}] D $next_bit
+
+# ------------------------------------------------------------------------------
+# Change B: sticky zero-fill status bit
+# ------------------------------------------------------------------------------
+
+# Zero fill: a valid stage-1 cell with its own and both neighbour masks set.
+# The mux gives the AND of the two neighbour masks.
+set valid [pin_net u_refill.valid1 Q]
+set index [nearest_cluster {u_refill.valid1 u_refill.mask_own u_refill.mask_prev u_refill.mask_next}]
+set both_masked   [gate $index mux eco_b_both_masked [list S $prev A0 $prev A1 $next]]
+set own_valid_n   [gate $index nand eco_b_own_valid_n [list A $valid B $own]]
+set both_masked_n [gate $index inv eco_b_both_masked_n [list A $both_masked]]
+set zero_fill     [gate $index nor eco_b_zero_fill [list A $own_valid_n B $both_masked_n]]
+
+# Status bit 3 on the cluster's flip-flop, which is already a clk leaf and a
+# scan chain member. It takes the reset of the other status bits.
+set clear [pin_net u_regs.status_read_clear Q]
+set index [nearest_cluster {{u_regs.status[0]} {u_regs.status[1]} {u_regs.status[2]} u_regs.status_read_clear}]
+set flop    [$block findInst spare_${index}_flop]
+set status  [[$flop findITerm Q] getNet]
+set keep_n  [gate $index nor eco_b_status_keep_n [list A $status B $zero_fill]]
+set keep    [gate $index inv eco_b_status_keep [list A $keep_n]]
+set update  [gate $index mux eco_b_status_next [list S $clear A0 $keep A1 $zero_fill]]
+reconnect $flop D $update
+reconnect $flop RESET_B [pin_net {u_regs.status[2]} RESET_B]
+dict lappend used b [$flop getName]
+
+# Read data bit 3 takes the new bit on a read of STATUS (0x10). The address
+# bits that must be 0, and the write flag, are ORed four at a time.
+proc any_of {index output a b c d} {
+    set ab   [gate $index mux ${output}_ab [list S $a A0 $b A1 $a]]
+    set ab_n [gate $index inv ${output}_ab_n [list A $ab]]
+    set cd_n [gate $index nor ${output}_cd_n [list A $c B $d]]
+    return [gate $index nand $output [list A $ab_n B $cd_n]]
+}
+
+set address {}
+foreach bit {0 1 2 3 4 5 6 7} {
+    lappend address [pin_net "u_regs.cap_addr\[$bit\]" Q]
+}
+set write [pin_net u_regs.cap_we Q]
+
+set index [nearest_cluster {{u_regs.cap_addr[7]} {u_regs.cap_addr[6]} {u_regs.cap_addr[5]} {u_regs.cap_addr[0]}}]
+set upper [any_of $index eco_b_address_high {*}[lmap bit {7 6 5 0} {lindex $address $bit}]]
+set index [nearest_cluster {{u_regs.cap_addr[3]} {u_regs.cap_addr[2]} {u_regs.cap_addr[1]} u_regs.cap_we}]
+set lower [any_of $index eco_b_address_low {*}[lmap bit {3 2 1} {lindex $address $bit}] $write]
+
+set read_old [pin_net {u_regs.rdata_hold[3]} D]
+set index    [nearest_cluster {{u_regs.rdata_hold[3]}}]
+set others_n [gate $index nor eco_b_address_others_n [list A $upper B $lower]]
+set read_n   [gate $index nand eco_b_status_read_n [list A $others_n B [lindex $address 4]]]
+set read_bit [gate $index mux eco_b_read_bit [list S $read_n A0 $status A1 $read_old]]
+reconnect [register {u_regs.rdata_hold[3]}] D $read_bit
+
+dict for {change cells} $used {
+    puts [format "respin: change %s uses %d spare cells: %s" [string toupper $change] [llength $cells] [join $cells " "]]
+    if {[llength $cells] > 30} {
+        utl::error FLW 136 "respin: change [string toupper $change] needs more than 30 spare cells"
+    }
+}
+
+foreach object [dict keys $held] {
+    $object setDoNotTouch 1
+}
+
+# ------------------------------------------------------------------------------
+# Routing of the touched nets
+# ------------------------------------------------------------------------------
+
+# The router does not see metal fill, so the fill goes and is drawn again
+# after routing, with the same rules
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+}
+
+foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "respin: [dict size $touched] nets to route again"
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_respin.rpt
+
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+if {![design_is_routed]} {
+    utl::error FLW 137 "respin: the design has unrouted nets"
+}
+
+# ------------------------------------------------------------------------------
+# Fill and results
+# ------------------------------------------------------------------------------
+
+density_fill -rules $::env(FILL_CONFIG)
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
