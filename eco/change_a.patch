@@ -3,10 +3,10 @@
 # ==============================================================================
 
 diff --git a/doc/plan.rst b/doc/plan.rst
-index d7ba1b0..2500d6a 100644
+index e515ec7..f42eac0 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -212,13 +212,29 @@ the neighbours' cells (prev, mp and next, mn), each component of the inverse
+@@ -232,13 +232,29 @@ the neighbours' cells (prev, mp and next, mn), each component of the inverse
  input is:
  
  * own, sign-extended, when ms is 0.
@@ -44,10 +44,10 @@ index d7ba1b0..2500d6a 100644
  4.7 Overlap-add
  ---------------
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index cb8a2a6..3a0b8a8 100644
+index 23d2314..78fd0ac 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -259,6 +259,38 @@ def case_saturation():
+@@ -276,6 +276,38 @@ def case_saturation():
      return case
  
  
@@ -86,7 +86,7 @@ index cb8a2a6..3a0b8a8 100644
  CASES = (
      case_clean,
      case_narrow,
-@@ -269,6 +301,7 @@ CASES = (
+@@ -287,6 +319,7 @@ CASES = (
      case_workload,
      case_resume,
      case_saturation,
@@ -94,7 +94,7 @@ index cb8a2a6..3a0b8a8 100644
  )
  
  # ----------------------------------------------------------------------------
-@@ -299,16 +332,17 @@ def write_case(case, result):
+@@ -317,16 +350,17 @@ def write_case(case, result):
  
  
  def summary_row(case, result):
@@ -116,10 +116,10 @@ index cb8a2a6..3a0b8a8 100644
          case = make_case()
          result = rfi_model.run(case.stimulus, case.configs)
 diff --git a/model/rfi_model.py b/model/rfi_model.py
-index e5d27d7..d5140f2 100644
+index cd8cb54..efa1ca3 100644
 --- a/model/rfi_model.py
 +++ b/model/rfi_model.py
-@@ -202,17 +202,31 @@ def is_masked(median, spread, code, descriptor):
+@@ -213,17 +213,31 @@ def is_masked(median, spread, code, descriptor):
  # ----------------------------------------------------------------------------
  
  
@@ -155,7 +155,7 @@ index e5d27d7..d5140f2 100644
  
  
  # ----------------------------------------------------------------------------
-@@ -447,7 +461,7 @@ def run(stimulus, configs):
+@@ -458,7 +472,7 @@ def run(stimulus, configs):
          analyse(line)
      detect(lines)
  

@@ -28,10 +28,10 @@ index 262e454..612d839 100644
  ==============================================  ==================================================
  
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 2500d6a..997faf6 100644
+index f42eac0..467879d 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -353,7 +353,8 @@ Addr    Name        Bits    Field                                          Reset
+@@ -373,7 +373,8 @@ Addr    Name        Bits    Field                                          Reset
  0x10    STATUS      0       line length error                              0
                      1       TILE_LEN rejected                              0
                      2       masked cell seen                               0
@@ -42,10 +42,10 @@ index 2500d6a..997faf6 100644
  ======  ==========  ======  =============================================  =============
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 3a0b8a8..925f67d 100644
+index 78fd0ac..2dd3aa4 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -336,7 +336,7 @@ def summary_row(case, result):
+@@ -354,7 +354,7 @@ def summary_row(case, result):
      return (f"{case.name:<10} {len(case.configs):>5} {len(case.stimulus):>7} "
              f"{len(result.output):>7} {masked:>7} {result.counts['zero']:>7} "
              f"{result.counts['single']:>7} {result.counts['refill']:>7} "
@@ -55,7 +55,7 @@ index 3a0b8a8..925f67d 100644
  
  def main():
 diff --git a/model/rfi_model.py b/model/rfi_model.py
-index d5140f2..9f43fca 100644
+index efa1ca3..601d459 100644
 --- a/model/rfi_model.py
 +++ b/model/rfi_model.py
 @@ -24,6 +24,7 @@ TILE_LEN_RESET = 4
@@ -66,7 +66,7 @@ index d5140f2..9f43fca 100644
  
  # ----------------------------------------------------------------------------
  # Fixed-point helpers
-@@ -476,6 +477,8 @@ def run(stimulus, configs):
+@@ -487,6 +488,8 @@ def run(stimulus, configs):
          status |= STATUS_LENGTH
      if any(cell.mask for line in lines for frame in line.cells for cell in frame):
          status |= STATUS_MASKED
@@ -76,7 +76,7 @@ index d5140f2..9f43fca 100644
  
  
 diff --git a/rtl/oneida_rfi.v b/rtl/oneida_rfi.v
-index d359a4e..39a0a52 100644
+index 3f3b861..6122bfb 100644
 --- a/rtl/oneida_rfi.v
 +++ b/rtl/oneida_rfi.v
 @@ -76,6 +76,7 @@ module oneida_rfi (
@@ -97,7 +97,7 @@ index d359a4e..39a0a52 100644
      );
  
      // ------------------------------------------------------------------------
-@@ -351,7 +353,8 @@ module oneida_rfi (
+@@ -357,7 +359,8 @@ module oneida_rfi (
          .w_next       (inv_w_next),
          .out_valid    (inv_valid),
          .out_re       (inv_re),
@@ -132,7 +132,7 @@ index 33e87f4..dc736d2 100644
          .clk     (clk),
          .enable  (valid1),
 diff --git a/rtl/rfi_regs.v b/rtl/rfi_regs.v
-index cc70937..cd08909 100644
+index dd17af3..975d368 100644
 --- a/rtl/rfi_regs.v
 +++ b/rtl/rfi_regs.v
 @@ -24,7 +24,8 @@ module rfi_regs (
@@ -145,7 +145,7 @@ index cc70937..cd08909 100644
  );
  
      localparam [7:0]  ADDR_CTRL     = 8'h00;
-@@ -248,7 +249,7 @@ module rfi_regs (
+@@ -251,7 +252,7 @@ module rfi_regs (
  
      reg  [23:0] thresh_k;
      reg  [15:0] weights;
@@ -154,7 +154,7 @@ index cc70937..cd08909 100644
      wire        tile_len_valid;
      wire        tile_len_rejected;
      wire        thresh_clk;
-@@ -310,11 +311,12 @@ module rfi_regs (
+@@ -313,11 +314,12 @@ module rfi_regs (
      // Sticky status, a set in the clearing cycle wins
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -168,7 +168,7 @@ index cc70937..cd08909 100644
          end
      end
  
-@@ -337,7 +339,7 @@ module rfi_regs (
+@@ -340,7 +342,7 @@ module rfi_regs (
              ADDR_THRESH_K: read_value = {8'd0, thresh_k};
              ADDR_WEIGHTS:  read_value = {16'd0, weights};
              ADDR_TILE_LEN: read_value = {29'd0, cfg_tile_len};
