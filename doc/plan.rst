@@ -382,59 +382,130 @@ behaviour of each reset at the port is given in ``interface.rst``.
 9.1 Outline
 -----------
 
-The outline follows from a starting utilization of 52%, taken as the
-standard-cell area of the scan-inserted netlist plus the macro area, over the
-core area, at an aspect ratio of 1.5. The figures are given in the following
-table.
+The outline was fixed at RTL freeze from a starting utilization of 52%, taken
+as the standard-cell area of the flat scan-inserted netlist plus the macro
+area, over the core area, at an aspect ratio of 1.5. The figures are given in
+the following table. ``flow/config.mk`` holds the outline from then on.
 
-==============================  ===================  =====================
-Item                            Value                Source
-==============================  ===================  =====================
-Macro area                      1.2817 mm2           16 macros, LEF sizes
-Standard-cell area              0.9601 mm2           scan-inserted netlist
-Core                            2543.0 x 1693.4 um   (sum) / 0.52, at 1.5:1
-Die                             2563.2 x 1716.1 um   core + 10 um margin
-==============================  ===================  =====================
+==============================  =======================  =============================
+Item                            Value                    Source
+==============================  =======================  =============================
+Macro area                      1.2817 mm2               16 macros, LEF sizes
+Standard-cell area at freeze    1.0558 mm2               flat scan-inserted netlist
+Core                            2596.8 x 1731.2 um       (sum) / 0.52, at 1.5:1
+Core origin                     (10.08, 11.34) um        one site and three rows in
+Die                             2616.96 x 1753.92 um     core + 10 um margin, on grid
+==============================  =======================  =============================
 
-The flow computes the outline from the netlist until RTL freeze, and the
-outline is fixed in ``flow/config.mk`` from then on.
+The hierarchical netlist of the current flow holds 1.0990 mm2 of cells after
+scan insertion, which puts the starting utilization at 53.0% in the same
+outline.
 
-9.2 Macros
+9.2 Bands
+---------
+
+Data flows from the sample input through the framing memory and the FFT, up
+into the detector and the tile buffer, back down into the FFT, and out through
+the overlap-add. The FFT holds three quarters of the cell area and every
+interface of the other units, so it takes one band across the whole core, next
+to the register port and clock pins, and the tile and statistics macros are
+placed north of it with the units that use them. The bands are listed from
+south to north in the following table, with the units assigned to each.
+
+==================  ====================================================  =============
+Band                Units                                                 Cells (mm2)
+==================  ====================================================  =============
+FFT band            ``u_fft``, ``u_input``, ``u_ola``, ``u_sched``,        0.8357
+                    ``u_regs``, resets
+South tile street   ``u_refill``, ``u_tile`` with tile macros 0 to 4       0.1223
+North tile street   ``u_detect``, tile macros 5 to 7                      0.1410
+==================  ====================================================  =============
+
+Each band is sized for its cell area grown by 15% for the clock tree, the
+repairs and the spares, at one placement density for the whole core. The
+density is the grown area over the free height times the core width, 0.517.
+A street is never lower than 150 um, which its macro pins need for routing,
+and the FFT band takes the rest. The figures of the current netlist give an
+FFT band of 750.3 um, a south street of 150.0 um and a north street of
+160.7 um, each measured between macro edges.
+
+9.3 Macros
 ----------
 
-Data flows from west to east, and every macro's pins, which lie on one long
-edge, face the logic that uses them. Every macro is placed R0 (pins facing
-south) or MX (pins facing north), so that its vertical Metal4 supply bars are
-crossed by the horizontal Metal5 straps. The rows are listed from north to
-south in the following table, with the y range of each row.
+Every macro's pins lie on one long edge and face the band that uses them. Each
+macro is placed R0 (pins facing south) or MX (pins facing north), so that its
+vertical Metal4 supply bars are crossed by the horizontal Metal5 straps. The
+rows are listed from south to north in the following table.
 
-=================  ====================================  ======  =================
-Row                Macros                                Orient  y (um)
-=================  ====================================  ======  =================
-FFT band           ``u_delay_ram64``, ``u_delay_ram128``  R0      1567.8 to 1704.8
-FFT logic          (standard cells)                              1260.3 to 1567.8
-Tile row 1         STAT0, T0, T1                         R0      1141.5 to 1260.3
-Tile street 1      detect, tile read, refill                     942.6 to 1141.5
-Tile row 2         STAT1, T2, T3                         MX      823.8 to 942.6
-Tile row 3         STAT2, T4, T5                         R0      665.0 to 783.8
-Tile street 2      detect, tile write packing                    466.1 to 665.0
-Tile row 4         STAT3, T6, T7                         MX      347.3 to 466.1
-South logic        window, registers, overlap-add                148.3 to 347.3
-South band         FRAMER (west), OLA (east)             MX      11.3 to 148.3
-=================  ====================================  ======  =================
+=============  ===========================================  ======  ====================
+Row            Macros, west to east                         Orient  y (um)
+=============  ===========================================  ======  ====================
+South edge     FRAMER, FFT delay 64, FFT delay 128          MX      11.34 to 148.31
+Row 1          T0, T1 (tile) and OLA                        MX, R0  899.64 to 1036.61
+Row 2          T2, T3, T4                                   R0      1186.92 to 1305.70
+Row 3          T5, T6, T7                                   MX      1345.70 to 1464.48
+North edge     STAT0 to STAT3                               R0      1623.80 to 1742.58
+=============  ===========================================  ======  ====================
 
-Rows 2 and 3 stand back to back, two halos apart. The tile rows span 2065.6 um
-(81% of the core width) and leave a channel of 238.7 um at each end. The FFT
-band spans 1445.7 um (57%). Each macro keeps a 20 um halo, and soft
-blockages keep logic out of channels narrower than a street. Every street is
-199 um high, above the 150 um minimum.
+FRAMER lies in the south-west corner next to the sample input pins. The two
+FFT delay macros lie in the south-east corner, the stage of delay 128 furthest
+east, because the FFT pipeline runs from west to east and ends there. OLA
+lies east in row 1, facing the end of the FFT, next to the sample output pins.
+The tile macros of row 1 face north into the south street, rows 2 and 3 stand
+back to back between the streets, and the statistics macros lie on the north
+core edge, east of the middle. Each macro keeps a 20 um halo, and rows are cut
+one halo short of every macro.
 
-9.3 Pins
+9.4 Channels
+------------
+
+Metal1 to Metal4 are blocked over the macros and Metal5 runs along them, so a
+net can cross a macro row only between two macros. Row 1 and the pair of rows 2
+and 3 leave one vertical channel (the spine) east of the middle, 285 um wide
+through row 1 (x = 1619.0 to 1904.1 um) and 203 um wide through the pair
+(x = 1619.0 to 1822.4 um). The spine carries wires only: it has a hard
+placement blockage and no rows, so it holds no supply rails. The 40 um gaps
+between neighbouring macros of a row carry wires as well.
+
+The buses that cross a macro row are listed in the following table, with their
+net counts from the unit ports.
+
+==============================================  =====  ===================
+Bus                                             Nets   Crosses
+==============================================  =====  ===================
+FFT output to the detector                      42     row 1 and the pair
+Inverse input from the refill to the FFT        33     row 1
+Labels from the scheduler to the detector       32     row 1 and the pair
+Read requests and weights to tile and refill    35     row 1
+Written-word counts to the scheduler            12     row 1
+Detector tile words to the tile buffer          45     the pair
+Write ports of tile macros 5 to 7 (shared)      74     the pair
+Read data of tile macros 5 to 7                 192    the pair
+Status event to the registers                   1      row 1 and the pair
+Clock, resets, scan enable, scan chains         15     row 1 and the pair
+==============================================  =====  ===================
+
+About 170 nets cross row 1 and about 400 cross the pair. The spine gives 594
+vertical tracks through row 1 and 423 through the pair on each of Metal2 and
+Metal4, at the 0.48 um pitch, so the crossing nets use under a third of its
+tracks. The counts measured on a placed database are written by
+``scripts/row_crossings.tcl``.
+
+9.5 Placement regions
+---------------------
+
+The FFT band is a placement region of its units, which keeps the FFT whole in
+its band and every other unit out of it during global placement. The streets
+have no region, since their units are drawn to their macros by their own nets.
+The region is removed after global placement, so that tree, repair and spare
+cells can go wherever their nets need them.
+
+9.6 Pins
 --------
 
-``in_*`` pins are on the west edge next to FRAMER and ``out_*`` pins on the
-east edge next to OLA. The register port, clocks, resets and scan pins are on
-the south edge.
+``in_*`` pins are on the west edge above FRAMER and ``out_*`` pins on the east
+edge below OLA. The register port, clocks, resets and scan pins are on the
+south edge between FRAMER and the FFT delay macros, the clocks in the middle.
 
 10. Clocking
 ============
@@ -462,14 +533,19 @@ supply pins and TopMetal2 is left to the top level.
 Layer                          Width (um)  Pitch (um)  Direction
 =============================  ==========  ==========  ===========
 Metal1 rails                   0.44        row         horizontal
-Metal5 mesh                    2.20        90.72       horizontal
 Metal5 over macros             3.00        25.0        horizontal
 TopMetal1 (supply pins)        2.20        75.6        vertical
 =============================  ==========  ==========  ===========
 
-The 25 um pitch over the macros places straps over both the VDD! band (the
-lower 38.8 um in R0) and the VDDARRAY! band of every macro in either
-orientation. The static IR drop is at most 3% of the supply on each rail.
+The rails join every TopMetal1 strap of their net by a stacked via, so no rail
+point lies more than 37.8 um from its strap. Metal5 carries the grid over the
+macros only. A Metal5 mesh in the core would land a second via array on each
+TopMetal1 strap next to the rail stacks, against the TopVia1 spacing rule, and
+its straps of one net would cross the rail stacks of the other. The 25 um
+pitch over the macros places straps over both the VDD! band (the lower 38.8 um
+in R0) and the VDDARRAY! band of every macro in either orientation. The spine
+has no rows and so no rails. The static IR drop is at most 3% of the supply
+on each rail.
 
 12. Scan and spares
 ===================
@@ -480,8 +556,8 @@ chain of about 70. No chain ends on the first stage of a synchronizer. In
 ``test_mode`` the reset synchronizers are bypassed.
 
 Spare cells make up 2.5% of the instances, in clusters of a scan flip-flop, a
-NAND2, a NOR2, an inverter and a MUX2. Clusters are placed from the actual
-standard-cell rows, one row centred in each street and band, so that every
-standard cell's centre lies within 80 um of a cluster. At least two clusters
+NAND2, a NOR2, an inverter and a MUX2. Clusters are placed on a grid over
+every standard-cell row, empty rows included, so that every point where a cell
+can stand lies within 80 um of a cluster. At least two clusters
 lie within 80 um of the refill weight registers. Spare flip-flops are leaves of
 the ``clk`` tree and members of the scan chains.

@@ -5,6 +5,19 @@
 # Gate copies and spares come first, so that the resizer buffers their nets
 # and the chains take the spare flip-flops in
 set here [file dirname [info script]]
+
+# Band regions have done their work in global placement
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# Port buffers, at the pins, now that cells may leave the bands
+buffer_ports
+
 source [file join $here clock_gates.tcl]
 source [file join $here spares.tcl]
 source [file join $here scan_stitch.tcl]

@@ -39,7 +39,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export VERILOG_FILES          ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))
 export SDC_FILE                = $(PROJECT_HOME)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND      = slang
-export SYNTH_HIERARCHICAL      = 0
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
 export ABC_CLOCK_PERIOD_IN_PS  = 7350
 
 # The default ABC script leaves slow logic on this kit
@@ -49,7 +50,11 @@ export ABC_AREA = 1
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline from the starting utilization, computed in the PRE_FLOORPLAN hook
+# Outline fixed at RTL freeze, where the PRE_FLOORPLAN hook computed it from
+# 52% starting utilization of the flat netlist at an aspect ratio of 1.5. The
+# hook keeps an outline that is set.
+export DIE_AREA             = 0 0 2616.96 1753.92
+export CORE_AREA            = 10.08 11.34 2606.88 1742.58
 export STARTING_UTILIZATION = 52
 export CORE_ASPECT          = 1.5
 export MIN_CORE_WIDTH       = 2100
@@ -72,6 +77,10 @@ export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_HALO           = 20
 export MACRO_PLACE_HALO     = $(MACRO_HALO) $(MACRO_HALO)
 export MIN_STREET           = 150
+
+# The tree, the repairs and the spares add about 15% to the scan netlist's
+# cell area; the bands are sized for the grown area
+export FLOORPLAN_GROWTH     = 1.15
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
@@ -86,11 +95,18 @@ export TNS_END_PERCENT       = 100
 export SCAN_CHAINS_CLK       = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
 
+# The band regions fence their units in global placement, where a cell of no
+# group finds no room. Port buffers therefore go in after global placement
+# (in the hook above), and the timing-driven placer keeps none of its trial
+# buffers.
+export DONT_BUFFER_PORTS     = 1
+export GPL_KEEP_OVERFLOW     = 0
+
 # Clock gates get a copy for every group of their registers this far apart
 export CLOCK_GATE_CELLS      = sg13g2_slgcp_1
 export SPLIT_GATE_RADIUS     = 150
 
-# Spare clusters of five cells. The tree and the repairs add about a tenth
+# Spare clusters of five cells. The tree and the repairs add about a fifth
 # to the instances after global placement, so 3% then leaves 2.5% at the end.
 export SPARE_PERCENT         = 3.0
 export SPARE_RADIUS          = 80
@@ -110,7 +126,14 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -macro_clustering_size 4 \
                                 -macro_clustering_max_diameter 200
 export CLOCK_MAX_FANOUT       = 8
-export HOLD_SLACK_MARGIN      = 0.03
+
+# The detailed router detours nets that cross a tile row, since Metal1 to
+# Metal4 are blocked over the macros and Metal5 runs along them. Repair
+# keeps margins for the longer wires that it cannot see yet.
+export SETUP_SLACK_MARGIN     = 0.10
+export HOLD_SLACK_MARGIN      = 0.10
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # Repair waits for the port budgets on the built tree. SDC_FILE is gone by
 # then, so the hook reads the constraints under a name of its own.

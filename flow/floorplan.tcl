@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl  macro arrangement, channels and pins
+# floorplan.tcl  macro rows, bands, channels, regions and pins
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -10,6 +10,7 @@ set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
+set core_w  [expr {$core_x1 - $core_x0}]
 
 # Macros by instance name, whatever the hierarchy separator
 set macros {}
@@ -44,6 +45,55 @@ proc place_at {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+proc um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+# ------------------------------------------------------------------------------
+# Units and bands
+# ------------------------------------------------------------------------------
+
+# Each unit is placed in the band next to the macros it uses. Tile macros 0
+# to 4 face the south tile street with the refill, 5 to 7 the north street
+# with the detector and its statistics macros.
+# ORFS sources this file inside a procedure, so what the procedures below
+# share is global
+set ::fft_units   {u_fft u_input u_ola u_sched u_regs u_clk_reset u_reg_reset}
+set ::south_units {u_refill u_tile}
+set ::north_units {u_detect u_tile/u_tile_ram5 u_tile/u_tile_ram6 u_tile/u_tile_ram7}
+
+proc band_of {name} {
+    foreach unit $::north_units {
+        if {[string match $unit/* $name]} {
+            return north
+        }
+    }
+    foreach unit $::south_units {
+        if {[string match $unit/* $name]} {
+            return south
+        }
+    }
+    foreach unit $::fft_units {
+        if {[string match $unit/* $name]} {
+            return fft
+        }
+    }
+    return free
+}
+
+set band_area [dict create fft 0.0 south 0.0 north 0.0 free 0.0]
+set band_insts [dict create fft {} south {} north {} free {}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set band [band_of [$inst getName]]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+    dict lappend band_insts $band $inst
+}
+
 # ------------------------------------------------------------------------------
 # Macro rows
 # ------------------------------------------------------------------------------
@@ -53,64 +103,102 @@ set fft_b  [find_macro u_fft.u_delay_ram128]
 set framer [find_macro u_input.u_frame_ram]
 set ola    [find_macro u_ola.u_ola_ram]
 
-# Tile slot s is a row: its statistics macro at the west end, then its two
-# tile macros
-set tile_rows {}
+set tiles {}
+for {set t 0} {$t < 8} {incr t} {
+    lappend tiles [find_macro u_tile.u_tile_ram$t]
+}
+set stats {}
 for {set s 0} {$s < 4} {incr s} {
-    lappend tile_rows [list [find_macro u_detect.u_stat_ram$s] \
-                            [find_macro u_tile.u_tile_ram[expr {2 * $s}]] \
-                            [find_macro u_tile.u_tile_ram[expr {2 * $s + 1}]]]
+    lappend stats [find_macro u_detect.u_stat_ram$s]
 }
 
-set fft_height   [macro_height $fft_a]
-set tile_height  [macro_height [lindex $tile_rows 0 1]]
-set south_height [expr {max([macro_height $framer], [macro_height $ola])}]
+set tile_w   [macro_width [lindex $tiles 0]]
+set tile_h   [macro_height [lindex $tiles 0]]
+set stat_w   [macro_width [lindex $stats 0]]
+set stat_h   [macro_height [lindex $stats 0]]
+set fft_w    [macro_width $fft_a]
+set fft_h    [macro_height $fft_a]
+set gap      [expr {2 * $halo}]
 
-# Bands between the macro rows share what the macros leave of the core
-# height. Rows 2 and 3 stand back to back, one halo each apart.
-set free [expr {$core_y1 - $core_y0 - $fft_height - 4 * $tile_height - $south_height - 2 * $halo}]
-set fft_band   [expr {0.34 * $free}]
-set street     [expr {0.22 * $free}]
-set south_band [expr {0.22 * $free}]
+# Rows from south to north: FFT macros on the core edge, row 1 (tile macros
+# facing the south street, the overlap-add macro facing the FFT band), rows
+# 2 and 3 back to back between the streets, and the statistics macros on the
+# north core edge.
+set row1_h   [expr {max($tile_h, [macro_height $ola])}]
+set pair_h   [expr {2 * $tile_h + $gap}]
+set free_h   [expr {$core_y1 - $core_y0 - $fft_h - $row1_h - $pair_h - $stat_h}]
 
-if {$street < $::env(MIN_STREET)} {
-    utl::error FLW 102 "floorplan: tile streets of [format %.1f $street] um, below $::env(MIN_STREET) um"
+# One placement density for every band, from the cell area grown by the tree
+# and repairs. A street is never lower than the minimum that its macro pins
+# need for routing; the FFT band takes the rest.
+set growth   $::env(FLOORPLAN_GROWTH)
+set total    [expr {$growth * ([dict get $band_area fft] + [dict get $band_area south] + [dict get $band_area north] + [dict get $band_area free])}]
+set density  [expr {$total / (($free_h - 6 * $halo) * $core_w)}]
+
+proc street_height {area growth density width halo} {
+    set height [expr {$growth * $area / ($density * $width) + 2 * $halo}]
+    return [expr {max($height, $::env(MIN_STREET))}]
 }
 
-# FFT macros in the north band, pins facing south. The delay 128 stage is
-# the last, so its macro sits furthest east and the early stages to the west.
-set y [expr {$core_y1 - $fft_height}]
-place_at $fft_b [expr {$core_x1 - [macro_width $fft_b]}] $y R0
-place_at $fft_a [expr {$core_x1 - [macro_width $fft_b] - 2 * $halo - [macro_width $fft_a]}] $y R0
+set south_h  [street_height [expr {[dict get $band_area south] + [dict get $band_area free]}] $growth $density $core_w $halo]
+set north_h  [street_height [dict get $band_area north] $growth $density $core_w $halo]
+set fft_band [expr {$free_h - $south_h - $north_h}]
 
-# Tile rows, centred. Slots 0 and 2 face south and slots 1 and 3 north, so
-# that each tile street has macro pins on both sides.
-set row_width [expr {-2 * $halo}]
-foreach inst [lindex $tile_rows 0] {
-    set row_width [expr {$row_width + [macro_width $inst] + 2 * $halo}]
-}
-set row_x0 [expr {($core_x0 + $core_x1 - $row_width) / 2}]
-
-set row_y [list \
-    [expr {$core_y1 - $fft_height - $fft_band - $tile_height}] \
-    [expr {$core_y1 - $fft_height - $fft_band - 2 * $tile_height - $street}] \
-    [expr {$core_y1 - $fft_height - $fft_band - 3 * $tile_height - $street - 2 * $halo}] \
-    [expr {$core_y0 + $south_height + $south_band}]]
-
-foreach row $tile_rows y $row_y orientation {R0 MX R0 MX} {
-    set x $row_x0
-    foreach inst $row {
-        place_at $inst $x $y $orientation
-        set x [expr {$x + [macro_width $inst] + 2 * $halo}]
-    }
+# Row positions on the 3.78 um row grid, so that no row is split
+proc on_rows {y y0} {
+    set row_pitch 3.78
+    return [expr {$y0 + round(($y - $y0) / $row_pitch) * $row_pitch}]
 }
 
-# Framing and overlap-add macros in the south corners, pins facing north
+set row1_y [on_rows [expr {$core_y0 + $fft_h + $fft_band}] $core_y0]
+set pair_y [on_rows [expr {$row1_y + $row1_h + $south_h}] $core_y0]
+set row3_y [expr {$pair_y + $tile_h + $gap}]
+set stat_y [expr {$core_y1 - $stat_h}]
+
+# Vertical channel through row 1 and the pair, east of the middle, where the
+# FFT output and the north street's tile data cross
+set spine_x0 [expr {$core_x0 + 2 * $tile_w + $gap}]
+
+# South core edge: framing macro in the west corner, FFT delay macros in the
+# east, pins facing north. The delay 128 stage is the last, so its macro is
+# furthest east, under the overlap-add macro.
 place_at $framer $core_x0 $core_y0 MX
-place_at $ola [expr {$core_x1 - [macro_width $ola]}] $core_y0 MX
+place_at $fft_b [expr {$core_x1 - $fft_w}] $core_y0 MX
+place_at $fft_a [expr {$core_x1 - 2 * $fft_w - $gap}] $core_y0 MX
 
-puts [format "floorplan: FFT band %.1f um, streets %.1f um, south band %.1f um, tile rows %.1f of %.1f um" \
-    $fft_band $street $south_band $row_width [expr {$core_x1 - $core_x0}]]
+# Row 1: tile macros 0 and 1 at its top, facing the south street; the
+# overlap-add macro in the east, facing the FFT band
+set row1_tile_y [expr {$row1_y + $row1_h - $tile_h}]
+place_at [lindex $tiles 0] $core_x0 $row1_tile_y MX
+place_at [lindex $tiles 1] [expr {$core_x0 + $tile_w + $gap}] $row1_tile_y MX
+place_at $ola [expr {$core_x1 - [macro_width $ola]}] $row1_y R0
+
+# Rows 2 and 3, two tile macros west of the spine and one east of it
+set pair_x [list $core_x0 [expr {$core_x0 + $tile_w + $gap}] [expr {$core_x1 - $tile_w}]]
+foreach t {2 3 4} x $pair_x {
+    place_at [lindex $tiles $t] $x $pair_y R0
+}
+foreach t {5 6 7} x $pair_x {
+    place_at [lindex $tiles $t] $x $row3_y MX
+}
+
+# Statistics macros on the north core edge, east of the middle, so that the
+# detector sits between them and the spine
+for {set s 0} {$s < 4} {incr s} {
+    set x [expr {$core_x1 - (4 - $s) * $stat_w - (3 - $s) * $gap}]
+    place_at [lindex $stats $s] $x $stat_y R0
+}
+
+set spine_row1_x1 [expr {$core_x1 - [macro_width $ola]}]
+set spine_pair_x1 [expr {$core_x1 - $tile_w}]
+
+puts [format "floorplan: cells %.0f um2 (FFT band %.0f, south street %.0f, north street %.0f, other %.0f), density %.3f at growth %.2f" \
+    [expr {$total / $growth}] [dict get $band_area fft] [dict get $band_area south] [dict get $band_area north] \
+    [dict get $band_area free] $density $growth]
+puts [format "floorplan: FFT band %.1f um, south street %.1f um, north street %.1f um" $fft_band $south_h $north_h]
+puts [format "floorplan: row 1 at %.2f um, pair at %.2f um, statistics row at %.2f um" $row1_y $pair_y $stat_y]
+puts [format "floorplan: spine %.1f to %.1f um through row 1, %.1f to %.1f um through the pair" \
+    $spine_x0 $spine_row1_x1 $spine_x0 $spine_pair_x1]
 
 # ------------------------------------------------------------------------------
 # Legality
@@ -140,49 +228,56 @@ foreach inst $placed {
         lassign [outline $other] bx0 by0 bx1 by1
         set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
         set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
-        if {max($gap_x, $gap_y) < 2 * $halo - 0.001} {
+        if {max($gap_x, $gap_y) < $gap - 0.001} {
             utl::error FLW 104 "floorplan: [$inst getName] and [$other getName] are [format %.2f [expr {max($gap_x, $gap_y)}]] um apart"
         }
     }
 }
 
-# ------------------------------------------------------------------------------
-# Narrow channels
-# ------------------------------------------------------------------------------
-
-# A channel narrower than a street between two macros, or between a macro
-# and the core edge, would fill with logic that the router cannot leave.
-# Such channels get a soft blockage beyond the halos.
-set blockages 0
-foreach inst $placed {
-    lassign [outline $inst] ax0 ay0 ax1 ay1
-    foreach other $placed {
-        lassign [outline $other] bx0 by0 bx1 by1
-        set gap_x [expr {$bx0 - $ax1}]
-        set span_y0 [expr {max($ay0, $by0)}]
-        set span_y1 [expr {min($ay1, $by1)}]
-        if {$gap_x > 2 * $halo && $gap_x < $::env(MIN_STREET) && $span_y1 > $span_y0} {
-            create_blockage -region [list [expr {$ax1 + $halo}] $span_y0 [expr {$bx0 - $halo}] $span_y1] -soft
-            incr blockages
-        }
-        set gap_y [expr {$by0 - $ay1}]
-        set span_x0 [expr {max($ax0, $bx0)}]
-        set span_x1 [expr {min($ax1, $bx1)}]
-        if {$gap_y > 2 * $halo && $gap_y < $::env(MIN_STREET) && $span_x1 > $span_x0} {
-            create_blockage -region [list $span_x0 [expr {$ay1 + $halo}] $span_x1 [expr {$by0 - $halo}]] -soft
-            incr blockages
-        }
-    }
-    if {$ax0 - $core_x0 > $halo && $ax0 - $core_x0 < $::env(MIN_STREET)} {
-        create_blockage -region [list $core_x0 $ay0 [expr {$ax0 - $halo}] $ay1] -soft
-        incr blockages
-    }
-    if {$core_x1 - $ax1 > $halo && $core_x1 - $ax1 < $::env(MIN_STREET)} {
-        create_blockage -region [list [expr {$ax1 + $halo}] $ay0 $core_x1 $ay1] -soft
-        incr blockages
+foreach {name height} [list "south street" $south_h "north street" $north_h "FFT band" $fft_band] {
+    if {$height < $::env(MIN_STREET)} {
+        utl::error FLW 102 "floorplan: $name of [format %.1f $height] um, below $::env(MIN_STREET) um"
     }
 }
-puts "floorplan: $blockages soft blockages in narrow channels"
+
+# ------------------------------------------------------------------------------
+# Channels
+# ------------------------------------------------------------------------------
+
+# The spine carries wires only. Cells there would block the tracks that the
+# crossing buses need, and the tile rows would cut their supply rails.
+create_blockage -region [list [expr {$spine_x0 + $halo}] $row1_y [expr {$spine_row1_x1 - $halo}] [expr {$row1_y + $row1_h}]]
+create_blockage -region [list [expr {$spine_x0 + $halo}] $pair_y [expr {$spine_pair_x1 - $halo}] [expr {$pair_y + $pair_h}]]
+
+# The strips left of the statistics row and beside the framing macro are
+# open core and stay placeable.
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+# The FFT band is a region of its units: the global placer fences them in,
+# and keeps every other cell out of the band. The streets get no region of
+# their own, because a fence there spread the detector along the whole
+# statistics row (run 11), and their units find their macros unaided. The
+# few cells of the top level join the FFT band. The region stands two rows
+# back from the core edge, where the port buffers go, and it is removed once
+# global placement is done, so that tree, repair and spare cells can then go
+# anywhere.
+set inner_x0 [expr {$core_x0 + 16 * 0.48}]
+set inner_x1 [expr {$core_x1 - 16 * 0.48}]
+set inner_y0 [expr {$core_y0 + 2 * 3.78}]
+set fft_top  [expr {$row1_y + $row1_h - $tile_h}]
+
+set region [odb::dbRegion_create $block fft_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [um $inner_x0] [um $inner_y0] [um $inner_x1] [um $fft_top]
+set group [odb::dbGroup_create $region fft_band]
+foreach inst [concat [dict get $band_insts fft] [dict get $band_insts free]] {
+    $group addInst $inst
+}
+puts [format "floorplan: region fft_band %.1f %.1f %.1f %.1f um, %d cells" \
+    $inner_x0 $inner_y0 $inner_x1 $fft_top [llength [$group getInsts]]]
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -220,17 +315,21 @@ set ::die_x1 [ord::dbu_to_microns [[$block getDieArea] xMax]]
 
 # Sample input on the west edge, just above the framing macro
 set sample_in [concat [bus in_data 32] in_valid in_line in_tile in_ready]
-set west_start [expr {$core_y0 + [macro_height $framer] + 2 * $halo}]
+set west_start [expr {$core_y0 + [macro_height $framer] + $gap}]
 place_pins_along $sample_in Metal3 west $west_start $pin_pitch_y
 
-# Sample output on the east edge, just above the overlap-add macro
+# Sample output on the east edge, just under the overlap-add macro, whose
+# pins face south
 set sample_out [concat [bus out_data 32] out_valid out_line out_tile out_ready]
-set east_start [expr {$core_y0 + [macro_height $ola] + 2 * $halo}]
+set east_start [expr {$row1_y - $gap - [llength $sample_out] * $pin_pitch_y}]
 place_pins_along $sample_out Metal3 east $east_start $pin_pitch_y
 
-# South edge: clocks and resets at the centre, where the clock tree starts,
-# the register port to their west and the test pins to their east
-set centre [expr {($core_x0 + $core_x1) / 2}]
+# South edge between the framing and FFT macros: clocks and resets in the
+# middle, where the clock tree starts, the register port to their west and
+# the test pins to their east
+lassign [outline $framer] - - framer_x1 -
+lassign [outline $fft_a] fft_x0 - - -
+set centre [expr {($framer_x1 + $fft_x0) / 2}]
 set clocks {clk rst_n reg_clk reg_rst_n scan_en test_mode}
 place_pins_along $clocks Metal2 south [expr {$centre - 2.5 * $pin_pitch_x}] $pin_pitch_x
 

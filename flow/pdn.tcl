@@ -20,23 +20,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # TopMetal1 straps run north to south and are the block's supply pins, so
-# the top level's horizontal TopMetal2 straps can land on them anywhere.
+# the top level's horizontal TopMetal2 straps can land on them anywhere. The
+# rails join them by stacked vias. A Metal5 mesh in the core would land a
+# second via array on the same straps next to those stacks (TopVia1
+# spacing) and cross them with the other net on Metal5, so Metal5 carries the
+# grid only over the macros.
 define_pdn_grid -name rails -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid rails -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid rails -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.6
 
 add_pdn_connect -grid rails -layers {Metal1 TopMetal1}
-
-# pdngen looks for a crossing between the rails and the next strap layer of
-# their grid and fails when it runs parallel, so the horizontal Metal5 straps
-# form a grid of their own, tied to the same TopMetal1 straps.
-define_pdn_grid -name mesh -voltage_domains CORE
-
-add_pdn_stripe -grid mesh -layer Metal5    -width 2.20 -pitch 90.72 -offset 20.0
-add_pdn_stripe -grid mesh -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.6
-
-add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------
 # SRAM grids

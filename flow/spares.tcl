@@ -54,38 +54,6 @@ proc centre_box {region} {
 # Cluster grid
 # ------------------------------------------------------------------------------
 
-# Cell centres in 50 um buckets
-set bucket_size 50.0
-set cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    dict lappend cells "[expr {int($x / $bucket_size)}] [expr {int($y / $bucket_size)}]" [list $x $y]
-}
-
-proc cells_in {x0 x1 y0 y1} {
-    upvar 1 cells cells bucket_size bucket_size
-    set found {}
-    for {set i [expr {int($x0 / $bucket_size)}]} {$i <= int($x1 / $bucket_size)} {incr i} {
-        for {set j [expr {int($y0 / $bucket_size)}]} {$j <= int($y1 / $bucket_size)} {incr j} {
-            if {![dict exists $cells "$i $j"]} {
-                continue
-            }
-            foreach point [dict get $cells "$i $j"] {
-                lassign $point x y
-                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                    lappend found $point
-                }
-            }
-        }
-    }
-    return $found
-}
-
 proc covered {x y sites radius} {
     foreach site $sites {
         if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $radius} {
@@ -97,11 +65,12 @@ proc covered {x y sites radius} {
 
 # Each region gets as few rows of clusters as its height allows, centred,
 # with the pitch along the row that keeps every point of a site's share of
-# the region within the radius. A site is left out when its share holds no
-# cell, as in parts of the channels beside the tile rows, or when the
-# clusters of larger regions already reach every cell in it.
+# the region within the radius. A site is left out when the clusters of
+# larger regions already reach all of its share, as at the ends of the
+# streets. Empty rows are covered too, because clock, hold and antenna
+# cells land in the channels beside the tile rows after this step.
 proc lay_out {regions radius} {
-    upvar 1 row_height row_height cells cells bucket_size bucket_size
+    upvar 1 row_height row_height
     set sites {}
     set by_area {}
     foreach region $regions {
@@ -131,17 +100,22 @@ proc lay_out {regions radius} {
             for {set c 0} {$c < $columns} {incr c} {
                 set x [expr {$x0 + ($c + 0.5) * $pitch_x}]
                 set y [expr {$y0 + ($r + 0.5) * $pitch_y}]
-                set share [cells_in [expr {$x - $pitch_x / 2}] [expr {$x + $pitch_x / 2}] \
-                                    [expr {$y - $pitch_y / 2}] [expr {$y + $pitch_y / 2}]]
                 set near  [lmap site $sites {
                     if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) > 3 * $radius} continue
                     set site
                 }]
-                foreach point $share {
-                    if {![covered {*}$point $near $radius]} {
-                        lappend sites [list $x $y]
-                        break
+                set needed 0
+                foreach fx {0.0 0.25 0.5 0.75 1.0} {
+                    foreach fy {0.0 0.25 0.5 0.75 1.0} {
+                        set px [expr {$x + ($fx - 0.5) * $pitch_x}]
+                        set py [expr {$y + ($fy - 0.5) * $pitch_y}]
+                        if {![covered $px $py $near $radius]} {
+                            set needed 1
+                        }
                     }
+                }
+                if {$needed} {
+                    lappend sites [list $x $y]
                 }
             }
         }
@@ -178,14 +152,14 @@ puts [format "spares: %d regions, %d clusters at a grid radius of %.1f um, %d wa
 # weight register. A register short of them gets a cluster of its own.
 set weights {}
 foreach inst [$block getInsts] {
-    if {[string match {u_refill.eff_w_*} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    if {[string match {u_refill[./]eff_w_*} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
         set box [$inst getBBox]
         lappend weights [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
 }
 if {[llength $weights] == 0} {
-    utl::error FLW 121 "spares: no u_refill.eff_w_* registers found"
+    utl::error FLW 121 "spares: no u_refill eff_w_* registers found"
 }
 
 proc nearby {point sites radius} {

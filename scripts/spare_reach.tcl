@@ -4,7 +4,7 @@
 
 set reach_um       80.0
 set share_pct      2.5
-set refill_pattern {u_refill.eff_w_*}
+set refill_pattern {u_refill[./]eff_w_*}
 set refill_needed  2
 set failures       {}
 
