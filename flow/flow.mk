@@ -87,3 +87,25 @@ respin-synth: respin-tree
 
 respin-signoff: respin respin-synth
 	cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v
+
+# ------------------------------------------------------------------------------
+# Base-layer fill
+# ------------------------------------------------------------------------------
+
+# Activ and GatPoly fill go into a copy of a variant's final GDS, the base's
+# or the respin's, and sign-off reads that copy
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILLED_GDS  := $(FLOW_RESULTS)/6_final_filled.gds
+
+.PHONY: fill-base fill-respin
+
+fill-base: final
+	$(MAKE) --no-print-directory $(FILLED_GDS)
+
+fill-respin: respin-finish
+	$(MAKE) --no-print-directory $(RESPIN_RESULTS)/6_final_filled.gds
+
+%/6_final_filled.gds: %/6_final.gds scripts/fill_base.py
+	@mkdir -p $(subst /results/,/logs/,$*)
+	set -o pipefail; $(FILL_PYTHON) scripts/fill_base.py $< $@.partial 2>&1 | tee $(subst /results/,/logs/,$*)/6_fill_base.log
+	mv $@.partial $@
