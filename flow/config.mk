@@ -76,7 +76,7 @@ export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 export MACRO_HALO           = 20
 export MACRO_PLACE_HALO     = $(MACRO_HALO) $(MACRO_HALO)
-export MIN_STREET           = 150
+export MIN_STREET           = 180
 
 # The tree, the repairs and the spares add about 15% to the scan netlist's
 # cell area; the bands are sized for the grown area
@@ -126,6 +126,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -macro_clustering_size 4 \
                                 -macro_clustering_max_diameter 200
 export CLOCK_MAX_FANOUT       = 8
+
+# Macro clock pins may lead the mean register arrival by this much (the
+# specification allows 0.4 ns), which saves hold buffers at the SRAM inputs
+export MACRO_CLOCK_LEAD       = 0.38
 
 # The detailed router detours nets that cross a tile row, since Metal1 to
 # Metal4 are blocked over the macros and Metal5 runs along them. Repair

@@ -11,7 +11,14 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+source [file join [file dirname [info script]] macro_clock.tcl]
+
+# Setup first, then hold, then setup again for what the hold buffers took.
+# Done in one pass, the hold buffers of the macro inputs undid the setup
+# repair of the same paths (run 12).
+repair_timing_helper -setup
+repair_timing_helper -hold
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose
