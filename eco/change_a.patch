@@ -3,7 +3,7 @@
 # ==============================================================================
 
 diff --git a/doc/plan.rst b/doc/plan.rst
-index e515ec7..f42eac0 100644
+index 2fb9e86..27b1078 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -232,13 +232,29 @@ the neighbours' cells (prev, mp and next, mn), each component of the inverse

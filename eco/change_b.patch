@@ -28,7 +28,7 @@ index 262e454..612d839 100644
  ==============================================  ==================================================
  
 diff --git a/doc/plan.rst b/doc/plan.rst
-index f42eac0..467879d 100644
+index 27b1078..87de52e 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -373,7 +373,8 @@ Addr    Name        Bits    Field                                          Reset
