@@ -43,7 +43,7 @@ ci:
 	bash .ci/run
 
 # Every stage from a clean build folder, then the judgement and the own checks
-signoff: final
+signoff: fill-base
 	signoff run $(CONFIG) -v
 	$(MAKE) -k project-checks
 

@@ -20,9 +20,9 @@ SPEF_FAST          ?= $(CHECK_PARASITICS)/fast_1p32V_m40C.spef
 SCAN_ODB           ?= $(CHECK_RESULTS)/6_final.odb
 SPARE_ODB          ?= $(CHECK_RESULTS)/6_final.odb
 SPARE_MAP          ?= $(CHECK_LOGS)/spare_map.csv
-TOPMETAL2_GDS      ?= $(CHECK_RESULTS)/6_final.gds
-XOR_BASE_GDS       ?= $(CHECK_RESULTS)/6_final.gds
-XOR_RESPIN_GDS     ?= build/flow/results/ihp-sg13g2/oneida_rfi/respin/6_final.gds
+TOPMETAL2_GDS      ?= $(CHECK_RESULTS)/6_final_filled.gds
+XOR_BASE_GDS       ?= $(CHECK_RESULTS)/6_final_filled.gds
+XOR_RESPIN_GDS     ?= build/flow/results/ihp-sg13g2/oneida_rfi/respin/6_final_filled.gds
 UTILIZATION_ODB    ?= $(CHECK_RESULTS)/2_floorplan.odb
 UTILIZATION_TARGET ?= 52
 

@@ -13,7 +13,7 @@ stage   = "6_final"
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/$stage.odb"
-gds   = "$results/6_final.gds"
+gds   = "$results/6_final_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
