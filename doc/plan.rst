@@ -397,7 +397,7 @@ Core origin                     (10.08, 11.34) um        one site and three rows
 Die                             2616.96 x 1753.92 um     core + 10 um margin, on grid
 ==============================  =======================  =============================
 
-The hierarchical netlist of the current flow holds 1.0990 mm2 of cells after
+The hierarchical netlist of the current flow holds 1.1000 mm2 of cells after
 scan insertion, which puts the starting utilization at 53.0% in the same
 outline.
 
@@ -415,19 +415,20 @@ south to north in the following table, with the units assigned to each.
 ==================  ====================================================  =============
 Band                Units                                                 Cells (mm2)
 ==================  ====================================================  =============
-FFT band            ``u_fft``, ``u_input``, ``u_ola``, ``u_sched``,        0.8357
+FFT band            ``u_fft``, ``u_input``, ``u_ola``, ``u_sched``,        0.8378
                     ``u_regs``, resets
-South tile street   ``u_refill``, ``u_tile`` with tile macros 0 to 4       0.1223
-North tile street   ``u_detect``, tile macros 5 to 7                      0.1410
+South tile street   ``u_refill``, ``u_tile`` with tile macros 0 to 4       0.1189
+North tile street   ``u_detect``, tile macros 5 to 7                      0.1419
 ==================  ====================================================  =============
 
 Each band is sized for its cell area grown by 15% for the clock tree, the
 repairs and the spares, at one placement density for the whole core. The
-density is the grown area over the free height times the core width, 0.517.
-A street is never lower than 150 um, which its macro pins need for routing,
-and the FFT band takes the rest. The figures of the current netlist give an
-FFT band of 750.3 um, a south street of 150.0 um and a north street of
-160.7 um, each measured between macro edges.
+density is the grown area over the free height times the core width, 0.518.
+A street is never lower than 180 um, which the macro pins and the buses that
+leave the spine need for routing (at 150 um, global routing overflowed where
+the spine's buses turn west into the south street), and the FFT band takes
+the rest. The current netlist gives an FFT band of 701.0 um and two streets
+of 180.0 um, each measured between macro edges.
 
 9.3 Macros
 ----------
@@ -441,9 +442,9 @@ rows are listed from south to north in the following table.
 Row            Macros, west to east                         Orient  y (um)
 =============  ===========================================  ======  ====================
 South edge     FRAMER, FFT delay 64, FFT delay 128          MX      11.34 to 148.31
-Row 1          T0, T1 (tile) and OLA                        MX, R0  899.64 to 1036.61
-Row 2          T2, T3, T4                                   R0      1186.92 to 1305.70
-Row 3          T5, T6, T7                                   MX      1345.70 to 1464.48
+Row 1          T0, T1 (tile) and OLA                        MX, R0  850.50 to 987.47
+Row 2          T2, T3, T4                                   R0      1168.02 to 1286.80
+Row 3          T5, T6, T7                                   MX      1326.80 to 1445.58
 North edge     STAT0 to STAT3                               R0      1623.80 to 1742.58
 =============  ===========================================  ======  ====================
 
@@ -510,11 +511,16 @@ south edge between FRAMER and the FFT delay macros, the clocks in the middle.
 10. Clocking
 ============
 
-``clk`` enters on the south edge. Its tree reaches every register, clock gate
-and the 16 macro clock pins with an insertion delay of at most 3.0 ns and a
-skew of at most 0.6 ns at every corner. Macro clock pins may lead the mean
+``clk`` enters on the south edge, next to the FFT band, which holds three
+quarters of the registers. Its tree reaches every register, clock gate and
+the 16 macro clock pins with an insertion delay of at most 3.0 ns and a skew
+of at most 0.6 ns at every corner. Macro clock pins may lead the mean
 register arrival by up to 0.4 ns, which helps both the SRAM read path and the
-hold at the macro inputs. The fanout limit of 8 of the kit's cells binds the
+hold at the macro inputs, since an SRAM input needs 0.85 to 1.0 ns of hold at
+the slow corner. The tree builder balances the macros against the registers
+with delay buffers, so after the tree each macro clock pin is moved up its
+chain of single-load buffers for as long as its arrival stays within 0.38 ns
+of the mean register arrival, and the freed buffers are removed. The fanout limit of 8 of the kit's cells binds the
 tree. ``reg_clk`` has its own small tree for about 80 registers. Register
 groups with a common enable sit behind a clock gate (``sg13g2_slgcp_1``)
 whose test enable is ``scan_en``.
