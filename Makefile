@@ -47,15 +47,33 @@ signoff: fill-base
 	signoff run $(CONFIG) -v
 	$(MAKE) -k project-checks
 
-# Hand-off views from the final layout
-VIEWS := build/views
+# Hand-off views of each revision. Each Liberty view is written by an
+# OpenROAD session of its own, with one corner loaded, since with both loaded
+# the fast view takes the slow clock-to-output.
+VIEWS        := build/views
+VIEW_CORNERS := slow fast
 
-views: final
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
-	$(ORFS) generate_abstract
-	cp $(FLOW_RESULTS)/oneida_rfi.lef $(FLOW_RESULTS)/oneida_rfi.lib $(VIEWS)/
-	cp build/signoff/oneida_rfi/parasitics/*.spef $(VIEWS)/
+.PHONY: views
+
+views: views-base views-respin
+
+views-base: fill-base
+views-respin: fill-respin
+
+views-%:
+	mkdir -p $(VIEWS)/$*
+	cp $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/6_final_filled.gds $(VIEWS)/$*/oneida_rfi.gds
+	cp $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/6_final.v $(VIEWS)/$*/oneida_rfi.v
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/$*/
+	for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) FLOW_VARIANT=$* CORNERS=$$corner do-generate_abstract || exit 1; \
+	    cp $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/oneida_rfi_$$corner.lib $(VIEWS)/$*/ || exit 1; \
+	done
+	cp $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/oneida_rfi.lef $(VIEWS)/$*/
+	cp build/signoff/$(if $(filter respin,$*),oneida_rfi_respin,oneida_rfi)/parasitics/*.spef $(VIEWS)/$*/
+	cp $(FLOW_WORK)/reports/ihp-sg13g2/oneida_rfi/$*/spare_map.csv $(VIEWS)/$*/
+	cp build/checks/layer_xor.log $(VIEWS)/$*/
+	ls -l $(VIEWS)/$*
 
 clean:
 	rm -rf build/*
