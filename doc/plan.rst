@@ -427,8 +427,10 @@ density is the grown area over the free height times the core width, 0.518.
 A street is never lower than 180 um, which the macro pins and the buses that
 leave the spine need for routing (at 150 um, global routing overflowed where
 the spine's buses turn west into the south street), and the FFT band takes
-the rest. The current netlist gives an FFT band of 701.0 um and two streets
-of 180.0 um, each measured between macro edges.
+the rest. The rows are set from the north core edge down on the 3.78 um row
+grid and rounded south, so each street keeps its height. The current netlist
+gives an FFT band of 698.4 um, a south street of 180.5 um and a north street
+of 182.0 um, each measured between macro edges.
 
 9.3 Macros
 ----------
@@ -442,9 +444,9 @@ rows are listed from south to north in the following table.
 Row            Macros, west to east                         Orient  y (um)
 =============  ===========================================  ======  ====================
 South edge     FRAMER, FFT delay 64, FFT delay 128          MX      11.34 to 148.31
-Row 1          T0, T1 (tile) and OLA                        MX, R0  850.50 to 987.47
-Row 2          T2, T3, T4                                   R0      1168.02 to 1286.80
-Row 3          T5, T6, T7                                   MX      1326.80 to 1445.58
+Row 1          T0, T1 (tile) and OLA                        MX, R0  846.72 to 983.69
+Row 2          T2, T3, T4                                   R0      1164.22 to 1283.00
+Row 3          T5, T6, T7                                   MX      1323.00 to 1441.78
 North edge     STAT0 to STAT3                               R0      1623.80 to 1742.58
 =============  ===========================================  ======  ====================
 

@@ -144,16 +144,18 @@ set south_h  [street_height [expr {[dict get $band_area south] + [dict get $band
 set north_h  [street_height [dict get $band_area north] $growth $density $core_w $halo]
 set fft_band [expr {$free_h - $south_h - $north_h}]
 
-# Row positions on the 3.78 um row grid, so that no row is split
-proc on_rows {y y0} {
+# Row positions on the 3.78 um row grid, so that no row is split. The rows
+# are set from the north core edge down and rounded south, so that each
+# street keeps at least its height and the FFT band takes the rounding.
+proc rows_below {y y0} {
     set row_pitch 3.78
-    return [expr {$y0 + round(($y - $y0) / $row_pitch) * $row_pitch}]
+    return [expr {$y0 + floor(($y - $y0) / $row_pitch + 1e-6) * $row_pitch}]
 }
 
-set row1_y [on_rows [expr {$core_y0 + $fft_h + $fft_band}] $core_y0]
-set pair_y [on_rows [expr {$row1_y + $row1_h + $south_h}] $core_y0]
-set row3_y [expr {$pair_y + $tile_h + $gap}]
 set stat_y [expr {$core_y1 - $stat_h}]
+set row3_y [rows_below [expr {$stat_y - $north_h - $tile_h}] $core_y0]
+set pair_y [expr {$row3_y - $gap - $tile_h}]
+set row1_y [rows_below [expr {$pair_y - $south_h - $row1_h}] $core_y0]
 
 # Vertical channel through row 1 and the pair, east of the middle, where the
 # FFT output and the north street's tile data cross
