@@ -3,7 +3,7 @@
 # ==============================================================================
 
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 2fb9e86..27b1078 100644
+index 7be31c5..1dbb562 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -232,13 +232,29 @@ the neighbours' cells (prev, mp and next, mn), each component of the inverse
@@ -44,10 +44,10 @@ index 2fb9e86..27b1078 100644
  4.7 Overlap-add
  ---------------
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 23d2314..78fd0ac 100644
+index 23d2314..d2fd3f4 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -276,6 +276,38 @@ def case_saturation():
+@@ -276,6 +276,44 @@ def case_saturation():
      return case
  
  
@@ -80,13 +80,19 @@ index 23d2314..78fd0ac 100644
 +    for n in range(5):
 +        bins = [b for b, lines in tones.items() if n in lines]
 +        case.add_line(words, partial(bin_tones, bins=bins), tile_last=n == 4, rms=quiet)
++
++    # A second tile whose first line carries the tones of bins 170 and 220,
++    # so that taking it as the next neighbour of the last line above would
++    # change that line's refill
++    case.add_line(words, partial(bin_tones, bins=[170, 220]), rms=quiet)
++    case.add_line(words, tile_last=True, rms=quiet)
 +    return case
 +
 +
  CASES = (
      case_clean,
      case_narrow,
-@@ -287,6 +319,7 @@ CASES = (
+@@ -287,6 +325,7 @@ CASES = (
      case_workload,
      case_resume,
      case_saturation,
@@ -94,16 +100,33 @@ index 23d2314..78fd0ac 100644
  )
  
  # ----------------------------------------------------------------------------
-@@ -317,16 +350,17 @@ def write_case(case, result):
+@@ -305,6 +344,10 @@ def write_file(path, lines):
+             handle.write(line + "\n")
+ 
+ 
++# Masked cells of a line by refill: zero, from prev alone, from next alone, both
++FILL_KINDS = ("zero", "from_prev", "from_next", "refill")
++
++
+ def write_case(case, result):
+     folder = os.path.join(CASES_DIR, case.name)
+     os.makedirs(folder, exist_ok=True)
+@@ -314,19 +357,23 @@ def write_case(case, result):
+                [" ".join(f"{value:08x}" for value in words) for words in case.configs])
+     meta = (len(case.stimulus), len(case.configs), len(result.output), result.status)
+     write_file(os.path.join(folder, "meta.hex"), [f"{value:08x}" for value in meta])
++    write_file(os.path.join(folder, "fill.hex"),
++               [" ".join(f"{line.fills.get(kind, 0):08x}" for kind in FILL_KINDS) for line in result.lines])
  
  
  def summary_row(case, result):
 -    masked = result.counts["zero"] + result.counts["refill"]
-+    masked = result.counts["zero"] + result.counts["single"] + result.counts["refill"]
++    single = result.counts["from_prev"] + result.counts["from_next"]
++    masked = result.counts["zero"] + single + result.counts["refill"]
      return (f"{case.name:<10} {len(case.configs):>5} {len(case.stimulus):>7} "
              f"{len(result.output):>7} {masked:>7} {result.counts['zero']:>7} "
 -            f"{result.counts['refill']:>7} {result.max_error:>7}   {result.status:03b}")
-+            f"{result.counts['single']:>7} {result.counts['refill']:>7} "
++            f"{single:>7} {result.counts['refill']:>7} "
 +            f"{result.max_error:>7}   {result.status:03b}")
  
  
@@ -116,7 +139,7 @@ index 23d2314..78fd0ac 100644
          case = make_case()
          result = rfi_model.run(case.stimulus, case.configs)
 diff --git a/model/rfi_model.py b/model/rfi_model.py
-index cd8cb54..efa1ca3 100644
+index cd8cb54..ac9f857 100644
 --- a/model/rfi_model.py
 +++ b/model/rfi_model.py
 @@ -213,17 +213,31 @@ def is_masked(median, spread, code, descriptor):
@@ -138,9 +161,9 @@ index cd8cb54..efa1ca3 100644
 +
 +    # effective weights, a masked or outside neighbour at 0
 +    if prev_masked:
-+        w_prev, w_next, kind = 0, FULL_WEIGHT, "single"
++        w_prev, w_next, kind = 0, FULL_WEIGHT, "from_next"
 +    elif next_masked:
-+        w_prev, w_next, kind = FULL_WEIGHT, 0, "single"
++        w_prev, w_next, kind = FULL_WEIGHT, 0, "from_prev"
 +    else:
 +        w_prev, w_next, kind = descriptor.w_prev, descriptor.w_next, "refill"
 +    prev_value = (0, 0) if prev is None else prev.value
@@ -155,12 +178,28 @@ index cd8cb54..efa1ca3 100644
  
  
  # ----------------------------------------------------------------------------
-@@ -458,7 +472,7 @@ def run(stimulus, configs):
+@@ -283,6 +297,7 @@ class Line:
+     samples: list
+     cells: list = field(default_factory=list)
+     output: list = field(default_factory=list)
++    fills: dict = field(default_factory=dict)
+ 
+ 
+ class Registers:
+@@ -402,6 +417,7 @@ def resynthesize(lines, n, counts):
+             next_ = next_line.cells[j][b] if next_line else None
+             value, kind = refill_cell(line.cells[j][b], prev, next_, descriptor)
+             counts[kind] += 1
++            line.fills[kind] = line.fills.get(kind, 0) + 1
+             bins.append(value)
+         weighted.append(weight_frame(fft(bins, True), window(j, descriptor.frames)))
+     line.output = overlap_add(weighted)
+@@ -458,7 +474,7 @@ def run(stimulus, configs):
          analyse(line)
      detect(lines)
  
 -    counts = {"own": 0, "zero": 0, "refill": 0}
-+    counts = {"own": 0, "zero": 0, "single": 0, "refill": 0}
++    counts = {"own": 0, "zero": 0, "from_prev": 0, "from_next": 0, "refill": 0}
      output = []
      max_error = 0
      for n, line in enumerate(lines):
@@ -196,3 +235,93 @@ index 0c64907..33e87f4 100644
          end
      end
  
+diff --git a/tb/oneida_rfi_tb.sv b/tb/oneida_rfi_tb.sv
+index 9cfcc9d..a330c8d 100644
+--- a/tb/oneida_rfi_tb.sv
++++ b/tb/oneida_rfi_tb.sv
+@@ -38,6 +38,12 @@ module oneida_rfi_tb;
+     localparam logic [31:0] MASK_THRESH_K  = 32'h00FF_FFFF;
+     localparam logic [31:0] MASK_WEIGHTS   = 32'h0000_FFFF;
+ 
++    // Columns of fill.hex, masked cells of a line by refill
++    localparam int FILL_ZERO      = 0;
++    localparam int FILL_FROM_PREV = 1;
++    localparam int FILL_FROM_NEXT = 2;
++    localparam int FILL_BOTH      = 3;
++
+     // Input offer patterns
+     localparam int NOMINAL = 0;
+     localparam int FULL    = 1;
+@@ -135,6 +141,7 @@ module oneida_rfi_tb;
+     logic [33:0] stim [MAX_WORDS];
+     logic [33:0] expected [MAX_WORDS];
+     logic [31:0] line_config [4 * MAX_LINES];
++    logic [31:0] fill_count [4 * MAX_LINES];
+     logic [31:0] meta [4];
+     int          in_count      = 0;
+     int          line_count    = 0;
+@@ -298,6 +305,7 @@ module oneida_rfi_tb;
+         need_file({dir, "stim.hex"});
+         need_file({dir, "expect.hex"});
+         need_file({dir, "config.hex"});
++        need_file({dir, "fill.hex"});
+ 
+         $readmemh({dir, "meta.hex"}, meta);
+         in_count      = int'(meta[0]);
+@@ -312,6 +320,7 @@ module oneida_rfi_tb;
+         $readmemh({dir, "stim.hex"}, stim);
+         $readmemh({dir, "expect.hex"}, expected);
+         $readmemh({dir, "config.hex"}, line_config);
++        $readmemh({dir, "fill.hex"}, fill_count);
+ 
+         // Input line lengths as sent
+         line = 0;
+@@ -876,6 +885,40 @@ module oneida_rfi_tb;
+         finish_case();
+     endtask
+ 
++    function automatic int fills(input int line, input int kind);
++        return int'(fill_count[4 * line + kind]);
++    endfunction
++
++    // Refill with one, both or no neighbour masked, inside a tile and on
++    // its last line. The first line of a tile starts an epoch and is never
++    // masked, so its outside neighbour is never used.
++    task automatic test_neighbours();
++        bit inner [4];
++        bit last_prev;
++        bit last_zero;
++
++        load_case("neighbours");
++        inner = '{default: 1'b0};
++        last_prev = 1'b0;
++        last_zero = 1'b0;
++        for (int line = 0; line < line_count; line++) begin
++            if (!line_is_last[line]) begin
++                for (int kind = 0; kind < 4; kind++)
++                    if (fills(line, kind) > 0)
++                        inner[kind] = 1'b1;
++            end else if (line + 1 < line_count) begin
++                last_prev = last_prev || fills(line, FILL_FROM_PREV) > 0;
++                last_zero = last_zero || fills(line, FILL_ZERO) > 0;
++            end
++        end
++        if (!inner[FILL_ZERO] || !inner[FILL_FROM_PREV] || !inner[FILL_FROM_NEXT] || !inner[FILL_BOTH])
++            fail("case neighbours lacks a refill kind inside a tile (zero, from prev, from next, both)");
++        if (!last_prev || !last_zero)
++            fail("case neighbours has no masked last line of a tile, followed by another tile, with prev clear and with prev masked");
++
++        run_case("neighbours", FULL, READY_HIGH, 1'b0);
++    endtask
++
+     task automatic test_errors();
+         logic [31:0] status;
+ 
+@@ -1184,6 +1227,7 @@ module oneida_rfi_tb;
+                                 load_case("tilelen");
+                                 full_from_line = line_count / 2;
+                                 run_case("tilelen", NOMINAL, READY_HIGH, 1'b0);
++                                test_neighbours();
+                             end
+             "errors":       test_errors();
+             "backpressure": test_backpressure();
