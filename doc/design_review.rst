@@ -54,17 +54,17 @@ are in the specification and in the RTL's schedule.
 =====  ========  =============================================  ==============================================  ==========================================
 Id     Severity  Failing case                                   Fix                                             Covered by
 =====  ========  =============================================  ==============================================  ==========================================
-DR10   serious   After a tile's last line the input stops. The  Each line ends with one flush frame of 256     Every run ends its input and waits for the
+DR10   serious   After a tile's last line the input stops. The  Each line ends with one flush frame of 256      Every run ends its input and waits for the
                  engine's last frames wait for later points     zero points in each context (5.1).              last output sample of the case
                  that never come, and the tile never leaves.
-DR11   serious   An input gap stops the forward context at      The inverse release counts written tile        ``gaps``
+DR11   serious   An input gap stops the forward context at      The inverse release counts written tile         ``gaps``
                  point 63 of a line's last frame. A timed       words, not cycles (5.3).
                  inverse start reads bin 128 of an old line.
-DR12   serious   A tile edge between F = 3 and F = 4 makes      A neighbour outside the tile counts as         ``burst`` (edges at first and last lines),
-                 refill read a frame that the neighbour line    masked. The last line of a tile starts its     ``tiles``
+DR12   serious   A tile edge between F = 3 and F = 4 makes      A neighbour outside the tile counts as          ``burst`` (edges at first and last lines),
+                 refill read a frame that the neighbour line    masked. The last line of a tile starts its      ``tiles``
                  never had.                                     inverse after its own last sample.
 DR13   moderate  A reset in mid-line, or a short line, shifts   Short lines are padded, long lines cut, and     ``errors``, ``reset_clk`` with case
-                 the framing of every later line.               framing restarts at the next line (3.2).       ``resume``
+                 the framing of every later line.               framing restarts at the next line (3.2).        ``resume``
 =====  ========  =============================================  ==============================================  ==========================================
 
 4. Third round
@@ -77,10 +77,63 @@ the detect stage of the RTL.
 =====  ========  =============================================  ==============================================  ==========================================
 Id     Severity  Failing case                                   Fix                                             Covered by
 =====  ========  =============================================  ==============================================  ==========================================
-DR14   serious   Clean noise from an epoch start, reset values  The spread starts at 4096, the median steps     Case ``warmup`` and run ``warmup``: 24
+DR14   serious   Clean noise from an epoch start, reset values  The spread starts at 4096, the median steps     Case ``warmup`` in run ``clean``: 24
                  with masking on. The spread starts at 0 and    fall from 8192 to 1024 over a warm-up of 16     lines of clean noise from a tile start, no
                  grows by 8 a line against a noise spread of    lines, and masking starts at line 16 (4.5).     cell masked
                  about 2,250, so about 500 of the 1,024 cells
                  of every line from line 2 on are masked and
                  refilled.
+=====  ========  =============================================  ==============================================  ==========================================
+
+5. Fourth round
+===============
+
+The floorplan of section 9 was redesigned from the data flow after run R1, so
+the changed sections 9 to 12 were read again, with only the requirements and
+the plan, by a reader who had no part in them. The faults are listed in the
+following table.
+
+=====  ========  =============================================  ==============================================  ==========================================
+Id     Severity  Failing case                                   Fix                                             Covered by
+=====  ========  =============================================  ==============================================  ==========================================
+DR15   serious   The core has no Metal5 grid, against "grid on  None in the core. A core Metal5 mesh lands a     Sign-off ``grid``, ``ir``, ``drc`` and
+                 Metal5 and TopMetal1". The rails carry         second via array on each TopMetal1 strap next   ``lvs`` on each base run
+                 current up to 37.8 um to a stacked via, and    to the rail stacks, which gave 776 TopVia1
+                 no drop estimate is given.                     spacing markers and one short in run R1, and
+                                                                the kit's own grid joins the rails to
+                                                                TopMetal1 in the same way. Metal5 carries the
+                                                                grid over the macros. The drop is measured at
+                                                                the feed points, and the integration notes
+                                                                give the share left to the top level.
+DR16   serious   Frame 2 of a line whose neighbours lie in      The read path keeps one stage, sized by the     Sign-off ``slack`` at slow; path from
+                 slots 1 and 3 reads T1, T3 and T5, so the      placer and the repairs; its slack after the     ``u_tile/read_half`` to ``u_refill``
+                 slot mux has a leg of about 1.9 mm from the    tree was +0.20 ns in run 12. A further stage
+                 north street through the spine.                on every tile bus stays the fix if it fails
+                                                                after routing.
+DR17   serious   401 nets across the pair use 95% of the        Text corrected: the nets crossing each row are  ``scripts/row_crossings.tcl`` on every
+                 spine's 423 tracks on one layer, not "under a  measured on the placed database, and the        placed run, and the overflow of global
+                 third".                                        40 um gaps between the macros of a row carry    routing
+                                                                wires too (9.4).
+DR18   moderate  A macro 0.4 ns early and a register 0.25 ns    Skew is taken over the flip-flop clock pins.    ``scripts/clock_tree.tcl`` at slow and
+                 late are 0.65 ns apart, over the 0.6 ns skew   Macro clock pins lie in a window of 0 to        fast on extracted wires
+                 limit.                                         0.38 ns ahead of their mean, and the SRAM
+                                                                read and input budgets count that window
+                                                                (10).
+DR19   moderate  No budget shows that 3.0 ns of insertion       The budget follows from the tree's levels and   ``scripts/clock_tree.tcl``
+                 reaches the statistics macros 3.2 mm from the  the measured delay per level (10).
+                 clock pin.
+DR20   moderate  2.5% spares on 32,000 instances give a pitch   The count is taken over the placed instances,   ``scripts/spare_reach.tcl`` on the final
+                 of 124 um and a worst distance of 87 um.       about 76,000, which gives about 380 clusters    layout
+                                                                and a pitch of about 80 um, and the distance
+                                                                is straight-line from a cell's centre (12).
+DR21   moderate  Two clusters near the refill weights give 8    Four clusters within reach of every effective   ``scripts/spare_reach.tcl`` and the
+                 gates against up to 30 for change A.           weight register (16 gates, 4 flip-flops), and   respin's gate count
+                                                                the rest of the grid within 80 um.
+DR22   minor     The statistics row (1,787 um) cannot lie       Text corrected: the row ends at the east core   Floorplan check in CI
+                 east of the middle (1,298 um).                 edge, and a table gives every macro's origin
+                                                                (9.3).
+DR23   minor     Band heights in the text did not match the     Text and table now come from one floorplan      Floorplan script log
+                 row table.                                     log.
+DR24   minor     The ``reg_clk`` tree serves about 80           One count is given, from the scan chain of      ``scripts/scan_shift.sh``
+                 registers but its chain holds about 70.        the final netlist (12).
 =====  ========  =============================================  ==============================================  ==========================================

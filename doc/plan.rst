@@ -456,8 +456,21 @@ east, because the FFT pipeline runs from west to east and ends there. OLA
 lies east in row 1, facing the end of the FFT, next to the sample output pins.
 The tile macros of row 1 face north into the south street, rows 2 and 3 stand
 back to back between the streets, and the statistics macros lie on the north
-core edge, east of the middle. Each macro keeps a 20 um halo, and rows are cut
-one halo short of every macro.
+core edge against its east end, which leaves the north-west corner to the
+detector and tile logic. Each macro keeps a 20 um halo, and rows are cut one
+halo short of every macro. The x origin of each macro is given in the
+following table, from the floorplan script of run 12.
+
+=============================  =============================================
+Macro                          x origin (um)
+=============================  =============================================
+FRAMER                         10.08
+FFT delay 64, delay 128        1161.22, 1904.05
+T0, T1 (row 1), OLA            10.08, 834.56, 1904.05
+T2, T3, T4 (row 2)             10.08, 834.56, 1822.40
+T5, T6, T7 (row 3)             10.08, 834.56, 1822.40
+STAT0 to STAT3                 820.32, 1276.96, 1733.60, 2190.24
+=============================  =============================================
 
 9.4 Channels
 ------------
@@ -488,11 +501,14 @@ Status event to the registers                   1      row 1 and the pair
 Clock, resets, scan enable, scan chains         15     row 1 and the pair
 ==============================================  =====  ===================
 
-About 170 nets cross row 1 and about 400 cross the pair. The spine gives 594
-vertical tracks through row 1 and 423 through the pair on each of Metal2 and
-Metal4, at the 0.48 um pitch, so the crossing nets use under a third of its
-tracks. The counts measured on a placed database are written by
-``scripts/row_crossings.tcl``.
+The unit ports give about 170 nets across row 1 and about 400 across the pair,
+and the placed database of run 12 had 207 and 443 (``scripts/row_crossings.tcl``).
+Each layer of Metal2 and Metal4 has 594 tracks through the spine in row 1 and
+423 in the pair, at the 0.48 um pitch, and each 40 um gap between two macros
+of a row adds 83. The nets across the pair thus need about half of the tracks
+that the spine and the two aligned gaps of the pair give on the two layers.
+Global routing shows where the buses turn into the streets, which is why the
+streets are at least 180 um high.
 
 9.5 Placement regions
 ---------------------
@@ -515,21 +531,31 @@ south edge between FRAMER and the FFT delay macros, the clocks in the middle.
 
 ``clk`` enters on the south edge, next to the FFT band, which holds three
 quarters of the registers. Its tree reaches every register, clock gate and
-the 16 macro clock pins with an insertion delay of at most 3.0 ns and a skew
-of at most 0.6 ns at every corner. Macro clock pins may lead the mean
-register arrival by up to 0.4 ns, which helps both the SRAM read path and the
-hold at the macro inputs, since an SRAM input needs 0.85 to 1.0 ns of hold at
-the slow corner. The tree builder balances the macros against the registers
-with delay buffers, so after the tree each macro clock pin is moved up its
-chain of single-load buffers for as long as its arrival stays within 0.38 ns
-of the mean register arrival, and the freed buffers are removed. The fanout limit of 8 of the kit's cells binds the
-tree. ``reg_clk`` has its own small tree for about 80 registers. Register
-groups with a common enable sit behind a clock gate (``sg13g2_slgcp_1``)
-whose test enable is ``scan_en``.
+the 16 macro clock pins with an insertion delay of at most 3.0 ns at every
+corner. Skew is taken over the flip-flop clock pins and is at most 0.6 ns.
+The fanout limit of 8 of the kit's cells binds the tree: about 10,000 sinks
+need five levels of buffers below the root and one more behind each clock
+gate. At about 0.15 ns a level and 0.5 ns for the wire from the pin to the
+root at the slow corner, the insertion comes to about 2.5 ns, and the
+statistics macros, 3.2 mm of wire from the pin, set the longest branch.
+``reg_clk`` has its own small tree. Register groups with a common enable sit
+behind a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
+
+Macro clock pins lie in a window of 0 to 0.38 ns ahead of the mean flip-flop
+arrival, within the 0.4 ns that this specification allows. An SRAM input
+needs 0.85 to 1.0 ns of hold at the slow corner, so an early macro clock
+saves hold buffers at every macro input and shortens the SRAM read path. The
+tree builder balances the macros against the registers with delay buffers,
+so after the tree each macro clock pin is moved up its chain of single-load
+buffers for as long as its arrival stays inside the window, and the freed
+buffers are removed.
 
 The SRAM read is the binding path. Clock to ``DOUT`` is about 5.4 ns at the
-slow corner, so with 5% derate and 0.2 ns uncertainty about 1.4 ns remain for
-the wire to the capture flip-flop, which is placed at the macro's pins.
+slow corner. With 5% derate, 0.2 ns uncertainty and a capture flip-flop at
+most 0.6 ns earlier than the macro's clock, about 0.9 ns remain for the wire
+to the capture flip-flop, which is placed at the macro's pins. A macro input
+is written by a flip-flop next to the pin, and the lead of at most 0.38 ns
+comes off the setup of that short path.
 
 11. Power grid
 ==============
@@ -559,13 +585,17 @@ on each rail.
 ===================
 
 Every flip-flop is a scan flip-flop. The ``clk`` domain forms 8 chains of
-about 1,160 flip-flops, stitched by location, and the ``reg_clk`` domain one
-chain of about 70. No chain ends on the first stage of a synchronizer. In
+about 1,290 flip-flops, stitched by location, and the ``reg_clk`` domain one
+chain of all its 67 flip-flops (run R1). No chain ends on the first stage of a synchronizer. In
 ``test_mode`` the reset synchronizers are bypassed.
 
-Spare cells make up 2.5% of the instances, in clusters of a scan flip-flop, a
-NAND2, a NOR2, an inverter and a MUX2. Clusters are placed on a grid over
-every standard-cell row, empty rows included, so that every point where a cell
-can stand lies within 80 um of a cluster. At least two clusters
-lie within 80 um of the refill weight registers. Spare flip-flops are leaves of
+Spare cells make up 2.5% of the placed instances, in clusters of a scan
+flip-flop, a NAND2, a NOR2, an inverter and a MUX2. At about 76,000 instances
+that is about 380 clusters, which the flow places at 3% after global
+placement, since the tree and the repairs add instances later. The clusters
+stand on a grid over every standard-cell row, empty rows included, at a pitch
+that keeps every point where a cell can stand within 72 um of a cluster in
+straight-line distance, 8 um inside the 80 um limit for the moves of
+legalization. Every effective weight register of the refill has at least four
+clusters within that distance. Spare flip-flops are leaves of
 the ``clk`` tree and members of the scan chains.

@@ -148,8 +148,10 @@ puts [format "spares: %d regions, %d clusters at a grid radius of %.1f um, %d wa
 # Refill weight registers
 # ------------------------------------------------------------------------------
 
-# The weight-select change needs at least two clusters near every effective
-# weight register. A register short of them gets a cluster of its own.
+# The weight-select change needs about eight gates next to the effective
+# weight registers, so every such register gets at least four clusters (16
+# gates and 4 flip-flops) within reach. A register short of them gets a
+# cluster of its own.
 set weights {}
 foreach inst [$block getInsts] {
     if {[string match {u_refill[./]eff_w_*} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
@@ -174,7 +176,7 @@ proc nearby {point sites radius} {
 
 set added 0
 foreach point $weights {
-    while {[nearby $point $sites $reach] < 2} {
+    while {[nearby $point $sites $reach] < 4} {
         lappend sites $point
         incr added
     }
