@@ -6,9 +6,9 @@
 # delay buffers in front of it. An SRAM input needs about 0.9 ns of hold at
 # the slow corner, so a balanced macro costs several hold buffers on every
 # input, while an early macro clock also shortens the SRAM read path. Each
-# macro therefore moves up its chain of single-load clock buffers while its
-# arrival stays within the allowed lead of the mean register arrival, and the
-# buffers left without a load are removed.
+# macro clock pin therefore moves up the tree while its arrival stays within
+# the allowed lead of the mean register arrival, and the buffers left without
+# a load are removed.
 set block [ord::get_db_block]
 set lead  $::env(MACRO_CLOCK_LEAD)
 
@@ -57,12 +57,11 @@ foreach inst [$block getInsts] {
             continue
         }
 
-        # Walk up through buffers that drive this pin alone
+        # Walk up the buffers that drive this pin. A buffer left with no
+        # load goes; a net above may take the pin while it stays within the
+        # kit's fanout limit.
         while {1} {
             set net [$iterm getNet]
-            if {[llength [$net getITerms]] != 2} {
-                break
-            }
             set driver [lindex [lmap term [$net getITerms] {
                 if {[$term isOutputSignal]} {set term} else continue
             }] 0]
@@ -75,7 +74,7 @@ foreach inst [$block getInsts] {
             }
             set input [$buffer findITerm A]
             set upstream [$input getNet]
-            if {$upstream eq "NULL"} {
+            if {$upstream eq "NULL" || [llength [$upstream getITerms]] > $::env(CLOCK_MAX_FANOUT)} {
                 break
             }
             set upstream_arrival [pin_arrival [get_pins "[$buffer getName]/A"]]
@@ -84,13 +83,13 @@ foreach inst [$block getInsts] {
             }
             $iterm disconnect
             $iterm connect $upstream
-            $driver disconnect
-            $input disconnect
-            odb::dbInst_destroy $buffer
-            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                $driver disconnect
+                $input disconnect
+                odb::dbInst_destroy $buffer
                 odb::dbNet_destroy $net
+                incr removed
             }
-            incr removed
         }
         set end [pin_arrival [get_pins $pin_name]]
         if {$end < $start - 0.001} {
