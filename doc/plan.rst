@@ -459,7 +459,7 @@ back to back between the streets, and the statistics macros lie on the north
 core edge against its east end, which leaves the north-west corner to the
 detector and tile logic. Each macro keeps a 20 um halo, and rows are cut one
 halo short of every macro. The x origin of each macro is given in the
-following table, from the floorplan script of run 12.
+following table, from the floorplan script of run 13.
 
 =============================  =============================================
 Macro                          x origin (um)
@@ -467,8 +467,8 @@ Macro                          x origin (um)
 FRAMER                         10.08
 FFT delay 64, delay 128        1161.22, 1904.05
 T0, T1 (row 1), OLA            10.08, 834.56, 1904.05
-T2, T3, T4 (row 2)             10.08, 834.56, 1822.40
-T5, T6, T7 (row 3)             10.08, 834.56, 1822.40
+T2, T3, T4 (row 2)             10.08, 916.24, 1822.40
+T5, T6, T7 (row 3)             10.08, 916.24, 1822.40
 STAT0 to STAT3                 820.32, 1276.96, 1733.60, 2190.24
 =============================  =============================================
 
@@ -476,12 +476,16 @@ STAT0 to STAT3                 820.32, 1276.96, 1733.60, 2190.24
 ------------
 
 Metal1 to Metal4 are blocked over the macros and Metal5 runs along them, so a
-net can cross a macro row only between two macros. Row 1 and the pair of rows 2
-and 3 leave one vertical channel (the spine) east of the middle, 285 um wide
-through row 1 (x = 1619.0 to 1904.1 um) and 203 um wide through the pair
-(x = 1619.0 to 1822.4 um). The spine carries wires only: it has a hard
-placement blockage and no rows, so it holds no supply rails. The 40 um gaps
-between neighbouring macros of a row carry wires as well.
+net can cross a macro row only between two macros. Row 1 leaves one vertical
+channel (the spine) between T1 and OLA, 285 um wide (x = 1619.0 to
+1904.1 um). The pair of rows 2 and 3 leaves two channels of 121.7 um, one on
+each side of its middle macros (x = 794.6 to 916.2 um and 1700.7 to
+1822.4 um), since the read and write buses of T5 and T6 leave their pins at
+the middle of each macro. With one spine east of the middle, those buses all
+turned east to it, and global routing overflowed on Metal4 over T2 and T5 by
+59 in run 12. The channels carry wires only: they have a hard placement
+blockage and no rows, so they hold no supply rails. The 40 um gaps between
+neighbouring macros of a row carry wires as well.
 
 The buses that cross a macro row are listed in the following table, with their
 net counts from the unit ports.
@@ -502,13 +506,13 @@ Clock, resets, scan enable, scan chains         15     row 1 and the pair
 ==============================================  =====  ===================
 
 The unit ports give about 170 nets across row 1 and about 400 across the pair,
-and the placed database of run 12 had 207 and 443 (``scripts/row_crossings.tcl``).
-Each layer of Metal2 and Metal4 has 594 tracks through the spine in row 1 and
-423 in the pair, at the 0.48 um pitch, and each 40 um gap between two macros
-of a row adds 83. The nets across the pair thus need about half of the tracks
-that the spine and the two aligned gaps of the pair give on the two layers.
-Global routing shows where the buses turn into the streets, which is why the
-streets are at least 180 um high.
+and the placed database of run 13 had 180 and 401 (``scripts/row_crossings.tcl``).
+Each layer of Metal2 and Metal4 has 594 tracks through the spine of row 1 and
+253 through each channel of the pair, at the 0.48 um pitch, so the nets across
+the pair need about 40% of the tracks that the two channels give on the two
+layers. The streets are at least 180 um high, because at 150 um global
+routing overflowed where the buses from the channels turn into the south
+street (run 11).
 
 9.5 Placement regions
 ---------------------

@@ -157,9 +157,19 @@ set row3_y [rows_below [expr {$stat_y - $north_h - $tile_h}] $core_y0]
 set pair_y [expr {$row3_y - $gap - $tile_h}]
 set row1_y [rows_below [expr {$pair_y - $south_h - $row1_h}] $core_y0]
 
-# Vertical channel through row 1 and the pair, east of the middle, where the
-# FFT output and the north street's tile data cross
-set spine_x0 [expr {$core_x0 + 2 * $tile_w + $gap}]
+# Vertical channels. Row 1 leaves the spine between tile macro 1 and the
+# overlap-add macro, where the FFT output and the inverse input cross. The
+# pair splits what its three tile macros leave of the core width into two
+# equal channels, one on each side of its middle macro, since the read and
+# write buses of tile macros 5 and 6 leave their pins at the middle of each
+# macro and would otherwise all turn east to one spine.
+set spine_x0      [expr {$core_x0 + 2 * $tile_w + $gap}]
+set spine_row1_x1 [expr {$core_x1 - [macro_width $ola]}]
+set pair_channel  [expr {($core_w - 3 * $tile_w) / 2}]
+set west_x0       [expr {$core_x0 + $tile_w}]
+set west_x1       [expr {$west_x0 + $pair_channel}]
+set east_x0       [expr {$west_x1 + $tile_w}]
+set east_x1       [expr {$core_x1 - $tile_w}]
 
 # South core edge: framing macro in the west corner, FFT delay macros in the
 # east, pins facing north. The delay 128 stage is the last, so its macro is
@@ -175,8 +185,8 @@ place_at [lindex $tiles 0] $core_x0 $row1_tile_y MX
 place_at [lindex $tiles 1] [expr {$core_x0 + $tile_w + $gap}] $row1_tile_y MX
 place_at $ola [expr {$core_x1 - [macro_width $ola]}] $row1_y R0
 
-# Rows 2 and 3, two tile macros west of the spine and one east of it
-set pair_x [list $core_x0 [expr {$core_x0 + $tile_w + $gap}] [expr {$core_x1 - $tile_w}]]
+# Rows 2 and 3, one tile macro between the two channels
+set pair_x [list $core_x0 $west_x1 $east_x1]
 foreach t {2 3 4} x $pair_x {
     place_at [lindex $tiles $t] $x $pair_y R0
 }
@@ -191,16 +201,13 @@ for {set s 0} {$s < 4} {incr s} {
     place_at [lindex $stats $s] $x $stat_y R0
 }
 
-set spine_row1_x1 [expr {$core_x1 - [macro_width $ola]}]
-set spine_pair_x1 [expr {$core_x1 - $tile_w}]
-
 puts [format "floorplan: cells %.0f um2 (FFT band %.0f, south street %.0f, north street %.0f, other %.0f), density %.3f at growth %.2f" \
     [expr {$total / $growth}] [dict get $band_area fft] [dict get $band_area south] [dict get $band_area north] \
     [dict get $band_area free] $density $growth]
 puts [format "floorplan: FFT band %.1f um, south street %.1f um, north street %.1f um" $fft_band $south_h $north_h]
 puts [format "floorplan: row 1 at %.2f um, pair at %.2f um, statistics row at %.2f um" $row1_y $pair_y $stat_y]
-puts [format "floorplan: spine %.1f to %.1f um through row 1, %.1f to %.1f um through the pair" \
-    $spine_x0 $spine_row1_x1 $spine_x0 $spine_pair_x1]
+puts [format "floorplan: spine %.1f to %.1f um through row 1, channels %.1f to %.1f and %.1f to %.1f um through the pair" \
+    $spine_x0 $spine_row1_x1 $west_x0 $west_x1 $east_x0 $east_x1]
 
 # ------------------------------------------------------------------------------
 # Legality
@@ -246,10 +253,11 @@ foreach {name height} [list "south street" $south_h "north street" $north_h "FFT
 # Channels
 # ------------------------------------------------------------------------------
 
-# The spine carries wires only. Cells there would block the tracks that the
+# The channels carry wires only. Cells there would block the tracks that the
 # crossing buses need, and the tile rows would cut their supply rails.
 create_blockage -region [list [expr {$spine_x0 + $halo}] $row1_y [expr {$spine_row1_x1 - $halo}] [expr {$row1_y + $row1_h}]]
-create_blockage -region [list [expr {$spine_x0 + $halo}] $pair_y [expr {$spine_pair_x1 - $halo}] [expr {$pair_y + $pair_h}]]
+create_blockage -region [list [expr {$west_x0 + $halo}] $pair_y [expr {$west_x1 - $halo}] [expr {$pair_y + $pair_h}]]
+create_blockage -region [list [expr {$east_x0 + $halo}] $pair_y [expr {$east_x1 - $halo}] [expr {$pair_y + $pair_h}]]
 
 # The strips left of the statistics row and beside the framing macro are
 # open core and stay placeable.
