@@ -26,6 +26,11 @@ R1     tree and repair        9df8f36        0.00      0.00      (none)     (non
 R1     global route           9df8f36        -0.78     -5.41     (none)     0         (none)  2.66
 R1     final                  9df8f36        -2.18     -46.75    (none)     0         0       2.67
 R1     sign-off               1313655        -2.93     -112      -0.104     0         0       2.67
+11a    detailed placement     0c2e1fa ~      -6.74     -395.42   (none)     (none)    (none)  2.38
+11b    global route (stop)    0c2e1fa ~      -2.20     -134.25   (none)     (stop)    (none)  2.38
+11c    detailed placement     0c2e1fa ~      -2.58     -113.43   (none)     (none)    (none)  2.38
+12     global route (fail)    548960e        -2.43     -179.21   (none)     59        (none)  2.38
+13     global route, placed   6d32a5d        -2.24     -180.47   (none)     0         (none)  2.38
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -34,3 +39,10 @@ frozen RTL and is the one that ``signoff`` judged. Runs 04 and 05 read the
 routed databases of runs 03 and 05 with the flow's extraction, metal fill
 included. Run 05 ran the flow of 9df8f36 with the repair margins that
 followed it (wd: working copy), on the RTL of runs 01 to 03.
+
+Runs 11a to 11c ran the floorplan of 0c2e1fa while it was being written
+(marked ~), on the frozen RTL, and differ in their placement regions (run
+record 11). For runs 11 to 13 setup is the placed figure before timing
+repair, and the area is the design area at the floorplan, macros included.
+Run 12 is a clean-checkout build that stopped in global routing, and run 13
+routed its placed database globally without a tree (run record 12).
