@@ -2,9 +2,9 @@
 .. 11_floorplan_bands.rst  floorplan from the data flow, placement trials
 .. ==========================================================================
 
-==========================================
+===========================================
 Run 11: data-flow floorplan and its regions
-==========================================
+===========================================
 
 1. Change
 =========
