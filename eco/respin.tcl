@@ -191,16 +191,26 @@ set both_masked_n [gate $index inv eco_b_both_masked_n [list A $both_masked]]
 set zero_fill     [gate $index nor eco_b_zero_fill [list A $own_valid_n B $both_masked_n]]
 
 # Status bit 3 on the cluster's flip-flop, which is already a clk leaf and a
-# scan chain member. It takes the reset of the other status bits.
+# scan chain member. It takes the reset net of the status registers that has
+# the fewest loads, because the nets with eight are at the kit's fanout limit.
+set status_registers {{u_regs.status[0]} {u_regs.status[1]} {u_regs.status[2]} u_regs.status_read_clear}
+set reset ""
+foreach name $status_registers {
+    set net [pin_net $name RESET_B]
+    if {$reset eq "" || [llength [$net getITerms]] < [llength [$reset getITerms]]} {
+        set reset $net
+    }
+}
+
 set clear [pin_net u_regs.status_read_clear Q]
-set index [nearest_cluster {{u_regs.status[0]} {u_regs.status[1]} {u_regs.status[2]} u_regs.status_read_clear}]
+set index [nearest_cluster $status_registers]
 set flop    [$block findInst spare_${index}_flop]
 set status  [[$flop findITerm Q] getNet]
 set keep_n  [gate $index nor eco_b_status_keep_n [list A $status B $zero_fill]]
 set keep    [gate $index inv eco_b_status_keep [list A $keep_n]]
 set update  [gate $index mux eco_b_status_next [list S $clear A0 $keep A1 $zero_fill]]
 reconnect $flop D $update
-reconnect $flop RESET_B [pin_net {u_regs.status[2]} RESET_B]
+reconnect $flop RESET_B $reset
 dict lappend used b [$flop getName]
 
 # Read data bit 3 takes the new bit on a read of STATUS (0x10). The address
