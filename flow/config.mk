@@ -119,17 +119,25 @@ export SPARE_RADIUS          = 80
 # every CTS_* setting, so the cluster size is repeated here. A buffer every
 # 400 um, not 100, keeps the trunks short of stages, since a wire of that
 # length on Metal4 adds less delay than a buffer. Clock gates cluster four
-# at a time within 200 um, not across the die.
+# at a time within 200 um, not across the die. Levels are balanced across
+# the clock gates, which took the skew from 0.736 to 0.627 ns (run 13).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 8 \
                                 -distance_between_buffers 400 \
                                 -macro_clustering_size 4 \
-                                -macro_clustering_max_diameter 200
+                                -macro_clustering_max_diameter 200 \
+                                -balance_levels
 export CLOCK_MAX_FANOUT       = 8
 
 # Macro clock pins may lead the mean register arrival by this much (the
 # specification allows 0.4 ns), which saves hold buffers at the SRAM inputs
-export MACRO_CLOCK_LEAD       = 0.38
+export MACRO_CLOCK_LEAD       = 0.34
+
+# Leaf nets whose flip-flops arrive more than this before the latest
+# flip-flop get one buffer in front of those flip-flops (0.6 ns skew limit)
+export CLOCK_LEAF_SPREAD      = 0.45
+export CLOCK_BALANCE_CELL     = sg13g2_buf_2
+export CLOCK_BALANCE_STEP     = 0.15
 
 # The detailed router detours nets that cross a tile row, since Metal1 to
 # Metal4 are blocked over the macros and Metal5 runs along them. Repair

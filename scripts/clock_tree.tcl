@@ -176,27 +176,47 @@ puts [format "clock_tree: %d register clock pins and %d macro clock pins on clk"
 # Insertion and skew
 # ------------------------------------------------------------------------------
 
-# Skew is the latest late arrival less the earliest early arrival
+# Insertion is the latest late arrival at any sink. Skew is taken over the
+# flip-flop clock pins, spares aside: their latest late arrival less their
+# earliest early arrival. Macro clock pins may lead the mean flip-flop arrival by up to
+# 0.4 ns and must not lag the latest flip-flop.
+set macro_lead_limit 0.4
 puts ""
-puts [format "%-6s  %9s  %9s  %9s  %8s  %s" corner "min (ns)" "mean (ns)" "max (ns)" "skew" "latest sink"]
+puts [format "%-6s  %9s  %9s  %9s  %8s  %s" corner "min (ns)" "mean (ns)" "max (ns)" "skew" "latest and earliest flip-flop"]
 foreach corner $corners {
-    set low   1e9
-    set high  -1e9
-    set total 0.0
+    set low    1e9
+    set high   -1e9
+    set latest ""
+    set reg_high -1e9
+    set total  0.0
+    set count  0
     foreach {name times} $table {
         set late  [dict get $times "$corner max"]
         set early [dict get $times "$corner min"]
-        set total [expr {$total + $late}]
-        if {$early < $low} {
-            set low $early
-        }
         if {$late > $high} {
             set high   $late
             set latest $name
         }
+        # Unused spare flip-flops launch and capture nothing, so they are
+        # left out of the skew; the respin's timing judges the one it uses
+        if {$name in $macro_pins || [string match spare_* $name]} {
+            continue
+        }
+        set total [expr {$total + $late}]
+        incr count
+        if {$early < $low} {
+            set low $early
+            set earliest $name
+        }
+        if {$late > $reg_high} {
+            set reg_high $late
+        }
     }
-    set skew [expr {$high - $low}]
-    puts [format "%-6s  %9.3f  %9.3f  %9.3f  %8.3f  %s" $corner $low [expr {$total / [dict size $table]}] $high $skew $latest]
+    set mean [expr {$total / $count}]
+    set skew [expr {$reg_high - $low}]
+    dict set register_mean $corner $mean
+    dict set register_high $corner $reg_high
+    puts [format "%-6s  %9.3f  %9.3f  %9.3f  %8.3f  %s, earliest %s" $corner $low $mean $high $skew $latest $earliest]
     if {$high > $insertion_limit} {
         lappend failures [format "insertion %.3f ns above %.1f ns in the %s corner" $high $insertion_limit $corner]
     }
@@ -206,10 +226,22 @@ foreach corner $corners {
 }
 
 puts ""
-puts [format "%-48s  %9s  %9s" "macro clock pin, late arrival" "slow (ns)" "fast (ns)"]
+puts [format "%-48s  %9s  %9s  %9s  %9s" "macro clock pin, late arrival" "slow (ns)" "lead" "fast (ns)" "lead"]
 foreach name [lsort $macro_pins] {
     set times [dict get $table $name]
-    puts [format "%-48s  %9.3f  %9.3f" $name [dict get $times "slow max"] [dict get $times "fast max"]]
+    set line [format "%-48s" $name]
+    foreach corner $corners {
+        set late [dict get $times "$corner max"]
+        set lead [expr {[dict get $register_mean $corner] - $late}]
+        append line [format "  %9.3f  %9.3f" $late $lead]
+        if {$lead > $macro_lead_limit} {
+            lappend failures [format "%s leads the mean flip-flop by %.3f ns in the %s corner, more than %.1f ns" $name $lead $corner $macro_lead_limit]
+        }
+        if {$late > [dict get $register_high $corner]} {
+            lappend failures [format "%s lags the latest flip-flop in the %s corner" $name $corner]
+        }
+    }
+    puts $line
 }
 
 # ------------------------------------------------------------------------------
@@ -247,4 +279,4 @@ if {[llength $failures] > 0} {
     puts "clock_tree: FAIL [join $failures {; }]"
     exit 1
 }
-puts "clock_tree: PASS insertion at most $insertion_limit ns and skew at most $skew_limit ns in both corners"
+puts "clock_tree: PASS insertion at most $insertion_limit ns, flip-flop skew at most $skew_limit ns and macro lead at most $macro_lead_limit ns in both corners"

@@ -1,0 +1,72 @@
+# ==============================================================================
+# clock_balance.tcl  delay the earliest clock leaves
+# ==============================================================================
+
+# The tree builder balances gated against free branches only coarsely, so the
+# flip-flops behind a clock gate arrive late and some free leaves early. A leaf
+# net whose earliest flip-flop arrives more than the allowed spread before the
+# latest flip-flop of the tree gets one buffer in front of its loads, as long
+# as its own latest flip-flop then stays ahead of the tree's latest, and each
+# net is looked at again, up to a few rounds.
+set block  [ord::get_db_block]
+set spread $::env(CLOCK_LEAF_SPREAD)
+set cell   $::env(CLOCK_BALANCE_CELL)
+
+proc arrival {pin kind} {
+    set value [get_property $pin arrival_${kind}_rise]
+    if {$value eq "" || ![string is double -strict $value] || $value < 0} {
+        return ""
+    }
+    return $value
+}
+
+set inserted 0
+for {set round 1} {$round <= 3} {incr round} {
+    # Flip-flop clock pins of clk by their leaf net
+    set leaves [dict create]
+    set latest -1e9
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        # Both ends are late arrivals, so that the derates of the constraints
+        # do not widen the spread
+        set late  [arrival $pin max]
+        set early $late
+        if {$late eq ""} {
+            continue
+        }
+        set latest [expr {max($latest, $late)}]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend leaves $net [list [get_full_name $pin] $late $early]
+    }
+    set floor [expr {$latest - $spread}]
+
+    set count 0
+    foreach {net sinks} $leaves {
+        set leaf_latest   -1e9
+        set leaf_earliest 1e9
+        foreach sink $sinks {
+            set leaf_latest   [expr {max($leaf_latest, [lindex $sink 1])}]
+            set leaf_earliest [expr {min($leaf_earliest, [lindex $sink 2])}]
+        }
+        if {$leaf_earliest >= $floor || $leaf_latest + $::env(CLOCK_BALANCE_STEP) > $latest} {
+            continue
+        }
+        # Only the flip-flop pins move behind the buffer, so that a clock
+        # gate or macro pin on the same net keeps its arrival
+        set pins [lmap sink $sinks {lindex $sink 0}]
+        incr inserted
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell \
+            -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+        incr count
+    }
+    puts [format "clock_balance: round %d, latest flip-flop %.3f ns, %d leaves below %.3f ns delayed" \
+        $round $latest $count $floor]
+    if {$count == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "clock_balance: $inserted buffers inserted"
