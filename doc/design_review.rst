@@ -116,7 +116,7 @@ DR17   serious   401 nets across the pair use 95% of the        Text corrected: 
                                                                 wires too (9.4).
 DR18   moderate  A macro 0.4 ns early and a register 0.25 ns    Skew is taken over the flip-flop clock pins.    ``scripts/clock_tree.tcl`` at slow and
                  late are 0.65 ns apart, over the 0.6 ns skew   Macro clock pins lie in a window of 0 to        fast on extracted wires
-                 limit.                                         0.38 ns ahead of their mean, and the SRAM
+                 limit.                                         0.34 ns ahead of their mean, and the SRAM
                                                                 read and input budgets count that window
                                                                 (10).
 DR19   moderate  No budget shows that 3.0 ns of insertion       The budget follows from the tree's levels and   ``scripts/clock_tree.tcl``

@@ -545,8 +545,16 @@ statistics macros, 3.2 mm of wire from the pin, set the longest branch.
 ``reg_clk`` has its own small tree. Register groups with a common enable sit
 behind a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
 
-Macro clock pins lie in a window of 0 to 0.38 ns ahead of the mean flip-flop
-arrival, within the 0.4 ns that this specification allows. An SRAM input
+The tree builder balances the levels across the clock gates, but the
+flip-flops behind a gate still arrive later than some free leaves. After the
+tree, every leaf net whose flip-flops arrive more than 0.45 ns before the
+latest flip-flop gets one buffer in front of those flip-flops, which keeps the
+skew under the 0.6 ns limit with room for the extracted wires. Unused spare
+flip-flops launch and capture nothing and are left out of the skew.
+
+Macro clock pins lie in a window of 0 to 0.34 ns ahead of the mean flip-flop
+arrival, within the 0.4 ns that this specification allows, with room for the
+extracted wires. An SRAM input
 needs 0.85 to 1.0 ns of hold at the slow corner, so an early macro clock
 saves hold buffers at every macro input and shortens the SRAM read path. The
 tree builder balances the macros against the registers with delay buffers,
@@ -558,8 +566,8 @@ The SRAM read is the binding path. Clock to ``DOUT`` is about 5.4 ns at the
 slow corner. With 5% derate, 0.2 ns uncertainty and a capture flip-flop at
 most 0.6 ns earlier than the macro's clock, about 0.9 ns remain for the wire
 to the capture flip-flop, which is placed at the macro's pins. A macro input
-is written by a flip-flop next to the pin, and the lead of at most 0.38 ns
-comes off the setup of that short path.
+is written by a flip-flop next to the pin, and the lead comes off the setup of
+that short path.
 
 11. Power grid
 ==============
