@@ -95,10 +95,17 @@ The points are written by ``scripts/feed_points.tcl`` into
 ``signoff/feed_points.toml``. The VSS figure of run R1 is above the block's
 share.
 
-Inside the block, Metal1 rails carry the standard cells, horizontal Metal5
-straps cross the vertical Metal4 supply bars of every SRAM (at least one strap
-over each macro's VDD! band and one over its VDDARRAY! band), and TopMetal1
-ties the Metal5 straps together.
+Inside the block, Metal1 rails carry the standard cells and join every
+TopMetal1 strap of their net by a stacked via. Over every SRAM, horizontal
+Metal5 straps cross its vertical Metal4 supply bars (at least one strap over
+each macro's VDD! band and one over its VDDARRAY! band) and join the TopMetal1
+straps above. The core has no Metal5 straps of its own.
+
+The block draws nothing on TopMetal2, and its metal fill stops at TopMetal1.
+The kit's density rules for TopMetal2 (and the die-level density windows that
+span the block's edge) are left to the top level, which owns that layer. The
+block's own GDS carries Activ and GatPoly fill from the kit's filler rules and
+metal fill on Metal1 to TopMetal1.
 
 6. Resets
 =========
