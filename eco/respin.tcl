@@ -22,11 +22,12 @@ log_cmd global_route -start_incremental
 # ------------------------------------------------------------------------------
 
 # Registers go by their RTL names, with the escapes and the mapping suffix
-# ($_DFF_PN0_) of the netlist taken off. Tie cells that synthesis named
-# after a register have no clock pin and are left out.
+# ($_DFF_PN0_) of the netlist taken off and the hierarchy written with dots,
+# as flat and hierarchical synthesis name them differently. Tie cells that
+# synthesis named after a register have no clock pin and are left out.
 set registers {}
 foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
+    set name [string map {\\ "" / .} [$inst getName]]
     set end  [string first {$_} $name]
     if {$end > 0 && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
         dict set registers [string range $name 0 [expr {$end - 1}]] $inst
