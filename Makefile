@@ -42,9 +42,13 @@ include eco/eco.mk
 ci:
 	bash .ci/run
 
-# Every stage from a clean build folder, then the judgement and the own checks
+# Both revisions from a clean build folder, each judged by its own
+# configuration, then the own checks. The respin is judged from its patched
+# tree, whose RTL and bench are the changed ones.
 signoff: fill-base
 	signoff run $(CONFIG) -v
+	$(MAKE) fill-respin respin-synth
+	cd build/respin/tree && signoff run signoff/oneida_rfi_respin.toml -v
 	$(MAKE) -k project-checks
 
 # Hand-off views of each revision. Each Liberty view is written by an

@@ -16,7 +16,7 @@ synth   = "build/flow/results/ihp-sg13g2/oneida_rfi/respin_synth"
 [files]
 synth = "$synth/1_2_yosys.v"
 odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+gds   = "$results/6_final_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
