@@ -31,6 +31,9 @@ R1     sign-off               1313655        -2.93     -112      -0.104     0   
 11c    detailed placement     0c2e1fa ~      -2.58     -113.43   (none)     (none)    (none)  2.38
 12     global route (fail)    548960e        -2.43     -179.21   (none)     59        (none)  2.38
 13     global route, placed   6d32a5d        -2.24     -180.47   (none)     0         (none)  2.38
+R2     global route           e4cdfb3        -0.01     -0.01     (none)     0         (none)  2.71
+R2     final                  e4cdfb3        -1.29     -19.51    (none)     0         0       2.71
+R2     sign-off               be53b2e        -1.92     -69.6     -0.023     0         0       2.71
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -46,3 +49,7 @@ record 11). For runs 11 to 13 setup is the placed figure before timing
 repair, and the area is the design area at the floorplan, macros included.
 Run 12 is a clean-checkout build that stopped in global routing, and run 13
 routed its placed database globally without a tree (run record 12).
+
+Run R2 placed at 6d32a5d and was run again from the tree at e4cdfb3 in the
+same clean checkout (run record 13). Its sign-off TNS is the total of the
+missing endpoints, as the command reports it.

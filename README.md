@@ -9,71 +9,76 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R1](runs/layout_routed.png)
+![Routed and filled oneida_rfi, run R2](runs/layout_routed.png)
 
 ## Targets and results
 
-The table below sets every target of the specification against the latest
-figure. Figures come from run R1: RTL at its freeze (`9543dbe`), flow at
-`9df8f36`, sign-off configuration at `1313655`, built from a clean checkout,
-unless the row says otherwise. The design is **not signed off**.
+The table below sets every target of the specification against the figures of
+run R2, a clean-checkout build: placement at `6d32a5d`, clock tree onward at
+`e4cdfb3`, sign-off of the base at `be53b2e`, and the respin built by its ECO
+script on R2's routed base (`2fd5a4a`). The base figures come from one whole
+`signoff` run in both modes and at three corners, and from the own scripts.
+**Neither revision is signed off**: the base has the misses marked "no", each
+listed in `signoff/pending`.
 
-| Target | Limit | Measured | Met | Source |
+| Target | Limit | Base (R2) | Met | Source |
 |---|---|---|---|---|
-| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS -2.93 ns, 214 of 21,419 endpoints | no | `signoff` slack |
-| Hold, slow / typical / fast | 0 ns | -0.073 / -0.058 / -0.104 ns, 4 / 10 / 46 endpoints | no | `signoff` slack |
-| Throughput | 4.0 cycles a sample | 3.975 | yes | bench `workload` |
+| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS -1.92 ns, 168 of 21,530 endpoints | no | `signoff` slack |
+| Recovery, slow | 0 ns | -0.214 ns, 12 of 10,027 endpoints (reset tree) | no | `signoff` slack |
+| Hold, every corner and mode | 0 ns | -0.023 ns at fast, 1 endpoint | no | `signoff` slack |
+| Throughput | 4.0 cycles a sample | 3.989 | yes | bench `workload` |
 | Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
-| `clk` insertion delay | 3.0 ns | 3.055 ns slow, 1.495 ns fast | no | `scripts/clock_tree.tcl`, extracted |
-| `clk` skew | 0.6 ns | 0.762 ns slow, 0.512 ns fast | no | `scripts/clock_tree.tcl`, extracted |
-| Clock pin slew, typical | 150 ps | 455 ps at 7 of 10,385 pins | no | `signoff` clocks |
-| Port register skew | 2% / 300 ps | 111 ps | yes | `signoff` clocks |
-| Slew and capacitance | Liberty | 237 slew and 151 capacitance pins over at slow | no | `signoff` electrical |
-| Routing | no violation, open or short | 0 violations, 0 opens, 1 VDD-VSS short on Metal5 | no | `signoff` routing |
-| Antennas | none | none | yes | `signoff` antenna |
-| Static IR drop | 3% a rail | VDD 0.19%, VSS 3.47% (fed at the assumed TopMetal2 crossings) | no | `signoff` ir |
-| DRC, LVS | clean | DRC: 862 rules run, 776 TopVia1 spacing (TV1.b) markers on the VDD straps and no other; LVS: the VDD-VSS short | no | `signoff` drc, lvs |
-| Starting utilization | 52% | 52.44% | yes | `scripts/utilization.tcl` |
-| Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | floorplan |
-| Spare cells | 2.5%, 80 um reach | 2.65%, 120.9 um (4 cells beyond 80 um) | no | `scripts/spare_reach.tcl` |
-| Scan | full scan, every chain | 9 chains (8 x 1,290, 1 x 67) shift clean | yes | `scripts/scan_shift.sh` |
-| TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
-| Signal layers | Metal1 to Metal5 | no net above Metal5 | yes | `signoff` routing |
-| Size | about 32,000 cells (estimate) | 54,550 cells, buffers and ties aside | no, see status | `signoff` size |
-| Power | (figure) | 152.2 mW, typical, workload | (none) | `signoff` power |
-| Bench, coverage, mutants | pass | 12 runs pass; 99.7% lines, 98.9% branches; 30 of 30 and 19 of 20 mutants | yes | `signoff` |
-| Equivalence, gate simulation, crossings | pass | pass | yes | `signoff` |
+| `clk` insertion delay | 3.0 ns | CLOCK_INS | CLOCK_INS_MET | `scripts/clock_tree.tcl`, extracted |
+| `clk` skew (flip-flops) | 0.6 ns | CLOCK_SKEW | CLOCK_SKEW_MET | `scripts/clock_tree.tcl`, extracted |
+| Clock pin slew, typical | 150 ps | 306.8 ps at 3 of 10,396 pins | no | `signoff` clocks |
+| Port register skew | 2% / 300 ps | 147 ps at slow | yes | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty, SDC | 49 slew and 13 capacitance pins over at slow; 11 scan ports without a buffer | no | `signoff` electrical |
+| Routing | no violation, open or short | clean | yes | `signoff` routing |
+| Antennas | ratio 200 | one net at 257.9 on Metal2 | no | `signoff` antenna |
+| Static IR drop | 3% a rail | VDD 0.17%, VSS 0.21% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
+| DRC | clean | DRC_RESULT | DRC_MET | `signoff` drc |
+| LVS | clean | clean (macros as black boxes) | yes | `signoff` lvs |
+| Grid | pins on their nets, straps | pass | yes | `signoff` grid |
+| Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
+| Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
+| Spare cells | 2.5%, 80 um reach | SPARE_RESULT | SPARE_MET | `scripts/spare_reach.tcl` |
+| Scan | full scan, every chain | SCAN_RESULT | SCAN_MET | `scripts/scan_shift.sh` |
+| TopMetal2 | none | TM2_RESULT | TM2_MET | `scripts/no_topmetal2.py` |
+| Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
+| Size | about 32,000 cells (estimate) | 57,438 cells, buffers and ties aside | see status | `signoff` size |
+| Power | (figure) | 173 mW, typical, workload | (none) | `signoff` power |
+| Bench, coverage, mutants | pass | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
+| Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
+
+The respin on R2's base uses 5 spare cells for change A and 19 for change B
+(at most 30 each), and adds, removes, moves and resizes no cell. Its own
+sign-off and the layer XOR against the base are given in
+`runs/14_respin_r2.rst`.
 
 ## Status
 
-The RTL, reference model, testbench and constraints are complete, and the
-RTL is frozen at `9543dbe`: from there an RTL change needs a reason from a
-report, a review finding or a failing test. The bench passes its twelve runs,
-with coverage and mutants in CI. The full-size design with all 16 macros has
-been taken through placement, clock tree, routing, fill and GDS from a clean
-checkout, and `signoff` has been run on it in both modes and at all three
-corners (run R1). Setup and hold met at placement and after the clock tree,
-and routing gave no router violation and no antenna violation.
+The floorplan was redesigned from the data flow after run R1: the FFT band on
+the south edge, sized from its cell area, the tile macros in three rows with
+wire-only channels, the statistics macros on the north edge. Against R1 the
+setup miss fell from -2.93 to -1.92 ns, the routing short, the 776 TopVia1
+markers, the VSS drop and the RTL mismatch are gone, and global routing ended
+within 0.01 ns of timing. What is left comes mostly from detailed routing,
+whose detours on a few nets across the tile rows global routing does not see.
+A repair stage on the routed wires is written (`flow/route_repair.tcl`) but was
+not run on R2.
 
-The routed layout misses several targets, each listed with its figure in
-`signoff/pending`. The main cause is one finding of run R1. Nets that cross a
-tile row detour around it, because Metal1 to Metal4 are blocked over the
-macros and Metal5 runs along them, so such a net comes out several times its
-global-route length. Setup, slew, capacitance, the clock pin slew, the clock
-skew and the insertion delay all fail on those nets. The flow does not yet
-repair against the extracted wires after detailed routing. The grid has one
-VDD-VSS short on Metal5 and a VSS drop of 3.47%. The metal-only respin has
-not been started.
-
-The locked limits plan 64,000 cells, twice the 32,000 of the requirements.
-The design holds 54,550 cells, buffers and ties aside (run 00 in `runs/`
-explains the count).
+The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
+synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
+cell and the three 16 x 16 twiddle multipliers took about 14,000; the flat
+layout holds about 57,000 once scan, the tree, the hold buffers and the repairs
+are in.
 
 `signoff` is the project's sign-off command and is required to judge any
 revision; only `SIGNOFF PASS` signs the design off. The project's own scripts
 in `scripts/` cover only what it does not measure: the scan shift through every
 chain, a four-state reset check in Icarus, utilization, clock insertion delay
-and skew, spare reach, TopMetal2 absence and the layer XOR for the respin.
+and skew, spare reach, TopMetal2 absence, the spare gates per respin change and
+the layer XOR for the respin.
 
 ## Repository
 
@@ -85,9 +90,10 @@ and skew, spare reach, TopMetal2 absence and the layer XOR for the respin.
 | `tb/` | self-checking testbench and the four-state reset check |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
-| `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `runs/` | run table, run records and layout pictures |
+| `eco/` | the respin's RTL patches (changes A and B), its ECO script and make rules |
+| `scripts/` | the project's own checks, the base-layer fill and the CI driver |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
+| `runs/` | run table, run records and the layout picture |
 
 ## Tools
 
@@ -102,6 +108,10 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 |---|---|
 | `make check` | the test command: bench, coverage and mutants, four-state check, flow through placement, early sign-off, floorplan check (CI runs this) |
 | `make model` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, stage by stage, into `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the base flow, stage by stage, into `build/flow` |
+| `make fill-base`, `make fill-respin` | Activ and GatPoly fill into a copy of each revision's GDS |
+| `make respin-tree`, `respin-function` | the patched copy of the tree and its bench, coverage and mutants |
+| `make respin` | the metal-only respin on the routed base, and its spare gate count |
 | `make project-checks` | the own checks on the final layout |
-| `make signoff` | rebuilds every stage from a clean checkout and runs `signoff` and the own checks |
+| `make signoff` | rebuilds both revisions from a clean checkout and runs `signoff` on each and the own checks |
+| `make views` | hand-off views of both revisions into `build/views` |
