@@ -28,22 +28,22 @@ listed in `signoff/pending`.
 | Hold, every corner and mode | 0 ns | -0.023 ns at fast, 1 endpoint | no | `signoff` slack |
 | Throughput | 4.0 cycles a sample | 3.989 | yes | bench `workload` |
 | Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
-| `clk` insertion delay | 3.0 ns | CLOCK_INS | CLOCK_INS_MET | `scripts/clock_tree.tcl`, extracted |
-| `clk` skew (flip-flops) | 0.6 ns | CLOCK_SKEW | CLOCK_SKEW_MET | `scripts/clock_tree.tcl`, extracted |
+| `clk` insertion delay | 3.0 ns | 2.641 ns slow, 1.203 ns fast | yes | `scripts/clock_tree.tcl`, extracted |
+| `clk` skew (flip-flops) | 0.6 ns | 0.748 ns slow, 0.387 ns fast; 4 macro pins lead by up to 0.453 ns against 0.4 | no | `scripts/clock_tree.tcl`, extracted |
 | Clock pin slew, typical | 150 ps | 306.8 ps at 3 of 10,396 pins | no | `signoff` clocks |
 | Port register skew | 2% / 300 ps | 147 ps at slow | yes | `signoff` clocks |
 | Slew, capacitance, fanout | Liberty, SDC | 49 slew and 13 capacitance pins over at slow; 11 scan ports without a buffer | no | `signoff` electrical |
 | Routing | no violation, open or short | clean | yes | `signoff` routing |
 | Antennas | ratio 200 | one net at 257.9 on Metal2 | no | `signoff` antenna |
 | Static IR drop | 3% a rail | VDD 0.17%, VSS 0.21% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
-| DRC | clean | DRC_RESULT | DRC_MET | `signoff` drc |
+| DRC | clean | 862 rules, no marker (GDS with base and metal fill) | yes | `signoff` drc |
 | LVS | clean | clean (macros as black boxes) | yes | `signoff` lvs |
 | Grid | pins on their nets, straps | pass | yes | `signoff` grid |
 | Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
-| Spare cells | 2.5%, 80 um reach | SPARE_RESULT | SPARE_MET | `scripts/spare_reach.tcl` |
-| Scan | full scan, every chain | SCAN_RESULT | SCAN_MET | `scripts/scan_shift.sh` |
-| TopMetal2 | none | TM2_RESULT | TM2_MET | `scripts/no_topmetal2.py` |
+| Spare cells | 2.5%, 80 um reach | 2.33% of 79,306 instances; 75.6 um at worst, none beyond 80 um | no | `scripts/spare_reach.tcl` |
+| Scan | full scan, every chain | 9 chains (8 x 1,291 or 1,292, 1 x 67) shift clean | yes | `scripts/scan_shift.sh` |
+| TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
 | Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
 | Size | about 32,000 cells (estimate) | 57,438 cells, buffers and ties aside | see status | `signoff` size |
 | Power | (figure) | 173 mW, typical, workload | (none) | `signoff` power |
