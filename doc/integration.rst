@@ -43,21 +43,25 @@ TopMetal2, which is left to the top level.
 ``clk`` and the sample interfaces on both edges are synchronous with the BAQ
 decoder and the range-compression block. The clock tree of the block has an
 insertion delay of at most 3.0 ns from the ``clk`` pin to every register and
-macro clock pin at every corner, with a skew of at most 0.6 ns. The top level
-balances its own branches to the neighbours against the measured insertion
-delay in the following table.
+macro clock pin at every corner, with a skew of at most 0.6 ns over the
+flip-flops. The top level balances its own branches to the neighbours against
+the measured insertion delay in the following table.
 
-================  ==============  ==============  ===========
-Corner            Earliest (ns)   Latest (ns)     Skew (ns)
-================  ==============  ==============  ===========
-slow, 1.08 V      2.292           3.055           0.762
-fast, 1.32 V      0.983           1.495           0.512
-================  ==============  ==============  ===========
+================  ==============  ==============  ===========  ==============
+Corner            Earliest (ns)   Mean (ns)       Latest (ns)  Skew (ns)
+================  ==============  ==============  ===========  ==============
+slow, 1.08 V      1.884           2.154           2.641        0.748
+fast, 1.32 V      0.816           0.941           1.203        0.387
+================  ==============  ==============  ===========  ==============
 
-These are the figures of run R1 on the extracted wires, measured by
-``scripts/clock_tree.tcl`` over every register and macro clock pin. The slow
-corner is above both limits (``runs/04_signoff_r1.rst``), so the top level
-must not balance to these figures until the block is closed.
+These are the figures of run R2 on the extracted wires, measured by
+``scripts/clock_tree.tcl``: earliest and skew over the flip-flops, latest over
+every sink. The skew at the slow corner is above the block's limit
+(``runs/13_r2.rst``), so the spread of the block's own arrivals, not only the
+mean, must be allowed for until the block is closed. The port budgets count
+from the mean arrival of the port registers, which ``signoff`` measured at
+2.131 ns (slow), 1.356 ns (typical) and 0.925 ns (fast), with the port
+registers within 0.147 ns of that mean.
 
 ``reg_clk`` is asynchronous to ``clk``. Every crossing goes through a
 two-stage synchronizer, so no relation between the two clocks is assumed at
@@ -80,20 +84,22 @@ wide at a pitch of 75.6 um. The top level is expected to run horizontal
 TopMetal2 straps across the block and to connect them to every TopMetal1
 strap that they cross. The static IR drop of the block is signed off with the
 supply fed only at those crossings, for a TopMetal2 pitch stated with the
-measured drop in the following table. The block's share of the static drop
-budget is 3% of the supply on each rail. The drop of the top level's own grid
-adds to it.
+measured drop in the following table. The block is signed off at a static drop of
+3% of the supply on each rail from these points. The drop of the top level's
+own grid adds to it.
 
 ======  =================  ==============  =============
 Net     Feed points        Drop (%)        Drop (mV)
 ======  =================  ==============  =============
-VDD     408, 150 um pitch  0.19            2.3
-VSS     385, 150 um pitch  3.47            41.6
+VDD     408, 150 um pitch  0.17            2.08
+VSS     385, 150 um pitch  0.21            2.57
 ======  =================  ==============  =============
 
 The points are written by ``scripts/feed_points.tcl`` into
-``signoff/feed_points.toml``. The VSS figure of run R1 is above the block's
-share.
+``signoff/feed_points.toml``. The figures are those of run R2. The block
+thus uses about 0.2% of the 3% on each rail, which leaves about 2.8% to the
+top level's TopMetal2 grid and its bumps, if the top level holds the whole
+path from the bumps to the cells to 3%.
 
 Inside the block, Metal1 rails carry the standard cells and join every
 TopMetal1 strap of their net by a stacked via. Over every SRAM, horizontal
