@@ -63,7 +63,7 @@ Recovery at slow (ns)                  -0.214                  -0.222
 Hold at fast (ns)                      -0.023                  met
 Clock pin slew, typical                306.8 ps, 3 pins        306.8 ps, 3 pins
 Antenna nets                           1                       3
-DRC                                    clean                   RESPIN_DRC
+DRC                                    clean                   clean (862 rules)
 =====================================  ======================  ======================
 
 The respin carries the base's misses unchanged, since it moves no cell. Two
@@ -85,3 +85,8 @@ respin needs.
    pSD 14/0                1505006    1505006        0
    NWell 31/0              1124513    1124513        0
    layer_xor: PASS 7 base layers and datatypes XOR clean
+
+The verdict was ``SIGNOFF FAIL`` with 25 checks passed; antenna, slack,
+clocks and electrical failed as listed, and ``record`` failed because the run
+was not started with ``--record``, so ``runs/signoff.csv`` has no rows of the
+respin. ``signoff run --release`` was not run on either revision.

@@ -34,6 +34,7 @@ R1     sign-off               1313655        -2.93     -112      -0.104     0   
 R2     global route           e4cdfb3        -0.01     -0.01     (none)     0         (none)  2.71
 R2     final                  e4cdfb3        -1.29     -19.51    (none)     0         0       2.71
 R2     sign-off               be53b2e        -1.92     -69.6     -0.023     0         0       2.71
+14     respin sign-off        0ecaabe        -1.93     -70.04    met        0         0       2.71
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the

@@ -50,10 +50,24 @@ listed in `signoff/pending`.
 | Bench, coverage, mutants | pass | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
 
-The respin on R2's base uses 5 spare cells for change A and 19 for change B
-(at most 30 each), and adds, removes, moves and resizes no cell. Its own
-sign-off and the layer XOR against the base are given in
-`runs/14_respin_r2.rst`.
+The metal-only respin (changes A and B, `eco/`) was built by its ECO script on
+R2's routed base and judged by its own configuration
+(`signoff/oneida_rfi_respin.toml`) from the patched tree, as run 14. The
+following table gives its figures.
+
+| Target | Limit | Respin (run 14) | Met | Source |
+|---|---|---|---|---|
+| Spare gates per change | 30 | change A 5, change B 19 | yes | `scripts/respin_gates.tcl` |
+| Frozen base: placement, base layers, tree, pins, outline | no change | 0 changes; 0 cells added, removed, moved or resized | yes | `signoff` frozen, goals |
+| Base-layer XOR against the base | clean | 7 layers and datatypes clean (fill included) | yes | `scripts/layer_xor.py` |
+| Equivalence and RTL match with the patched RTL | pass | pass | yes | `signoff` equiv, rtl |
+| Bench, coverage, mutants on the patched RTL | pass | 12 runs pass; 99.7% lines; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
+| DRC, LVS, routing, IR drop | clean, 3% | clean; VDD and VSS within 3% | yes | `signoff` |
+| Setup, slow | 0 ns | -1.93 ns, 169 endpoints (the base's) | no | `signoff` slack |
+| Antennas | ratio 200 | 3 nets, 2 of them left by the ECO's routing | no | `signoff` antenna |
+
+The respin keeps the base's timing, slew and clock slew misses, since it moves
+no cell, and both verdicts are `SIGNOFF FAIL`.
 
 ## Status
 
