@@ -108,8 +108,8 @@ routing hold. Detailed routing again lengthened a few nets that cross the
 tile rows, now by about 1.3 ns on the worst path against 1.4 ns in R1 and on
 60 endpoints against 214: the scheduler's labels into the detector's warm-up
 registers, the reset tree into the north street and a few tile write data
-nets. The repair stage on the routed wires (``flow/route_repair.tcl``) is the
-fix; it was not ready in time to run on R2.
+nets. A repair stage on the routed wires, timed as sign-off times them, is the
+fix; the flow has none yet.
 
 The clock skew and the macro lead were set on placement estimates. After
 extraction the mean flip-flop arrival came out 0.36 ns earlier (2.154 ns

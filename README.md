@@ -78,8 +78,7 @@ setup miss fell from -2.93 to -1.92 ns, the routing short, the 776 TopVia1
 markers, the VSS drop and the RTL mismatch are gone, and global routing ended
 within 0.01 ns of timing. What is left comes mostly from detailed routing,
 whose detours on a few nets across the tile rows global routing does not see.
-A repair stage on the routed wires is written (`flow/route_repair.tcl`) but was
-not run on R2.
+The flow has no repair stage on the routed wires yet, and none was run on R2.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
