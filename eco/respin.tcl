@@ -271,6 +271,9 @@ foreach {name net} $touched {
 puts "respin: [dict size $touched] nets to route again"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_respin.rpt
 
+# The detailed router also routes the clock trunks again, since they carry a
+# non-default rule. Their rules stay on, so that new wires keep the double
+# spacing from them. The tree's cells and sinks do not change.
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

@@ -22,11 +22,11 @@ existing registers, removes the metal fill, routes the touched nets again
 (``global_route -start_incremental``, ``dbWire_destroy``, ``-end_incremental``,
 ``detailed_route``), fills again with ``flow/fill.json`` and writes
 ``6_1_fill.odb`` of FLOW_VARIANT ``respin``. ORFS then ran ``do-6_report``
-and ``do-gds``. The ECO session took 26 minutes, 23 of them in detailed
+and ``do-gds``. The ECO session took about 26 minutes, 23 of them in detailed
 routing, and the report and GDS another 5.
 
-The patched RTL was R1's RTL with both ECO patches (RTL hunks as in
-``a9df916``), in a copy made by hand from ``git archive 1313655``, because
+The patched RTL was R1's RTL with both ECO patches (RTL hunks as committed
+in ``a9df916``), in a copy made by hand from ``git archive 1313655``, because
 ``make respin-tree`` copies the current commit, whose RTL has changed since
 R1. It was synthesized with R1's settings as FLOW_VARIANT ``respin_synth``.
 
@@ -53,21 +53,40 @@ B       312 (12), 313 (45), 314 (12)    11        STATUS decode of ``cap_addr`` 
 Change A uses 5 spare cells and change B 19, against 30 each. The base cells
 whose connections changed are ``u_refill.eff_w_prev[7]``,
 ``u_refill.eff_w_next[7]`` and ``u_regs.rdata_hold[3]`` (D pin only). The
-check fails as intended on a bad input, a copy of the respin with 26 more spare
-inverters chained on change A nets::
+check fails on a bad input, a copy of the respin with 26 more spare inverters
+chained on change A nets::
 
     respin_gates: FAIL change A uses 31 spare cells, over 30
 
-3. Cause and fix of the first attempt
-=====================================
+3. Attempts
+===========
 
-The first attempt took the reset of the new status bit from the RESET_B net
-of ``u_regs.status[2]``, which already drove eight loads. The ninth load
-broke the kit's fanout limit of 8 (``place17954/X``, fanout 9, in
-``report_check_types -max_fanout``), one violation more than the base. The
-script now takes the reset net of the status registers with the fewest loads
-(``net17972``, six loads before the ECO). The second attempt has the base's 14
-fanout violations, and everything below is from it.
+Five versions of the script were run on the same base. The causes and fixes
+are summarized in the following table, and the last version is the committed
+one.
+
+=======  ==============================================  =============================================
+Attempt  Finding                                         Outcome
+=======  ==============================================  =============================================
+1        The new status bit took the reset net of        The script takes the least loaded reset net
+         ``u_regs.status[2]``, which had eight loads,    of the status registers (``net17972``, six
+         and the ninth broke the fanout limit of 8       loads)
+         (``place17954/X``)
+2        The router routed the 277 clock nets with a     Kept. The tree's cells and sinks are
+         non-default rule again as well as the 50        unchanged, clk latency rose by 3 ps, and
+         touched nets (420 nets in all)                  every check gives the base's result
+3        Rules taken off the untouched nets during       Rejected. Hold at slow fell from -0.073 to
+         routing: 52 nets changed shape, but             -0.081 ns, since that clock net's load
+         ``eco_b_zero_fill`` took the Metal4 track       changed by 10 fF
+         beside ``delaynet_172_clk`` for 144 um
+4, 5     As 3, with the trunks' double spacing on the    Rejected. ``u_refill.mask_own`` reached a
+         touched nets                                    Metal4 antenna ratio of 205.5 (limit 200),
+                                                         and 211.1 when routed again alone
+=======  ==============================================  =============================================
+
+The rest of this record is from attempt 2. Run again with the committed
+script, it gave the same router iterations, the same gates and the same
+figures, and the sign-off run of section 5 was made on its first run.
 
 4. Results
 ==========
@@ -132,10 +151,10 @@ exactly the changed registers::
 
 A whole run of the same configuration from the patched copy (``-D
 base=build/respin_try/base -j 2``) took 105 minutes and gave SIGNOFF FAIL
-with 21 checks passed, among them bench,
-coverage, mutants, gatesim, equiv, frozen, structure, crossings, antenna,
-power and goals (every cells_* figure 0). The failed checks are exactly R1's,
-for the same causes, as listed in the following table.
+with 21 checks passed, among them bench, coverage, mutants, gatesim, equiv,
+frozen, structure, crossings, antenna, power and goals (every cells_* figure
+0). The failed checks are exactly R1's, for the same causes, as listed in the
+following table.
 
 ===========  ==============================================================
 Check        Respin result, the same as R1
@@ -151,8 +170,8 @@ drc          776 TV1.b markers on the TopMetal1 straps
 record       no row in ``runs/signoff.csv`` for oneida_rfi_respin
 ===========  ==============================================================
 
-The lock check was not applicable in the copy. The main sign-off figures
-of the two revisions are compared in the following table.
+The lock check was not applicable in the copy. The main sign-off figures of
+the two revisions are compared in the following table.
 
 ===================================  ================  ================
 Figure                               R1 base           Respin
@@ -167,18 +186,13 @@ Vias                                 494,483           494,731
 Registers                            10,000            10,001
 ===================================  ================  ================
 
-The clock nets were not touched, and ``reg_clk``, which the change does not
-reach, moved by the same 3 ps as ``clk``. The shift is therefore put down to
-the redrawn metal fill in the extraction, which was not tested further.
-
 6. Open points
 ==============
 
-The detailed router routed 420 nets again, the 50 touched ones and 370
-neighbours that it moved to clear its first-pass violations. Every change is
-on Metal1 to Metal5 and their vias, but keeping the other nets' wires exactly
-would need the touched nets routed in a separate session with the others held
-as special wiring, and that is not done.
+The router routes the clock trunks again in every ECO, so the respin's clock
+wires are not the base's, although its tree cells, places and sinks are.
+Keeping them needs the touched nets routed with the trunks held as fixed
+wiring at their rule's spacing, which the router does not offer.
 
 Not done in this run: base-layer fill (the respin GDS has none, like R1's),
 the hand-off views of the respin, and a ``signoff/pending`` entry for the
