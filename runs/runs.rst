@@ -26,7 +26,7 @@ R1     tree and repair        9df8f36        0.00      0.00      (none)     (non
 R1     global route           9df8f36        -0.78     -5.41     (none)     0         (none)  2.66
 R1     final                  9df8f36        -2.18     -46.75    (none)     0         0       2.67
 R1     sign-off               1313655        -2.93     -112      -0.104     0         0       2.67
-10     respin R1, sign-off    15dcb24        -2.93     (none)    -0.103     0         776     2.67
+10     respin R1, sign-off    5d7f030        -2.93     (none)    -0.103     0         776     2.67
 11a    detailed placement     0c2e1fa ~      -6.74     -395.42   (none)     (none)    (none)  2.38
 11b    global route (stop)    0c2e1fa ~      -2.20     -134.25   (none)     (stop)    (none)  2.38
 11c    detailed placement     0c2e1fa ~      -2.58     -113.43   (none)     (none)    (none)  2.38
