@@ -44,12 +44,22 @@ ci:
 
 # Both revisions from a clean build folder, each judged by its own
 # configuration, then the own checks. The respin is judged from its patched
-# tree, whose RTL and bench are the changed ones.
+# tree, whose RTL and bench are the changed ones; the rows that its run
+# records there join the base's rows in runs/signoff.csv. A failing verdict
+# does not stop the other revision or the own checks, but fails the target.
+# The release run is `make signoff SIGNOFF_FLAGS="--release --record"`.
+SIGNOFF_FLAGS ?= --record
+
 signoff: fill-base
-	signoff run $(CONFIG) -v
-	$(MAKE) fill-respin respin-synth
-	cd build/respin/tree && signoff run signoff/oneida_rfi_respin.toml -v
-	$(MAKE) -k project-checks
+	status=0; \
+	signoff run $(CONFIG) -v $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) fill-respin respin-synth || exit 1; \
+	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v $(SIGNOFF_FLAGS)) || status=1; \
+	if [ -f $(RESPIN_TREE)/runs/signoff.csv ]; then \
+	    $(PYTHON) scripts/merge_record.py runs/signoff.csv $(RESPIN_TREE)/runs/signoff.csv oneida_rfi_respin || status=1; \
+	fi; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
 
 # Hand-off views of each revision. Each Liberty view is written by an
 # OpenROAD session of its own, with one corner loaded, since with both loaded

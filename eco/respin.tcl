@@ -276,6 +276,16 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 # spacing from them. The tree's cells and sinks do not change.
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+# Antenna repair by layer jumpers only: a diode would be a new cell. Run 14
+# left two antenna nets on the respin's own wires without it.
+set iterations 0
+while {[check_antennas] && $iterations < 3} {
+    log_cmd repair_antennas -jumper_only
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+    incr iterations
+}
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
 if {![design_is_routed]} {

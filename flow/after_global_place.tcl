@@ -1,5 +1,5 @@
 # ==============================================================================
-# after_global_place.tcl  clock gates, spare clusters, then scan chains
+# after_global_place.tcl  clock gates, spare clusters, scan chains, port buffers
 # ==============================================================================
 
 # Gate copies and spares come first, so that the resizer buffers their nets
@@ -15,9 +15,11 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Port buffers, at the pins, now that cells may leave the bands
-buffer_ports
-
 source [file join $here clock_gates.tcl]
 source [file join $here spares.tcl]
 source [file join $here scan_stitch.tcl]
+
+# Port buffers, at the pins, now that cells may leave the bands. They go in
+# after the scan stitch, which wires the scan ports, so that those ports get
+# their buffers too (run R2 left 11 scan ports without one).
+buffer_ports

@@ -12,6 +12,18 @@ set block  [ord::get_db_block]
 set spread $::env(CLOCK_LEAF_SPREAD)
 set cell   $::env(CLOCK_BALANCE_CELL)
 
+# After the tree, up to three rounds on placement estimates. On the routed
+# database the caller sets one round and keeps its extracted parasitics.
+if {![info exists ::clock_balance_rounds]} {
+    set ::clock_balance_rounds 3
+}
+if {![info exists ::clock_balance_estimate]} {
+    set ::clock_balance_estimate 1
+}
+if {![info exists ::clock_balance_prefix]} {
+    set ::clock_balance_prefix clock_balance
+}
+
 proc arrival {pin kind} {
     set value [get_property $pin arrival_${kind}_rise]
     if {$value eq "" || ![string is double -strict $value] || $value < 0} {
@@ -21,7 +33,7 @@ proc arrival {pin kind} {
 }
 
 set inserted 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
     # Flip-flop clock pins of clk by their leaf net
     set leaves [dict create]
     set latest -1e9
@@ -59,12 +71,12 @@ for {set round 1} {$round <= 3} {incr round} {
         set pins [lmap sink $sinks {lindex $sink 0}]
         incr inserted
         insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell \
-            -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+            -buffer_name ${::clock_balance_prefix}_$inserted -net_name ${::clock_balance_prefix}_net_$inserted
         incr count
     }
     puts [format "clock_balance: round %d, latest flip-flop %.3f ns, %d leaves below %.3f ns delayed" \
         $round $latest $count $floor]
-    if {$count == 0} {
+    if {$count == 0 || !$::clock_balance_estimate} {
         break
     }
     estimate_parasitics -placement

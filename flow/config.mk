@@ -106,9 +106,10 @@ export GPL_KEEP_OVERFLOW     = 0
 export CLOCK_GATE_CELLS      = sg13g2_slgcp_1
 export SPLIT_GATE_RADIUS     = 150
 
-# Spare clusters of five cells. The tree and the repairs add about a fifth
-# to the instances after global placement, so 3% then leaves 2.5% at the end.
-export SPARE_PERCENT         = 3.0
+# Spare clusters of five cells. The tree and the repairs add about 29% to
+# the instances after global placement (3% left 2.33% in run R2), so 3.5%
+# then leaves about 2.7% at the end against 2.5%.
+export SPARE_PERCENT         = 3.5
 export SPARE_RADIUS          = 80
 
 # ------------------------------------------------------------------------------
@@ -130,14 +131,22 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export CLOCK_MAX_FANOUT       = 8
 
 # Macro clock pins may lead the mean register arrival by this much (the
-# specification allows 0.4 ns), which saves hold buffers at the SRAM inputs
-export MACRO_CLOCK_LEAD       = 0.34
+# specification allows 0.4 ns), which saves hold buffers at the SRAM inputs.
+# Set on placement estimates: in run R2 a lead of 0.34 ns became 0.42 to
+# 0.45 ns on the extracted wires, so the target keeps 0.12 ns for that and
+# for the later leaf balancing, which moves the mean.
+export MACRO_CLOCK_LEAD       = 0.22
 
 # Leaf nets whose flip-flops arrive more than this before the latest
 # flip-flop get one buffer in front of those flip-flops (0.6 ns skew limit)
 export CLOCK_LEAF_SPREAD      = 0.45
 export CLOCK_BALANCE_CELL     = sg13g2_buf_2
 export CLOCK_BALANCE_STEP     = 0.15
+
+# The same balancing runs again in the routed repair stage, on the extracted
+# clock wires, one round each repair round (R2: 0.748 ns skew after routing
+# from 0.45 ns on estimates)
+export CLOCK_LEAF_SPREAD_ROUTED = 0.50
 
 # The detailed router detours nets that cross a tile row, since Metal1 to
 # Metal4 are blocked over the macros and Metal5 runs along them. Repair
@@ -160,6 +169,11 @@ export PROJECT_SDC            = $(SDC_FILE)
 # Filler cells go in after detailed routing, since the router's antenna
 # repair needs free sites for its diodes. No decap cells.
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Repair on the routed wires (flow/route_repair.tcl): rounds of extraction,
+# repair and incremental routing, each about half an hour on 8 threads. The
+# stage ends early when nothing is left or a round made it worse.
+export ROUTE_REPAIR_ROUNDS  = 2
 
 # Metal fill on Metal1 to TopMetal1 (flow/fill.json, given in flow.mk). The
 # top level owns TopMetal2.

@@ -13,7 +13,7 @@ FILL_CONFIG  := $(abspath flow/fill.json)
 ORFS         := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
                 FILL_CONFIG=$(FILL_CONFIG)
 
-.PHONY: synth floorplan place cts route final check-floorplan clean-flow
+.PHONY: synth floorplan place cts route route-repair final check-floorplan clean-flow
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -34,7 +34,20 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
+# Repair on the routed wires, from the route stage's last step. Its database
+# then stands in for the route stage's result, so that metal fill, the final
+# report and the GDS are built on it.
+REPAIRED := $(FLOW_RESULTS)/5_4_route_repair.odb
+
+route-repair: route
+	$(MAKE) --no-print-directory $(REPAIRED)
+
+$(REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
+	cp $(REPAIRED) $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_route_repair.sdc $(FLOW_RESULTS)/5_route.sdc
+
+final: route-repair
 	$(ORFS) finish
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,339 @@
+# ==============================================================================
+# route_repair.tcl  repair on the routed wires, timed as at sign-off
+# ==============================================================================
+
+set results $::env(RESULTS_DIR)
+set objects $::env(OBJECTS_DIR)
+set reports $::env(REPORTS_DIR)
+set stage   5_4_route_repair
+set rounds  [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 4}]
+set status  [file join $objects route_repair.status]
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+# Each round runs in an openroad session of its own. After a detailed route
+# with antenna repair in the same session, repair_design stops on EST-0104
+# (inconsistent parasitics state). A round times its input database, and
+# then either repairs it and reroutes the changes into a database of its
+# own, or, when nothing is left, the last round is reached or the figures are
+# worse than the round before, the stage ends on the best database: the
+# fillers go back in and the stage's database is written.
+if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
+    file delete $reports/$stage.rpt
+    set previous {}
+    set input    $results/5_3_fillcell.odb
+    set best     $input
+    for {set round 0} {$round <= $rounds} {incr round} {
+        file delete $status
+        exec env ROUTE_REPAIR_ROUND=$round ROUTE_REPAIR_PREVIOUS=$previous ROUTE_REPAIR_INPUT=$input \
+            $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] \
+            >@ stdout 2>@ stderr
+        set file [open $status]
+        set state [string trim [read $file]]
+        close $file
+        if {$state eq "done"} {
+            return
+        }
+        if {$state eq "worse"} {
+            break
+        }
+        set best     $input
+        set previous $state
+        set input    [file join $objects route_repair_round$round.odb]
+    }
+    # The last round's figures were worse: the stage ends on its input
+    puts "route_repair: ending on [file tail $best]"
+    file delete $status
+    exec env ROUTE_REPAIR_ROUND=finish ROUTE_REPAIR_INPUT=$best \
+        $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] \
+        >@ stdout 2>@ stderr
+    set file [open $status]
+    set state [string trim [read $file]]
+    close $file
+    if {$state ne "done"} {
+        utl::error FLW 141 "route_repair: the last session ended without the stage's database"
+    }
+    return
+}
+
+set round    $::env(ROUTE_REPAIR_ROUND)
+set previous [expr {[info exists ::env(ROUTE_REPAIR_PREVIOUS)] ? $::env(ROUTE_REPAIR_PREVIOUS) : ""}]
+set input    $::env(ROUTE_REPAIR_INPUT)
+set working  [file join $objects route_repair_round$round.odb]
+
+# ------------------------------------------------------------------------------
+# Libraries and database
+# ------------------------------------------------------------------------------
+
+# Each scene picks its own corner's files, so they are read without a corner
+foreach corner $::env(CORNERS) {
+    foreach file $::env([string toupper $corner]_LIB_FILES) { read_liberty $file }
+}
+read_db $input
+set block [ord::get_db_block]
+
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair needs the free sites, and the fillers go back in at the end
+remove_fillers
+
+proc finish_stage {} {
+    global results stage status
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    write_db $results/$stage.odb
+    file copy -force $results/5_1_grt.sdc $results/$stage.sdc
+    exec echo done > $status
+}
+
+if {$round eq "finish"} {
+    finish_stage
+    return
+}
+
+# ------------------------------------------------------------------------------
+# Timing view
+# ------------------------------------------------------------------------------
+
+# Sign-off times every mode at every corner in a session of its own. Here each
+# pair is a scene of one session, so that repair sees all four at once. The
+# first set_mode names the session's default mode.
+set modes {func shift}
+foreach mode $modes { set_mode $mode }
+foreach mode $modes {
+    foreach corner $::env(CORNERS) {
+        define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+}
+
+# Layer values for the nets that repair changes. They are set once every
+# scene exists, since each scene keeps a table of its own.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The kit's extraction rules are nominal only. Sign-off takes max RC at the
+# slow corner and min RC at the fast one as the nominal capacitance times 1.12
+# and 0.88, with resistance unscaled.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# Extraction reorders every wire of the database it runs on, and the router
+# then misreads the zero-extension ends that it leaves at the centre of an
+# SRAM pin or a port (DRT-1010). It therefore runs on a copy of the database,
+# in a session of its own, and the routed wires stay as the router wrote them.
+set copy   [file join $objects route_repair_rc.odb]
+set script [file join $objects route_repair_rc.tcl]
+write_db $copy
+
+# adjust_rc scales by the ratio to the factor of its last call
+set commands [list "read_db $copy" \
+                   "define_process_corner -ext_model_index 0 X" \
+                   "extract_parasitics -ext_model_file $::env(RCX_RULES)"]
+foreach corner $::env(CORNERS) {
+    set scale [dict get $capacitance_scale $corner]
+    lappend commands "adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale" \
+                     "write_spef [file join $objects route_repair_$corner.spef]"
+}
+set file [open $script w]
+puts $file [join $commands \n]
+close $file
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+
+foreach corner $::env(CORNERS) {
+    foreach mode $modes { read_spef -corner ${mode}_$corner [file join $objects route_repair_$corner.spef] }
+}
+
+# Every net keeps its extracted parasitics, and a net that repair changes gets
+# a placement estimate instead. estimate_parasitics would replace all of them,
+# so only the source is set.
+est::set_parasitics_src placement
+
+# Sign-off reads the committed constraints of each mode with SIGNOFF_MODE set,
+# which holds the test inputs in the functional mode. The clocks are
+# propagated, and recovery, removal and clock gating checks are on.
+set ::clock_tree_built 1
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+foreach mode $modes {
+    # set_scene calls a command that this build lacks
+    sta::set_cmd_scene [sta::find_scene ${mode}_[lindex $::env(CORNERS) 0]]
+    set ::env(SIGNOFF_MODE) $mode
+    # The port budget helper refuses a port that already has a referenced
+    # input delay, to avoid a timer crash. That record spans the session, and
+    # each mode has constraints of its own, so it starts empty for each mode.
+    if {[info exists ::clock_arrival::referenced]} { set ::clock_arrival::referenced {} }
+    read_sdc [file join [file dirname $::env(PROJECT_SDC)] $mode.sdc]
+    foreach clock [all_clocks] { set_propagated_clock $clock }
+    set_operating_conditions -analysis_type on_chip_variation
+}
+unset ::env(SIGNOFF_MODE)
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+proc count_violations {scene kind} {
+    sta::redirect_string_begin
+    report_check_types -scenes $scene -$kind -violators -max_count 1000000 -no_line_splits
+    return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
+
+proc count_endpoints {scene side} {
+    set count 0
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 -group_path_count 1000000] {
+        if {[$path slack] < 0} { incr count }
+    }
+    return $count
+}
+
+# One line a scene. The failing endpoints and pins and the summed negative
+# slack over all scenes decide whether a round helped.
+set failing  0
+set negative 0.0
+set report [open $reports/$stage.rpt a]
+foreach scene [get_scenes] {
+    set setup_wns [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+    set hold_wns  [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    set hold_tns  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
+    set slew      [count_violations $scene max_slew]
+    set cap       [count_violations $scene max_capacitance]
+    set ends      [count_endpoints $scene max]
+    set hold_ends [count_endpoints $scene min]
+    set line [format "route_repair round %d %-10s setup %8.3f %9.2f (%d)  hold %7.3f %7.2f (%d)  slew %d  cap %d" \
+                  $round $scene $setup_wns $setup_tns $ends $hold_wns $hold_tns $hold_ends $slew $cap]
+    puts $line
+    puts $report $line
+    incr failing [expr {$ends + $hold_ends + $slew + $cap}]
+    set negative [expr {$negative + $setup_tns + $hold_tns}]
+}
+close $report
+
+set improved [expr {$previous eq "" || $failing < [lindex $previous 0] || $negative > [lindex $previous 1]}]
+
+# ------------------------------------------------------------------------------
+# Stage result
+# ------------------------------------------------------------------------------
+
+if {!$improved} {
+    puts "route_repair round $round: no improvement, ending on the round before"
+    exec echo worse > $status
+    return
+}
+if {$failing == 0 || $round == $rounds} {
+    finish_stage
+    return
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Master, place and connections of every cell, to find what repair changed
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $cells
+}
+
+# Margins are small, since the view is sign-off's own. They cover the estimated
+# wires of new cells until the next extraction.
+set setup_margin 0.05
+set hold_margin  0.03
+
+set before [snapshot]
+
+# Leaf balancing again, now on the extracted clock wires: the tree's own
+# round ran on placement estimates, and extraction moves leaves apart. One
+# round a session, on the functional mode at the slow corner, keeping the
+# extracted parasitics of every other net.
+if {[info exists ::env(CLOCK_LEAF_SPREAD_ROUTED)]} {
+    sta::set_cmd_scene [sta::find_scene func_[lindex $::env(CORNERS) 0]]
+    set ::env(CLOCK_LEAF_SPREAD)  $::env(CLOCK_LEAF_SPREAD_ROUTED)
+    set ::clock_balance_rounds    1
+    set ::clock_balance_estimate  0
+    set ::clock_balance_prefix    clock_balance_routed${round}
+    source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $hold_margin
+set repaired [snapshot]
+
+# Legalize only new and resized cells. Every other cell is locked.
+set changed {}
+dict for {name state} $repaired {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+        dict set changed $name 1
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# ------------------------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------------------------
+
+# Nets of every new, changed, moved or removed cell
+set after [snapshot]
+set touched {}
+dict for {name state} $after {
+    if {![dict exists $before $name]} {
+        foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+    } elseif {[dict get $before $name] ne $state} {
+        foreach {pin net} [concat [lindex [dict get $before $name] 3] [lindex $state 3]] { dict set touched $net 1 }
+    }
+}
+dict for {name state} $before {
+    if {![dict exists $after $name]} {
+        foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "route_repair round [expr {$round + 1}]: [dict size $changed] cells changed, [dict size $touched] nets routed again"
+
+# The global router routes the whole design again, which gives the changed
+# nets new guides and leaves it a complete state for antenna repair. An
+# incremental global route around the repairs stops repair_timing (GRT-0703),
+# one started after them keeps the old guides of changed nets, and one given
+# only those nets crashes antenna repair. The detailed router keeps every wire
+# that is left.
+global_route -congestion_report_file $reports/${stage}_congestion.rpt
+
+set arguments [list -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+                   -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$arguments
+set iterations 0
+while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$arguments
+    incr iterations
+}
+
+# A channel opened after the detailed route cannot be closed (the timer
+# reports no such channel), so the status goes out through echo
+write_db $working
+exec echo $failing $negative > $status
