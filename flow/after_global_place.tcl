@@ -21,5 +21,8 @@ source [file join $here scan_stitch.tcl]
 
 # Port buffers, at the pins, now that cells may leave the bands. They go in
 # after the scan stitch, which wires the scan ports, so that those ports get
-# their buffers too (run R2 left 11 scan ports without one).
+# their buffers too (run R2 left 11 scan ports without one). The stitch
+# connects pins in the database, behind the estimator's back, so the
+# estimate is made again first (else EST-0104).
+estimate_parasitics -placement
 buffer_ports
