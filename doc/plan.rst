@@ -548,13 +548,16 @@ behind a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
 The tree builder balances the levels across the clock gates, but the
 flip-flops behind a gate still arrive later than some free leaves. After the
 tree, every leaf net whose flip-flops arrive more than 0.45 ns before the
-latest flip-flop gets one buffer in front of those flip-flops, which keeps the
-skew under the 0.6 ns limit with room for the extracted wires. Unused spare
-flip-flops launch and capture nothing and are left out of the skew.
+latest flip-flop gets one buffer in front of those flip-flops. Extraction
+moves the leaves apart again (0.748 ns in run R2), so the repair stage on the
+routed wires repeats the balancing on the extracted clock nets with a spread
+of 0.5 ns, one round before each repair. Unused spare flip-flops launch and
+capture nothing and are left out of the skew.
 
-Macro clock pins lie in a window of 0 to 0.34 ns ahead of the mean flip-flop
-arrival, within the 0.4 ns that this specification allows, with room for the
-extracted wires. An SRAM input
+Macro clock pins lie in a window of 0 to 0.22 ns ahead of the mean flip-flop
+arrival on placement estimates, within the 0.4 ns that this specification
+allows. The extracted wires added 0.08 to 0.11 ns to the lead in run R2, and
+the leaf balancing after routing raises the mean. An SRAM input
 needs 0.85 to 1.0 ns of hold at the slow corner, so an early macro clock
 saves hold buffers at every macro input and shortens the SRAM read path. The
 tree builder balances the macros against the registers with delay buffers,
@@ -603,8 +606,9 @@ chain of all its 67 flip-flops (run R1). No chain ends on the first stage of a s
 
 Spare cells make up 2.5% of the placed instances, in clusters of a scan
 flip-flop, a NAND2, a NOR2, an inverter and a MUX2. At about 76,000 instances
-that is about 380 clusters, which the flow places at 3% after global
-placement, since the tree and the repairs add instances later. The clusters
+that is about 400 clusters, which the flow places at 3.5% after global
+placement, since the tree and the repairs add about 29% to the instances
+later (3% gave 2.33% in run R2). The clusters
 stand on a grid over every standard-cell row, empty rows included, at a pitch
 that keeps every point where a cell can stand within 72 um of a cluster in
 straight-line distance, 8 um inside the 80 um limit for the moves of
