@@ -79,6 +79,39 @@ registers on ``in_*`` and leaves 3.2 ns after its output registers on
 ``out_*``. The register port has 20 ns on both sides. Each input is driven by
 the equivalent of ``sg13g2_buf_4`` and each output may see 20 fF.
 
+The worst slack that run R2 measured against these budgets on its final
+layout in the functional mode, with the extracted parasitics of each corner
+and propagated clocks, is given for each port group in the following table.
+
+======================  ================  ===============  ===============
+Ports                   Direction         Setup, slow      Hold, fast
+                                          (ns)             (ns)
+======================  ================  ===============  ===============
+``in_data[31:0]``       input             2.638            0.243
+``in_valid``            input             0.068            0.301
+``in_line``             input             0.747            0.341
+``in_tile``             input             2.506            0.144
+``in_ready``            output            3.294            0.245
+``out_data[31:0]``      output            3.380            0.114
+``out_valid``           output            3.182            0.192
+``out_line``            output            3.358            0.151
+``out_tile``            output            3.422            0.136
+``out_ready``           input             1.475            0.303
+``reg_addr[7:0]``       input             18.602           0.289
+``reg_wdata[23:0]``     input             18.552           0.279
+``reg_req``             input             18.625           0.291
+``reg_we``              input             18.641           0.290
+``reg_rdata``           output            19.116           0.142
+``reg_ack``             output            19.122           0.185
+``rst_n``               input             6.944            (no check)
+``reg_rst_n``           input             6.912            (no check)
+======================  ================  ===============  ===============
+
+The resets are timed against their 7.35 ns bound. ``reg_wdata[31:24]`` has
+no load, and the ``reg_rdata`` bits that no register implements are tied
+low, so they carry no timing. The test ports are held in the functional mode
+and are not timed there.
+
 5. Power
 ========
 

@@ -25,9 +25,14 @@ XOR_BASE_GDS       ?= $(CHECK_RESULTS)/6_final_filled.gds
 XOR_RESPIN_GDS     ?= build/flow/results/ihp-sg13g2/oneida_rfi/respin/6_final_filled.gds
 UTILIZATION_ODB    ?= $(CHECK_RESULTS)/2_floorplan.odb
 UTILIZATION_TARGET ?= 52
+LENGTH_ODB         ?= $(CHECK_RESULTS)/5_2_route.odb
+LENGTH_GUIDE       ?= $(CHECK_RESULTS)/route.guide
+PORT_ODB           ?= $(CHECK_RESULTS)/6_final.odb
+PORT_SDC           ?= constraints/func.sdc
 
 .PHONY: project-checks check-clock-tree check-scan-shift check-spares \
-        check-topmetal2 check-layer-xor check-utilization
+        check-topmetal2 check-layer-xor check-utilization \
+        report-net-lengths report-port-slacks
 
 # Each target keeps its log, and its last line is PASS or FAIL
 project-checks: check-clock-tree check-scan-shift check-spares check-topmetal2 check-layer-xor check-utilization
@@ -67,3 +72,19 @@ check-utilization:
 	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; UTILIZATION_ODB=$(UTILIZATION_ODB) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
 	    $(CHECK_OPENROAD) scripts/utilization.tcl 2>&1 | tee $(CHECK_LOGS)/utilization.log
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Run on demand, outside project-checks
+report-net-lengths:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; LENGTH_ODB=$(LENGTH_ODB) LENGTH_GUIDE=$(LENGTH_GUIDE) LENGTH_REPORT=$(CHECK_LOGS)/net_lengths.rpt \
+	    $(CHECK_OPENROAD) scripts/net_lengths.tcl 2>&1 | tee $(CHECK_LOGS)/net_lengths.log
+
+report-port-slacks:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; PORT_ODB=$(PORT_ODB) PORT_SDC=$(PORT_SDC) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	    PORT_REPORT=$(CHECK_LOGS)/port_slacks.rpt \
+	    $(CHECK_OPENROAD) scripts/port_slacks.tcl 2>&1 | tee $(CHECK_LOGS)/port_slacks.log
