@@ -31,7 +31,10 @@ if {![info exists ::env(PDK_ROOT)]} {
 # Libraries and design
 # ------------------------------------------------------------------------------
 
-set cell_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# Cell views of the flow's platform, which the flow and sign-off time with.
+# The kit's own copy is of another revision.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set cell_libs $flow_home/platforms/ihp-sg13g2/lib
 set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set views     {
@@ -74,7 +77,6 @@ if {[dict size $spef_files] == 2} {
     }
     set parasitics "from SPEF"
 } else {
-    set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
     set rc_file   $flow_home/platforms/ihp-sg13g2/setRC.tcl
     if {![file exists $rc_file]} {
         stop "no SPEF given and no wire model $rc_file"
