@@ -255,10 +255,12 @@ set hold_margin  0.03
 set before [snapshot]
 
 # Leaf balancing again, now on the extracted clock wires: the tree's own
-# round ran on placement estimates, and extraction moves leaves apart. One
-# round a session, on the functional mode at the slow corner, keeping the
-# extracted parasitics of every other net.
-if {[info exists ::env(CLOCK_LEAF_SPREAD_ROUTED)]} {
+# round ran on placement estimates, and extraction moves leaves apart. It
+# runs in the first round only, on the functional mode at the slow corner,
+# keeping the extracted parasitics of every other net. The new clock nets
+# carry estimates until they are routed, so the later rounds repair data
+# paths against a tree that no longer changes.
+if {[info exists ::env(CLOCK_LEAF_SPREAD_ROUTED)] && $round == 0} {
     sta::set_cmd_scene [sta::find_scene func_[lindex $::env(CORNERS) 0]]
     set ::env(CLOCK_LEAF_SPREAD)  $::env(CLOCK_LEAF_SPREAD_ROUTED)
     set ::clock_balance_rounds    1
