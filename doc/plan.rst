@@ -549,10 +549,10 @@ The tree builder balances the levels across the clock gates, but the
 flip-flops behind a gate still arrive later than some free leaves. After the
 tree, every leaf net whose flip-flops arrive more than 0.45 ns before the
 latest flip-flop gets one buffer in front of those flip-flops. Extraction
-moves the leaves apart again (0.748 ns in run R2), so the repair stage on the
-routed wires repeats the balancing on the extracted clock nets with a spread
-of 0.5 ns, one round before each repair. Unused spare flip-flops launch and
-capture nothing and are left out of the skew.
+moves the leaves apart again (0.748 ns in run R2), so the first round of the
+repair stage on the routed wires repeats the balancing on the extracted clock
+nets with a spread of 0.5 ns. Unused spare flip-flops launch and capture
+nothing and are left out of the skew.
 
 Macro clock pins lie in a window of 0 to 0.22 ns ahead of the mean flip-flop
 arrival on placement estimates, within the 0.4 ns that this specification
