@@ -549,15 +549,13 @@ The tree builder balances the levels across the clock gates, but the
 flip-flops behind a gate still arrive later than some free leaves. After the
 tree, every leaf net whose flip-flops arrive more than 0.45 ns before the
 latest flip-flop gets one buffer in front of those flip-flops. Extraction
-moves the leaves apart again (0.748 ns in run R2), so the first round of the
-repair stage on the routed wires repeats the balancing on the extracted clock
-nets with a spread of 0.5 ns. Unused spare flip-flops launch and capture
-nothing and are left out of the skew.
+moves the leaves apart again (0.748 ns in run R2). Unused spare flip-flops
+launch and capture nothing and are left out of the skew.
 
 Macro clock pins lie in a window of 0 to 0.22 ns ahead of the mean flip-flop
 arrival on placement estimates, within the 0.4 ns that this specification
-allows. The extracted wires added 0.08 to 0.11 ns to the lead in run R2, and
-the leaf balancing after routing raises the mean. An SRAM input
+allows. The extracted wires added 0.08 to 0.11 ns to the lead in run R2. An
+SRAM input
 needs 0.85 to 1.0 ns of hold at the slow corner, so an early macro clock
 saves hold buffers at every macro input and shortens the SRAM read path. The
 tree builder balances the macros against the registers with delay buffers,

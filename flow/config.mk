@@ -143,11 +143,10 @@ export CLOCK_LEAF_SPREAD      = 0.45
 export CLOCK_BALANCE_CELL     = sg13g2_buf_2
 export CLOCK_BALANCE_STEP     = 0.15
 
-# The same balancing runs again in the first round of the routed repair
-# stage, on the extracted clock wires. On R2's routed base it delayed 1,333
-# leaf nets and took the skew from 0.748 to 0.637 ns; a second round there
-# would have delayed 869 more while setup was still open (run 17).
-export CLOCK_LEAF_SPREAD_ROUTED = 0.50
+# The routed repair stage can balance the leaves again on the extracted
+# clock wires (CLOCK_LEAF_SPREAD_ROUTED). It is left off: at 0.5 ns it
+# delayed 1,333 leaf nets of R2 and 2,130 of R3, nearly the whole tree, and
+# the repair then worked against estimated clock wires (run 17).
 
 # The detailed router detours nets that cross a tile row, since Metal1 to
 # Metal4 are blocked over the macros and Metal5 runs along them. Repair
