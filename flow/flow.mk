@@ -39,13 +39,16 @@ route: cts
 # report and the GDS are built on it.
 REPAIRED := $(FLOW_RESULTS)/5_4_route_repair.odb
 
+# The copies go by content, so that the later stages are not run again for
+# a repaired database that did not change.
 route-repair: route
 	$(MAKE) --no-print-directory $(REPAIRED)
+	cmp -s $(REPAIRED) $(FLOW_RESULTS)/5_route.odb || cp $(REPAIRED) $(FLOW_RESULTS)/5_route.odb
+	cmp -s $(FLOW_RESULTS)/5_4_route_repair.sdc $(FLOW_RESULTS)/5_route.sdc || \
+	    cp $(FLOW_RESULTS)/5_4_route_repair.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
-	cp $(REPAIRED) $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_4_route_repair.sdc $(FLOW_RESULTS)/5_route.sdc
 
 final: route-repair
 	$(ORFS) finish

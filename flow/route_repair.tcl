@@ -13,7 +13,9 @@ set status  [file join $objects route_repair.status]
 # Rounds
 # ------------------------------------------------------------------------------
 
-# Each round runs in an openroad session of its own. After a detailed route
+# Each round runs in an openroad session of its own, and every session ends
+# by exit, since a return outside a procedure is an error in the main script.
+# After a detailed route
 # with antenna repair in the same session, repair_design stops on EST-0104
 # (inconsistent parasitics state). A round times its input database, and
 # then either repairs it and reroutes the changes into a database of its
@@ -34,7 +36,7 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
         set state [string trim [read $file]]
         close $file
         if {$state eq "done"} {
-            return
+            exit
         }
         if {$state eq "worse"} {
             break
@@ -55,7 +57,7 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
     if {$state ne "done"} {
         utl::error FLW 141 "route_repair: the last session ended without the stage's database"
     }
-    return
+    exit
 }
 
 set round    $::env(ROUTE_REPAIR_ROUND)
@@ -92,7 +94,7 @@ proc finish_stage {} {
 
 if {$round eq "finish"} {
     finish_stage
-    return
+    exit
 }
 
 # ------------------------------------------------------------------------------
@@ -220,11 +222,11 @@ set improved [expr {$previous eq "" || $failing < [lindex $previous 0] || $negat
 if {!$improved} {
     puts "route_repair round $round: no improvement, ending on the round before"
     exec echo worse > $status
-    return
+    exit
 }
 if {$failing == 0 || $round == $rounds} {
     finish_stage
-    return
+    exit
 }
 
 # ------------------------------------------------------------------------------
