@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/oneida_rfi.toml
 
-.PHONY: all model bench xcheck ci check signoff views clean
+.PHONY: all model bench xcheck ci check signoff release views clean
 
 all: bench
 
@@ -47,7 +47,8 @@ ci:
 # tree, whose RTL and bench are the changed ones; the rows that its run
 # records there join the base's rows in runs/signoff.csv. A failing verdict
 # does not stop the other revision or the own checks, but fails the target.
-# The release run is `make signoff SIGNOFF_FLAGS="--release --record"`.
+# The release bars compare with that record, so they run after it, as
+# `make release`.
 SIGNOFF_FLAGS ?= --record
 
 signoff: fill-base
@@ -59,6 +60,13 @@ signoff: fill-base
 	    $(PYTHON) scripts/merge_record.py runs/signoff.csv $(RESPIN_TREE)/runs/signoff.csv oneida_rfi_respin || status=1; \
 	fi; \
 	$(MAKE) -k project-checks || status=1; \
+	exit $$status
+
+release:
+	status=0; \
+	signoff run $(CONFIG) -v --release --out build/signoff/release_base || status=1; \
+	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v --release \
+	    --out build/signoff/release_respin) || status=1; \
 	exit $$status
 
 # Hand-off views of each revision. Each Liberty view is written by an
