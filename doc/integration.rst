@@ -79,32 +79,33 @@ registers on ``in_*`` and leaves 3.2 ns after its output registers on
 ``out_*``. The register port has 20 ns on both sides. Each input is driven by
 the equivalent of ``sg13g2_buf_4`` and each output may see 20 fF.
 
-The worst slack that run R2 measured against these budgets on its final
-layout in the functional mode, with the extracted parasitics of each corner
-and propagated clocks, is given for each port group in the following table.
+The worst slack that run R3 measured against these budgets on its final
+layout in the functional mode, with sign-off's extracted parasitics of each
+corner and propagated clocks (``make -f scripts/checks.mk report-port-slacks``),
+is given for each port group in the following table.
 
 ======================  ================  ===============  ===============
 Ports                   Direction         Setup, slow      Hold, fast
                                           (ns)             (ns)
 ======================  ================  ===============  ===============
-``in_data[31:0]``       input             2.638            0.243
-``in_valid``            input             0.068            0.301
-``in_line``             input             0.747            0.341
-``in_tile``             input             2.506            0.144
-``in_ready``            output            3.294            0.245
-``out_data[31:0]``      output            3.380            0.114
-``out_valid``           output            3.182            0.192
-``out_line``            output            3.358            0.151
-``out_tile``            output            3.422            0.136
-``out_ready``           input             1.475            0.303
-``reg_addr[7:0]``       input             18.602           0.289
-``reg_wdata[23:0]``     input             18.552           0.279
-``reg_req``             input             18.625           0.291
-``reg_we``              input             18.641           0.290
-``reg_rdata``           output            19.116           0.142
-``reg_ack``             output            19.122           0.185
-``rst_n``               input             6.944            (no check)
-``reg_rst_n``           input             6.912            (no check)
+``in_data[31:0]``       input             2.310            0.292
+``in_valid``            input             0.619            0.287
+``in_line``             input             0.815            0.358
+``in_tile``             input             2.354            0.192
+``in_ready``            output            3.380            0.223
+``out_data[31:0]``      output            3.365            0.118
+``out_valid``           output            3.217            0.217
+``out_line``            output            3.412            0.142
+``out_tile``            output            3.444            0.138
+``out_ready``           input             1.510            0.258
+``reg_addr[7:0]``       input             18.628           0.286
+``reg_wdata[23:0]``     input             18.540           0.279
+``reg_req``             input             18.632           0.290
+``reg_we``              input             18.605           0.297
+``reg_rdata``           output            19.074           0.147
+``reg_ack``             output            19.105           0.189
+``rst_n``               input             7.020            (no check)
+``reg_rst_n``           input             6.916            (no check)
 ======================  ================  ===============  ===============
 
 The resets are timed against their 7.35 ns bound. ``reg_wdata[31:24]`` has
@@ -127,12 +128,12 @@ own grid adds to it.
 ======  =================  ==============  =============
 Net     Feed points        Drop (%)        Drop (mV)
 ======  =================  ==============  =============
-VDD     408, 150 um pitch  0.17            2.08
-VSS     385, 150 um pitch  0.21            2.57
+VDD     408, 150 um pitch  0.19            2.28
+VSS     385, 150 um pitch  0.20            2.40
 ======  =================  ==============  =============
 
 The points are written by ``scripts/feed_points.tcl`` into
-``signoff/feed_points.toml``. The figures are those of run R2. The block
+``signoff/feed_points.toml``. The figures are those of run R3. The block
 thus uses about 0.2% of the 3% on each rail, which leaves about 2.8% to the
 top level's TopMetal2 grid and its bumps, if the top level holds the whole
 path from the bumps to the cells to 3%.

@@ -121,10 +121,11 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 |---|---|
 | `make check` | the test command: bench, coverage and mutants, four-state check, flow through placement, early sign-off, floorplan check (CI runs this) |
 | `make model` | regenerates `tests/cases/` from the reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the base flow, stage by stage, into `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `route-repair`, `final` | the base flow, stage by stage, into `build/flow`; `route-repair` repairs on the extracted routed wires |
 | `make fill-base`, `make fill-respin` | Activ and GatPoly fill into a copy of each revision's GDS |
 | `make respin-tree`, `respin-function` | the patched copy of the tree and its bench, coverage and mutants |
 | `make respin` | the metal-only respin on the routed base, and its spare gate count |
 | `make project-checks` | the own checks on the final layout |
-| `make signoff` | rebuilds both revisions from a clean checkout and runs `signoff` on each and the own checks |
+| `make signoff` | rebuilds both revisions from a clean checkout, runs `signoff` on each with `--record` and the own checks |
+| `make release` | the release bars of `signoff` on both revisions, against the record of `make signoff` |
 | `make views` | hand-off views of both revisions into `build/views` |
