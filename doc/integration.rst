@@ -53,18 +53,19 @@ the measured insertion delay in the following table.
 ================  ==============  ==============  ===========  ==============
 Corner            Earliest (ns)   Mean (ns)       Latest (ns)  Skew (ns)
 ================  ==============  ==============  ===========  ==============
-slow, 1.08 V      1.884           2.154           2.641        0.748
-fast, 1.32 V      0.816           0.941           1.203        0.387
+slow, 1.08 V      1.791           2.075           2.854        1.063
+fast, 1.32 V      0.787           0.911           1.344        0.558
 ================  ==============  ==============  ===========  ==============
 
-These are the figures of run R2 on the extracted wires, measured by
+These are the figures of run R3 on sign-off's extracted wires, measured by
 ``scripts/clock_tree.tcl``: earliest and skew over the flip-flops, latest over
-every sink. The skew at the slow corner is above the block's limit
-(``runs/13_r2.rst``), so the spread of the block's own arrivals, not only the
-mean, must be allowed for until the block is closed. The port budgets count
-from the mean arrival of the port registers, which ``signoff`` measured at
-2.131 ns (slow), 1.356 ns (typical) and 0.925 ns (fast), with the port
-registers within 0.147 ns of that mean.
+every sink. The skew at the slow corner is above the block's limit, since 84
+registers behind the refill and detector clock gates arrive up to 0.65 ns
+after the rest (``runs/18_r3.rst``), so the spread of the block's own
+arrivals, not only the mean, must be allowed for until the block is closed.
+The port budgets count from the mean arrival of the port registers, which
+``signoff`` measured at 2.074 ns (slow), 1.328 ns (typical) and 0.911 ns
+(fast), with the port registers within 0.155 ns of that mean.
 
 ``reg_clk`` is asynchronous to ``clk``. Every crossing goes through a
 two-stage synchronizer, so no relation between the two clocks is assumed at

@@ -36,6 +36,11 @@ R2     global route           e4cdfb3        -0.01     -0.01     (none)     0   
 R2     final                  e4cdfb3        -1.29     -19.51    (none)     0         0       2.71
 R2     sign-off               be53b2e        -1.92     -69.6     -0.023     0         0       2.71
 14     respin sign-off        0ecaabe        -1.93     -70.04    met        0         0       2.71
+17     repair round 1         65fc80e        -1.02     -38.74    -0.102     0         0       2.71
+R3     global route           77a8514        -0.04     -0.04     (none)     0         (none)  2.72
+R3     repair round 2         62ab2b1        -0.285    -0.36     +0.030     0         0       2.72
+R3     sign-off               31a5133        -0.285    -0.36     +0.030     0         0       2.72
+19     repair round 3         31a5133        -0.039    -0.06     +0.032     0         0       2.72
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -55,3 +60,9 @@ routed its placed database globally without a tree (run record 12).
 Run R2 placed at 6d32a5d and was run again from the tree at e4cdfb3 in the
 same clean checkout (run record 13). Its sign-off TNS is the total of the
 missing endpoints, as the command reports it.
+
+Run 17 tried the routed repair stage on a copy of R2's routed database, and
+run 19 one more round on a copy of R3's repaired database; neither is part of
+a release. The repair rounds give the stage's own figures, which time the
+routed wires as ``signoff`` does (run record 17). Run R3 is the clean-clone
+build of both revisions at the commits of run record 18.
