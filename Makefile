@@ -79,8 +79,10 @@ VIEW_CORNERS := slow fast
 
 views: views-base views-respin
 
+# The respin's targets are phony and would run its ECO again, so an existing
+# filled respin GDS is taken as it is
 views-base: fill-base
-views-respin: fill-respin
+views-respin: $(if $(wildcard $(RESPIN_RESULTS)/6_final_filled.gds),,fill-respin)
 
 views-%:
 	mkdir -p $(VIEWS)/$*
