@@ -41,6 +41,7 @@ R3     global route           77a8514        -0.04     -0.04     (none)     0   
 R3     repair round 2         62ab2b1        -0.285    -0.36     +0.030     0         0       2.72
 R3     sign-off               31a5133        -0.285    -0.36     +0.030     0         0       2.72
 19     repair round 3         31a5133        -0.039    -0.06     +0.032     0         0       2.72
+R3     respin sign-off        3586261        -0.285    -0.36     +0.031     0         0       2.72
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the

@@ -9,53 +9,63 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed and filled oneida_rfi, run R2](runs/layout_routed.png)
+![Routed oneida_rfi, run R3 (final report view of the flow)](runs/layout_routed.png)
 
 ## Targets and results
 
 The table below sets every target of the specification against the figures of
-run R2, a clean-checkout build: placement at `6d32a5d`, clock tree onward at
-`e4cdfb3`, sign-off of the base at `be53b2e`, and the respin built by its ECO
-script on R2's routed base (`2fd5a4a`). The base figures come from one whole
-`signoff` run in both modes and at three corners, and from the own scripts.
+run R3, a build of a clean clone with `make signoff` (synthesis at `65fc80e`,
+placement to routing at `77a8514`, the routed repair at `62ab2b1`, the finish
+stage and both sign-off runs at `31a5133` and `3586261`; run record 18 gives
+what each commit changed). The base figures come from one whole `signoff` run
+with `--record` in both modes and at three corners, and from the own scripts.
 **Neither revision is signed off**: the base has the misses marked "no", each
 listed in `signoff/pending`.
 
-| Target | Limit | Base (R2) | Met | Source |
+| Target | Limit | Base (R3) | Met | Source |
 |---|---|---|---|---|
-| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS -1.92 ns, 168 of 21,530 endpoints | no | `signoff` slack |
-| Recovery, slow | 0 ns | -0.214 ns, 12 of 10,027 endpoints (reset tree) | no | `signoff` slack |
-| Hold, every corner and mode | 0 ns | -0.023 ns at fast, 1 endpoint | no | `signoff` slack |
+| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS -0.285 ns, 2 of 21,597 endpoints | no | `signoff` slack |
+| Recovery and removal | 0 ns | met | yes | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.030 ns (fast) | yes | `signoff` slack |
 | Throughput | 4.0 cycles a sample | 3.989 | yes | bench `workload` |
 | Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
-| `clk` insertion delay | 3.0 ns | 2.641 ns slow, 1.203 ns fast | yes | `scripts/clock_tree.tcl`, extracted |
-| `clk` skew (flip-flops) | 0.6 ns | 0.748 ns slow, 0.387 ns fast; 4 macro pins lead by up to 0.453 ns against 0.4 | no | `scripts/clock_tree.tcl`, extracted |
-| Clock pin slew, typical | 150 ps | 306.8 ps at 3 of 10,396 pins | no | `signoff` clocks |
-| Port register skew | 2% / 300 ps | 147 ps at slow | yes | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty, SDC | 49 slew and 13 capacitance pins over at slow; 11 scan ports without a buffer | no | `signoff` electrical |
+| `clk` insertion delay | 3.0 ns | 2.854 ns slow, 1.344 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
+| `clk` skew (flip-flops) | 0.6 ns | 1.063 ns slow, 0.558 ns fast | no | `scripts/clock_tree.tcl` |
+| Macro clock lead | 0.4 ns, no lag | 0.314 ns at most | yes | `scripts/clock_tree.tcl` |
+| Clock pin slew, typical | 150 ps | 430.7 ps at 14 of 10,463 pins | no | `signoff` clocks |
+| Port register skew | 2% / 300 ps | 155 ps at slow | yes | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty, SDC | 10 slew and 6 capacitance pins over at slow | no | `signoff` electrical |
+| Port buffers | every port | every port | yes | `signoff` electrical |
+| Parasitics | every net extracted | 1 net (a spare tie-low net) partial | no | `signoff` parasitics |
 | Routing | no violation, open or short | clean | yes | `signoff` routing |
-| Antennas | ratio 200 | one net at 257.9 on Metal2 | no | `signoff` antenna |
-| Static IR drop | 3% a rail | VDD 0.17%, VSS 0.21% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
-| DRC | clean | 862 rules, no marker (GDS with base and metal fill) | yes | `signoff` drc |
+| Antennas | ratio 200 | none over | yes | `signoff` antenna |
+| Static IR drop | 3% a rail | VDD 0.19%, VSS 0.20% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
+| DRC | clean | no marker (GDS with base and metal fill) | yes | `signoff` drc |
 | LVS | clean | clean (macros as black boxes) | yes | `signoff` lvs |
 | Grid | pins on their nets, straps | pass | yes | `signoff` grid |
 | Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
-| Spare cells | 2.5%, 80 um reach | 2.33% of 79,306 instances; 75.6 um at worst, none beyond 80 um | no | `scripts/spare_reach.tcl` |
-| Scan | full scan, every chain | 9 chains (8 x 1,291 or 1,292, 1 x 67) shift clean | yes | `scripts/scan_shift.sh` |
+| Spare cells | 2.5%, 80 um reach | 2.73% of 79,945 instances; 73.5 um at worst | yes | `scripts/spare_reach.tcl` |
+| Scan | full scan, every chain | 9 chains (8 x 1,299 or 1,300, 1 x 67) shift clean | yes | `scripts/scan_shift.sh` |
 | TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
 | Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
 | Size | about 32,000 cells (estimate) | 57,438 cells, buffers and ties aside | see status | `signoff` size |
-| Power | (figure) | 173 mW, typical, workload | (none) | `signoff` power |
+| Power | (figure) | 172.6 mW, typical, workload | (none) | `signoff` power |
 | Bench, coverage, mutants | pass | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
 
-The metal-only respin (changes A and B, `eco/`) was built by its ECO script on
-R2's routed base and judged by its own configuration
-(`signoff/oneida_rfi_respin.toml`) from the patched tree, as run 14. The
-following table gives its figures.
+The recorded run of the base gave `SIGNOFF FAIL` with 23 checks passed; it
+read the previous list of open items. `signoff run --release` on the same
+database with the current list gave `SIGNOFF FAIL` with 25 checks passed and
+parasitics, slack, clocks and electrical failed, every failing item on the
+list, and the record check passed.
 
-| Target | Limit | Respin (run 14) | Met | Source |
+The metal-only respin (changes A and B, `eco/`) was built in the same run by
+its ECO script on R3's routed base and judged by its own configuration
+(`signoff/oneida_rfi_respin.toml`) from the patched tree, with `--record`.
+The following table gives its figures.
+
+| Target | Limit | Respin (R3) | Met | Source |
 |---|---|---|---|---|
 | Spare gates per change | 30 | change A 5, change B 19 | yes | `scripts/respin_gates.tcl` |
 | Frozen base: placement, base layers, tree, pins, outline | no change | 0 changes; 0 cells added, removed, moved or resized | yes | `signoff` frozen, goals |
@@ -63,22 +73,37 @@ following table gives its figures.
 | Equivalence and RTL match with the patched RTL | pass | pass | yes | `signoff` equiv, rtl |
 | Bench, coverage, mutants on the patched RTL | pass | 12 runs pass; 99.7% lines; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
 | DRC, LVS, routing, IR drop | clean, 3% | clean; VDD and VSS within 3% | yes | `signoff` |
-| Setup, slow | 0 ns | -1.93 ns, 169 endpoints (the base's) | no | `signoff` slack |
-| Antennas | ratio 200 | 3 nets, 2 of them left by the ECO's routing | no | `signoff` antenna |
+| Setup, slow | 0 ns | -0.285 ns, 2 endpoints (the base's) | no | `signoff` slack |
+| Slew, slow | Liberty | 13 pins: the base's 10 and 3 on change B's own 1.6 mm net | no | `signoff` electrical |
+| Antennas | ratio 200 | 2 nets of the ECO's routing (262.7, 247.3) | no | `signoff` antenna |
 
-The respin keeps the base's timing, slew and clock slew misses, since it moves
-no cell, and both verdicts are `SIGNOFF FAIL`.
+The respin's verdict is `SIGNOFF OPEN` with 24 checks passed: every failing
+item is on the list of open items, and the respin keeps the base's timing,
+capacitance, parasitics and clock slew misses, since it moves no cell.
+`signoff run --release` on the respin was started after its recorded run; a
+first attempt was stopped by mistake together with the views step, and the
+second had not finished when this table was written.
 
 ## Status
 
-The floorplan was redesigned from the data flow after run R1: the FFT band on
-the south edge, sized from its cell area, the tile macros in three rows with
-wire-only channels, the statistics macros on the north edge. Against R1 the
-setup miss fell from -2.93 to -1.92 ns, the routing short, the 776 TopVia1
-markers, the VSS drop and the RTL mismatch are gone, and global routing ended
-within 0.01 ns of timing. What is left comes mostly from detailed routing,
-whose detours on a few nets across the tile rows global routing does not see.
-The flow has no repair stage on the routed wires yet, and none was run on R2.
+The floorplan was redesigned from the data flow after run R1, and R3 adds a
+repair stage on the routed wires (`flow/route_repair.tcl`). Each round
+extracts the routed database, times it as `signoff` does (both modes, slow
+and fast, 5% OCV, the sign-off capacitance scaling), repairs slew,
+capacitance, setup and hold, legalizes only the changed cells and routes
+only their nets again. On R3 three rounds took setup from -1.397 to
+-0.285 ns, cleared recovery and hold and left 10 slew and 6 capacitance pins
+(run record 18). What remains lies on nets that the router takes round a
+tile row: repair sizes from the Steiner tree of a net's pins and does not see
+the detour, so those nets need a repair that reads the routed length.
+
+The skew miss comes from 84 flip-flops behind the refill and detector clock
+gates, which arrive up to 0.65 ns after the bulk of the registers (1.9 to
+2.2 ns at the slow corner). Two attempts are recorded: leaf balancing after
+the tree (0.748 ns in R2, 1.063 ns in R3) and again on the extracted wires
+(0.637 ns on R2's base in run 17, left off because the repair then missed
+setup by 1.0 ns). A tree that takes up the delay of the clock gates is not
+built yet.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
