@@ -198,9 +198,10 @@ their headers (the slow and fast Liberty views name their own corner).
 On the respin it was started after the recorded run. The first attempt was
 stopped after 3 minutes with the views step, which had been started in the
 same process group and was stopped because its phony prerequisites ran the
-respin's ECO again (fixed in the Makefile). The second attempt had not
-finished when this record was written, so the respin has no release verdict
-here.
+respin's ECO again (fixed in the Makefile). The second attempt gave
+``SIGNOFF FAIL`` with 25 checks passed and antenna, parasitics, slack, clocks
+and electrical failed, each failing item under its pending row, and the
+record check passed on all 18 figures.
 
 9. Not run or not checked
 =========================

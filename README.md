@@ -80,9 +80,9 @@ The following table gives its figures.
 The respin's verdict is `SIGNOFF OPEN` with 24 checks passed: every failing
 item is on the list of open items, and the respin keeps the base's timing,
 capacitance, parasitics and clock slew misses, since it moves no cell.
-`signoff run --release` on the respin was started after its recorded run; a
-first attempt was stopped by mistake together with the views step, and the
-second had not finished when this table was written.
+`signoff run --release` on the respin gave `SIGNOFF FAIL` with 25 checks
+passed and antenna, parasitics, slack, clocks and electrical failed, every
+failing item on the list, and the record check passed.
 
 ## Status
 
