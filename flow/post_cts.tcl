@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] clock_fanout.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now. Read the constraints again so that they take it, then
