@@ -173,7 +173,7 @@ export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 # Repair on the routed wires (flow/route_repair.tcl): rounds of extraction,
 # repair and incremental routing, each about half an hour on 8 threads. The
 # stage ends early when nothing is left or a round made it worse.
-export ROUTE_REPAIR_ROUNDS  = 2
+export ROUTE_REPAIR_ROUNDS  = 3
 
 # Metal fill on Metal1 to TopMetal1 (flow/fill.json, given in flow.mk). The
 # top level owns TopMetal2.

@@ -271,6 +271,162 @@ if {[info exists ::env(CLOCK_LEAF_SPREAD_ROUTED)] && $round == 0} {
     source [file join [file dirname [info script]] clock_balance.tcl]
 }
 
+
+# Nets of every new, changed, moved or removed cell between two snapshots
+proc changed_nets {before after} {
+    set touched {}
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+        } elseif {[dict get $before $name] ne $state} {
+            foreach {pin net} [concat [lindex [dict get $before $name] 3] [lindex $state 3]] { dict set touched $net 1 }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+        }
+    }
+    return $touched
+}
+
+# Routed nets that repair cannot mend. Repair sizes and buffers a net from the
+# Steiner tree of its pins, but a net whose pins lie on both sides of a tile
+# row is routed round the row: in run R3, label_warm[1] had 1,503 um of wire
+# between pins 225 um apart, and such nets kept 10 slew and 6 capacitance
+# misses through three rounds. Before repair, while every net carries its
+# extracted wire, a net that breaks a limit at slow gets a strong buffer
+# beside its driver, which then drives only that buffer. So does a net on a
+# failing setup path whose routed wire is over twice the half perimeter of its
+# pins. A driver that is as strong already is left to repair.
+set fix_cell   sg13g2_buf_8
+set fix_limit  200
+set dbu        [$block getDbUnitsPerMicron]
+
+# A pin by its reported name: the instance part is escaped, and the pin part
+# may be a bus bit of a macro
+proc fix_pin {name} {
+    set slash [string last / $name]
+    set inst  [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    return [get_pins -quiet $inst/[string range $name [expr {$slash + 1}] end]]
+}
+
+proc fix_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc fix_half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} { return 0 }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Routed length of a net's wire in database units, summed over its segments
+proc fix_wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {$last ne ""} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        }
+    }
+    return $length
+}
+
+set fix_nets {}
+foreach scene [get_scenes] {
+    if {![string match *_slow $scene]} { continue }
+    foreach kind {max_slew max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types -scenes $scene -$kind -violators -max_count 1000000 -no_line_splits
+        foreach line [split [sta::redirect_string_end] \n] {
+            if {![string match *(VIOLATED)* $line]} { continue }
+            set pin [fix_pin [lindex $line 0]]
+            if {$pin eq ""} {
+                utl::warn FLW 142 "route_repair: no pin [lindex $line 0]"
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} { dict set fix_nets [sta::sta_to_db_net $net] [list $kind $net] }
+        }
+    }
+    foreach path [find_timing_paths -path_delay max -scenes $scene -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path path] pins] {
+            if {[get_property $pin direction] ne "output"} { continue }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} { continue }
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} { continue }
+            set routed [fix_wire_length $db_net]
+            set span   [fix_half_perimeter $db_net]
+            if {$routed > 2 * $span && $routed > 300 * $dbu} {
+                dict set fix_nets $db_net [list setup $net]
+            }
+        }
+    }
+}
+set fixed 0
+set strong {sg13g2_buf_8 sg13g2_buf_16}
+dict for {net entry} $fix_nets {
+    lassign $entry reason sta_net
+    if {$fixed >= $fix_limit} { break }
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} { continue }
+    set driver [fix_driver $net]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in $strong} { continue }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net $sta_net -buffer_cell $fix_cell -location [list $x $y] \
+        -buffer_name route_fix_${round}_$fixed -net_name route_fix_net_${round}_$fixed
+    puts "route_repair: $fix_cell beside the driver [[$driver getInst] getName] of [$net getName] ($reason)"
+    incr fixed
+}
+puts "route_repair round [expr {$round + 1}]: $fixed nets buffered beside their drivers"
+
+# Nets with partial parasitics in the extraction are routed again. In run R3
+# one spare tie net kept a load pin on a wire piece that the extraction did
+# not join to the rest, while the router and LVS took it as connected.
+set partial {}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set lines [split [sta::redirect_string_end] \n]
+set in_partial 0
+foreach line $lines {
+    if {[string match "Found * partially unannotated drivers*" $line]} {
+        set in_partial 1
+    } elseif {[string match "Found *" $line]} {
+        set in_partial 0
+    } elseif {$in_partial && [regexp {^ (\S+)$} $line -> driver_name]} {
+        set pin [fix_pin $driver_name]
+        if {$pin ne ""} { lappend partial [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName] }
+    }
+}
+puts "route_repair round [expr {$round + 1}]: [llength $partial] nets with partial parasitics routed again"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $hold_margin
@@ -298,21 +454,10 @@ check_placement
 # Incremental routing
 # ------------------------------------------------------------------------------
 
-# Nets of every new, changed, moved or removed cell
-set after [snapshot]
-set touched {}
-dict for {name state} $after {
-    if {![dict exists $before $name]} {
-        foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
-    } elseif {[dict get $before $name] ne $state} {
-        foreach {pin net} [concat [lindex [dict get $before $name] 3] [lindex $state 3]] { dict set touched $net 1 }
-    }
-}
-dict for {name state} $before {
-    if {![dict exists $after $name]} {
-        foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
-    }
-}
+# Nets of every new, changed, moved or removed cell, and those with partial
+# parasitics
+set touched [changed_nets $before [snapshot]]
+foreach name $partial { dict set touched $name 1 }
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
