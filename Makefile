@@ -47,15 +47,22 @@ ci:
 # tree, whose RTL and bench are the changed ones; the rows that its run
 # records there join the base's rows in runs/signoff.csv. A failing verdict
 # does not stop the other revision or the own checks, but fails the target.
-# The release bars compare with that record, so they run after it, as
-# `make release`.
+# The base's sign-off runs while the respin is built from the base, on
+# SIGNOFF_CORES cores beside the respin's RESPIN_THREADS, and its log is
+# shown when both are done. The release bars compare with that record, so
+# they run after it, as `make release`.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_CORES ?= 10
 
 signoff: fill-base
+	mkdir -p build/logs; \
 	status=0; \
-	signoff run $(CONFIG) -v $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) fill-respin respin-synth || exit 1; \
-	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v $(SIGNOFF_FLAGS)) || status=1; \
+	signoff run $(CONFIG) -v -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/logs/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) fill-respin respin-synth || status=2; \
+	wait $$base || status=1; \
+	cat build/logs/signoff_base.log; \
+	if [ $$status = 2 ]; then echo "the respin was not built"; exit 1; fi; \
+	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)) || status=1; \
 	if [ -f $(RESPIN_TREE)/runs/signoff.csv ]; then \
 	    $(PYTHON) scripts/merge_record.py runs/signoff.csv $(RESPIN_TREE)/runs/signoff.csv oneida_rfi_respin || status=1; \
 	fi; \

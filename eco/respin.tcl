@@ -77,17 +77,11 @@ proc is_free {index} {
     return 1
 }
 
-# Nearest free cluster to the mean position of some registers
-proc nearest_cluster {names} {
-    set x 0
-    set y 0
-    foreach name $names {
-        lassign [centre [register $name]] px py
-        set x [expr {$x + $px / double([llength $names])}]
-        set y [expr {$y + $py / double([llength $names])}]
-    }
+# Nearest free cluster to a point, other than the clusters named
+proc nearest_cluster_at {x y label {exclude {}}} {
     set best ""
     dict for {index point} $::clusters {
+        if {$index in $exclude} { continue }
         set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
         if {($best eq "" || $distance < [lindex $best 1]) && [is_free $index]} {
             set best [list $index $distance]
@@ -97,8 +91,20 @@ proc nearest_cluster {names} {
         utl::error FLW 134 "respin: no free spare cluster left"
     }
     lassign $best index distance
-    puts [format "respin: cluster %d, %.1f um from %s" $index [ord::dbu_to_microns [expr {round($distance)}]] [join $names " "]]
+    puts [format "respin: cluster %d, %.1f um from %s" $index [ord::dbu_to_microns [expr {round($distance)}]] $label]
     return $index
+}
+
+# Nearest free cluster to the mean position of some registers
+proc nearest_cluster {names {exclude {}}} {
+    set x 0
+    set y 0
+    foreach name $names {
+        lassign [centre [register $name]] px py
+        set x [expr {$x + $px / double([llength $names])}]
+        set y [expr {$y + $py / double([llength $names])}]
+    }
+    return [nearest_cluster_at $x $y [join $names " "] $exclude]
 }
 
 # ------------------------------------------------------------------------------
@@ -190,6 +196,7 @@ set both_masked   [gate $index mux eco_b_both_masked [list S $prev A0 $prev A1 $
 set own_valid_n   [gate $index nand eco_b_own_valid_n [list A $valid B $own]]
 set both_masked_n [gate $index inv eco_b_both_masked_n [list A $both_masked]]
 set zero_fill     [gate $index nor eco_b_zero_fill [list A $own_valid_n B $both_masked_n]]
+set zero_index    $index
 
 # Status bit 3 on the cluster's flip-flop, which is already a clk leaf and a
 # scan chain member. It takes the reset net of the status registers that has
@@ -206,6 +213,26 @@ foreach name $status_registers {
 set clear [pin_net u_regs.status_read_clear Q]
 set index [nearest_cluster $status_registers]
 set flop    [$block findInst spare_${index}_flop]
+
+# The zero fill runs from the refill to the register file. In run R3 its
+# nor2_1 drove about 1.6 mm alone (3.716 ns of slew at slow against 2.507).
+# Pairs of spare inverters from the clusters on the way split the wire into
+# pieces of at most 600 um.
+set piece  600.0
+lassign [centre [$block findInst spare_${zero_index}_nor]] x0 y0
+lassign [centre $flop] x1 y1
+set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+set pieces [expr {int(ceil($length / $piece))}]
+set stages [expr {2 * int(ceil(($pieces - 1) / 2.0))}]
+puts [format "respin: zero fill over %.0f um, %d inverters on the way" $length $stages]
+set exclude [list $index]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {$stage / double($stages + 1)}]
+    set at [nearest_cluster_at [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] \
+                "[format %.2f $fraction] of the zero fill's way" $exclude]
+    lappend exclude $at
+    set zero_fill [gate $at inv eco_b_zero_fill_$stage [list A $zero_fill]]
+}
 set status  [[$flop findITerm Q] getNet]
 set keep_n  [gate $index nor eco_b_status_keep_n [list A $status B $zero_fill]]
 set keep    [gate $index inv eco_b_status_keep [list A $keep_n]]
@@ -241,16 +268,24 @@ set read_n   [gate $index nand eco_b_status_read_n [list A $others_n B [lindex $
 set read_bit [gate $index mux eco_b_read_bit [list S $read_n A0 $status A1 $read_old]]
 reconnect [register {u_regs.rdata_hold[3]}] D $read_bit
 
-dict for {change cells} $used {
-    puts [format "respin: change %s uses %d spare cells: %s" [string toupper $change] [llength $cells] [join $cells " "]]
-    if {[llength $cells] > 30} {
-        utl::error FLW 136 "respin: change [string toupper $change] needs more than 30 spare cells"
+proc count_used {} {
+    dict for {change cells} $::used {
+        puts [format "respin: change %s uses %d spare cells: %s" [string toupper $change] [llength $cells] [join $cells " "]]
+        if {[llength $cells] > 30} {
+            utl::error FLW 136 "respin: change [string toupper $change] needs more than 30 spare cells"
+        }
     }
 }
 
-foreach object [dict keys $held] {
-    $object setDoNotTouch 1
+proc hold_again {} {
+    foreach object [dict keys $::held] {
+        $object setDoNotTouch 1
+    }
+    set ::held {}
 }
+
+count_used
+hold_again
 
 # ------------------------------------------------------------------------------
 # Routing of the touched nets
@@ -262,12 +297,15 @@ foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
 
-foreach {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc unroute {} {
+    foreach {name net} $::touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
+unroute
 puts "respin: [dict size $touched] nets to route again"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_respin.rpt
 
@@ -277,16 +315,77 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 
-# Antenna repair by layer jumpers only: a diode would be a new cell. Run 14
-# left two antenna nets on the respin's own wires without it.
+# Antenna repair by layer jumpers first: a diode would be a new cell. Runs
+# 14 and R3 left two antenna nets on the respin's own wires after it, R3 in
+# three passes, so one pass is made and spare gate area takes the rest.
 set iterations 0
-while {[check_antennas] && $iterations < 3} {
+while {[check_antennas] && $iterations < 1} {
     log_cmd repair_antennas -jumper_only
     log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
     incr iterations
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+set antenna_report $::env(REPORTS_DIR)/drt_antennas.log
+check_antennas -report_file $antenna_report
+
+# Antenna repair by spare gate area, where jumpers left a gate over the ratio
+# (run R3: spare_435_mux/S at 262.7 and a clock gate's GATE at 247.3, against
+# 200). The ratio is the wire's area over the gate area that it reaches, so
+# the inputs of the nand and the nor of the nearest free cluster join the net
+# and four more gates divide it. Their outputs go on nets of their own with no
+# load, named for the change whose spare cells the net feeds, so that the
+# gate count of that change takes them.
+proc antenna_violations {report} {
+    set found {}
+    set net ""
+    set pin ""
+    set stream [open $report]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} { continue }
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} { continue }
+        if {[string match *(VIOLATED)* $line]} { dict set found $pin $net }
+    }
+    close $stream
+    return $found
+}
+
+set violations [antenna_violations $antenna_report]
+if {[dict size $violations] > 0} {
+    log_cmd global_route -start_incremental
+    set touched {}
+    set count 0
+    dict for {pin_name net_name} $violations {
+        set net  [$block findNet $net_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            utl::error FLW 138 "respin: antenna pin $pin_name on $net_name is not in the layout"
+        }
+        set change ""
+        foreach iterm [$net getITerms] {
+            dict for {name cells} $used {
+                if {[[$iterm getInst] getName] in $cells && ($change eq "" || [$iterm getInst] eq $inst)} {
+                    set change $name
+                }
+            }
+        }
+        if {$change eq ""} {
+            utl::error FLW 139 "respin: antenna net $net_name feeds no spare cell of a change"
+        }
+        lassign [centre $inst] x y
+        set index [nearest_cluster_at $x $y "the antenna pin $pin_name"]
+        incr count
+        gate $index nand eco_${change}_antenna_${count}_nand [list A $net B $net]
+        gate $index nor  eco_${change}_antenna_${count}_nor  [list A $net B $net]
+    }
+    count_used
+    hold_again
+    unroute
+    puts "respin: [dict size $violations] antenna pins take spare gate area, [dict size $touched] nets to route again"
+    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_respin_antenna.rpt
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+    check_antennas -report_file $antenna_report
+}
 
 if {![design_is_routed]} {
     utl::error FLW 137 "respin: the design has unrouted nets"

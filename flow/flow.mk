@@ -72,7 +72,7 @@ clean-flow:
 # folder is this one.
 RESPIN_BASE     ?= $(FLOW_RESULTS)/6_final.odb
 RESPIN_MAP      ?= $(FLOW_WORK)/reports/ihp-sg13g2/oneida_rfi/base/spare_map.csv
-RESPIN_THREADS  ?= 2
+RESPIN_THREADS  ?= 4
 RESPIN_TREE     ?= build/respin/tree
 RESPIN_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/respin
 RESPIN_REPORTS  := $(FLOW_WORK)/reports/ihp-sg13g2/oneida_rfi/respin
