@@ -63,17 +63,25 @@ signoff: fill-base
 	cat build/logs/signoff_base.log; \
 	if [ $$status = 2 ]; then echo "the respin was not built"; exit 1; fi; \
 	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)) || status=1; \
+	$(MAKE) check-respin-gates || status=1; \
 	if [ -f $(RESPIN_TREE)/runs/signoff.csv ]; then \
 	    $(PYTHON) scripts/merge_record.py runs/signoff.csv $(RESPIN_TREE)/runs/signoff.csv oneida_rfi_respin || status=1; \
 	fi; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
+# Both release runs side by side, each on RELEASE_CORES cores; the respin's
+# log is shown after the base's
+RELEASE_CORES ?= 6
+
 release:
+	mkdir -p build/logs; \
 	status=0; \
-	signoff run $(CONFIG) -v --release --out build/signoff/release_base || status=1; \
-	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v --release \
-	    --out build/signoff/release_respin) || status=1; \
+	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v -j $(RELEASE_CORES) --release \
+	    --out build/signoff/release_respin) > build/logs/release_respin.log 2>&1 & respin=$$!; \
+	signoff run $(CONFIG) -v -j $(RELEASE_CORES) --release --out build/signoff/release_base || status=1; \
+	wait $$respin || status=1; \
+	cat build/logs/release_respin.log; \
 	exit $$status
 
 # Hand-off views of each revision. Each Liberty view is written by an

@@ -53,19 +53,19 @@ the measured insertion delay in the following table.
 ================  ==============  ==============  ===========  ==============
 Corner            Earliest (ns)   Mean (ns)       Latest (ns)  Skew (ns)
 ================  ==============  ==============  ===========  ==============
-slow, 1.08 V      1.791           2.075           2.854        1.063
-fast, 1.32 V      0.787           0.911           1.344        0.558
+slow, 1.08 V      1.929           2.128           2.604        0.675
+fast, 1.32 V      0.851           0.932           1.189        0.338
 ================  ==============  ==============  ===========  ==============
 
-These are the figures of run R3 on sign-off's extracted wires, measured by
+These are the figures of run R4 on sign-off's extracted wires, measured by
 ``scripts/clock_tree.tcl``: earliest and skew over the flip-flops, latest over
-every sink. The skew at the slow corner is above the block's limit, since 84
-registers behind the refill and detector clock gates arrive up to 0.65 ns
-after the rest (``runs/18_r3.rst``), so the spread of the block's own
-arrivals, not only the mean, must be allowed for until the block is closed.
-The port budgets count from the mean arrival of the port registers, which
-``signoff`` measured at 2.074 ns (slow), 1.328 ns (typical) and 0.911 ns
-(fast), with the port registers within 0.155 ns of that mean.
+every sink. The skew at the slow corner is above the block's limit, since the
+registers behind the refill clock gates arrive up to 0.48 ns after the mean
+(``runs/21_clock_gates.rst``), so the spread of the block's own arrivals, not
+only the mean, must be allowed for until the block is closed. The port
+budgets count from the mean arrival of the port registers, which ``signoff``
+measured at 2.129 ns (slow), 1.361 ns (typical) and 0.932 ns (fast), with
+the port registers within 0.177 ns of that mean.
 
 ``reg_clk`` is asynchronous to ``clk``. Every crossing goes through a
 two-stage synchronizer, so no relation between the two clocks is assumed at
@@ -80,7 +80,7 @@ registers on ``in_*`` and leaves 3.2 ns after its output registers on
 ``out_*``. The register port has 20 ns on both sides. Each input is driven by
 the equivalent of ``sg13g2_buf_4`` and each output may see 20 fF.
 
-The worst slack that run R3 measured against these budgets on its final
+The worst slack that run R4 measured against these budgets on its final
 layout in the functional mode, with sign-off's extracted parasitics of each
 corner and propagated clocks (``make -f scripts/checks.mk report-port-slacks``),
 is given for each port group in the following table.
@@ -89,23 +89,23 @@ is given for each port group in the following table.
 Ports                   Direction         Setup, slow      Hold, fast
                                           (ns)             (ns)
 ======================  ================  ===============  ===============
-``in_data[31:0]``       input             2.310            0.292
-``in_valid``            input             0.619            0.287
-``in_line``             input             0.815            0.358
-``in_tile``             input             2.354            0.192
-``in_ready``            output            3.380            0.223
-``out_data[31:0]``      output            3.365            0.118
-``out_valid``           output            3.217            0.217
-``out_line``            output            3.412            0.142
-``out_tile``            output            3.444            0.138
-``out_ready``           input             1.510            0.258
-``reg_addr[7:0]``       input             18.628           0.286
-``reg_wdata[23:0]``     input             18.540           0.279
-``reg_req``             input             18.632           0.290
-``reg_we``              input             18.605           0.297
-``reg_rdata``           output            19.074           0.147
-``reg_ack``             output            19.105           0.189
-``rst_n``               input             7.020            (no check)
+``in_data[31:0]``       input             2.413            0.248
+``in_valid``            input             0.808            0.236
+``in_line``             input             1.330            0.153
+``in_tile``             input             2.179            0.196
+``in_ready``            output            3.230            0.254
+``out_data[31:0]``      output            3.420            0.100
+``out_valid``           output            3.271            0.194
+``out_line``            output            3.413            0.138
+``out_tile``            output            3.496            0.120
+``out_ready``           input             1.475            0.287
+``reg_addr[7:0]``       input             18.604           0.286
+``reg_wdata[23:0]``     input             18.539           0.280
+``reg_req``             input             18.631           0.290
+``reg_we``              input             18.602           0.299
+``reg_rdata``           output            19.090           0.145
+``reg_ack``             output            19.118           0.185
+``rst_n``               input             6.948            (no check)
 ``reg_rst_n``           input             6.916            (no check)
 ======================  ================  ===============  ===============
 
@@ -129,12 +129,12 @@ own grid adds to it.
 ======  =================  ==============  =============
 Net     Feed points        Drop (%)        Drop (mV)
 ======  =================  ==============  =============
-VDD     408, 150 um pitch  0.19            2.28
-VSS     385, 150 um pitch  0.20            2.40
+VDD     408, 150 um pitch  0.20            2.36
+VSS     385, 150 um pitch  0.21            2.50
 ======  =================  ==============  =============
 
 The points are written by ``scripts/feed_points.tcl`` into
-``signoff/feed_points.toml``. The figures are those of run R3. The block
+``signoff/feed_points.toml``. The figures are those of run R4. The block
 thus uses about 0.2% of the 3% on each rail, which leaves about 2.8% to the
 top level's TopMetal2 grid and its bumps, if the top level holds the whole
 path from the bumps to the cells to 3%.

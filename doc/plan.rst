@@ -545,11 +545,25 @@ statistics macros, 3.2 mm of wire from the pin, set the longest branch.
 ``reg_clk`` has its own small tree. Register groups with a common enable sit
 behind a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
 
+The tree builder leaves some flip-flops on the nets of its last branch
+level, between the branch buffers and the leaf buffers (146 on the tree of
+run R4). Such a flip-flop arrives one buffer earlier
+than the rest, and a branch net spans several hundred um, so that its clock
+pin slew broke the 150 ps limit at typical (431 ps in run R3). After the
+tree each of them moves to the nearest leaf net below the same branch that
+has room under the fanout limit (134 in R4); a flip-flop for which no such
+leaf exists stays (12 in R4).
+
 The tree builder balances the levels across the clock gates, but the
 flip-flops behind a gate still arrive later than some free leaves. After the
 tree, every leaf net whose flip-flops arrive more than 0.45 ns before the
 latest flip-flop gets one buffer in front of those flip-flops. Extraction
-moves the leaves apart again (0.748 ns in run R2). Unused spare flip-flops
+moves the leaves apart again (0.748 ns in run R2, 1.063 ns in R3). In R3 the
+latest flip-flops sat behind the refill and detector clock gates, whose clock
+pins the tree builder had put behind chains of up to four of its own delay
+buffers: on the extracted wires the free leaves came 0.37 ns earlier than on
+placement estimates, while those buffer chains did not, so that the gated
+flip-flops ended up to 0.78 ns after the mean. Unused spare flip-flops
 launch and capture nothing and are left out of the skew.
 
 Macro clock pins lie in a window of 0 to 0.22 ns ahead of the mean flip-flop

@@ -42,6 +42,11 @@ R3     repair round 2         62ab2b1        -0.285    -0.36     +0.030     0   
 R3     sign-off               31a5133        -0.285    -0.36     +0.030     0         0       2.72
 19     repair round 3         31a5133        -0.039    -0.06     +0.032     0         0       2.72
 R3     respin sign-off        3586261        -0.285    -0.36     +0.031     0         0       2.72
+20     respin ECO on R3       c223d81        (none)    (none)    (none)     (none)    0       2.72
+21     global route, trial    c223d81 + wd   -0.01     -0.01     (none)     0         (none)  2.71
+R4     global route           d02ae26        -0.12     -0.16     (none)     0         (none)  2.72
+R4     repair round 3         ab3d8b4        +0.055    0.00      +0.038     0         0       2.73
+R4     sign-off               c223d81        +0.055    0.00      +0.038     0         0       2.73
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -67,3 +72,9 @@ run 19 one more round on a copy of R3's repaired database; neither is part of
 a release. The repair rounds give the stage's own figures, which time the
 routed wires as ``signoff`` does (run record 17). Run R3 is the clean-clone
 build of both revisions at the commits of run record 18.
+
+Run 20 ran the respin ECO script of c223d81 on R3's routed base, and run 21
+the tree of c223d81 with ``flow/clock_gate_lift.tcl`` added (wd: working
+copy) on R3's placed database, up to global routing (run records 20 and 21);
+neither is part of a release. Run R4 is the clean-clone build of both
+revisions at the commits of run record 22.

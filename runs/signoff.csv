@@ -2,32 +2,32 @@ name,figure,value
 oneida_rfi,bench_cycles,79898
 oneida_rfi,bench_cycles_per_sample,3.989
 oneida_rfi,bench_line_latency_cycles,653
-oneida_rfi,cell_area_um2,1.43745e+06
+oneida_rfi,cell_area_um2,1.44549e+06
 oneida_rfi,core_area_um2,4.49568e+06
 oneida_rfi,die_area_um2,4.58994e+06
-oneida_rfi,excepted_endpoints,20452
+oneida_rfi,excepted_endpoints,20410
 oneida_rfi,exceptions,17
-oneida_rfi,hold_slack_ns,0.029696
+oneida_rfi,hold_slack_ns,0.037868
 oneida_rfi,max_delays_ns,7.35
 oneida_rfi,period_ns,7.35
-oneida_rfi,power_mw,172.621
-oneida_rfi,setup_slack_ns,-0.285352
+oneida_rfi,power_mw,174.673
+oneida_rfi,setup_slack_ns,0.054652
 oneida_rfi,synth_cells,60212
-oneida_rfi,timed_endpoints,63442
-oneida_rfi,wire_length_um,4.42436e+06
+oneida_rfi,timed_endpoints,63421
+oneida_rfi,wire_length_um,4.43644e+06
 oneida_rfi_respin,bench_cycles,79898
 oneida_rfi_respin,bench_cycles_per_sample,3.989
 oneida_rfi_respin,bench_line_latency_cycles,653
-oneida_rfi_respin,cell_area_um2,1.43745e+06
+oneida_rfi_respin,cell_area_um2,1.44549e+06
 oneida_rfi_respin,core_area_um2,4.49568e+06
 oneida_rfi_respin,die_area_um2,4.58994e+06
-oneida_rfi_respin,excepted_endpoints,20454
+oneida_rfi_respin,excepted_endpoints,20412
 oneida_rfi_respin,exceptions,17
-oneida_rfi_respin,hold_slack_ns,0.030847
+oneida_rfi_respin,hold_slack_ns,0.037868
 oneida_rfi_respin,max_delays_ns,7.35
 oneida_rfi_respin,period_ns,7.35
-oneida_rfi_respin,power_mw,172.632
-oneida_rfi_respin,setup_slack_ns,-0.285403
+oneida_rfi_respin,power_mw,174.681
+oneida_rfi_respin,setup_slack_ns,0.054993
 oneida_rfi_respin,synth_cells,59912
-oneida_rfi_respin,timed_endpoints,63446
-oneida_rfi_respin,wire_length_um,4.42951e+06
+oneida_rfi_respin,timed_endpoints,63425
+oneida_rfi_respin,wire_length_um,4.44204e+06

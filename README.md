@@ -9,101 +9,113 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R3 (final report view of the flow)](runs/layout_routed.png)
+![Routed oneida_rfi, run R4 (final report view of the flow)](runs/layout_routed.png)
 
 ## Targets and results
 
 The table below sets every target of the specification against the figures of
-run R3, a build of a clean clone with `make signoff` (synthesis at `65fc80e`,
-placement to routing at `77a8514`, the routed repair at `62ab2b1`, the finish
-stage and both sign-off runs at `31a5133` and `3586261`; run record 18 gives
-what each commit changed). The base figures come from one whole `signoff` run
-with `--record` in both modes and at three corners, and from the own scripts.
-**Neither revision is signed off**: the base has the misses marked "no", each
-listed in `signoff/pending`.
+run R4, a build of a clean clone (synthesis to placement at `4c14ff7`, the
+tree to detailed routing at `d02ae26`, the routed repair, finish and fill at
+`ab3d8b4`, both sign-off runs, the respin and the own checks at `c223d81`, by
+`make signoff`; run record 22 gives what each commit changed). The base
+figures come from one whole `signoff` run with `--record` in both modes and at
+three corners, and from the own scripts. **Neither revision is signed off**:
+the base misses the clock skew limit and the clock pin slew limit at one
+spare flip-flop, each listed in `signoff/pending`; every other target is met.
 
-| Target | Limit | Base (R3) | Met | Source |
+| Target | Limit | Base (R4) | Met | Source |
 |---|---|---|---|---|
-| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS -0.285 ns, 2 of 21,597 endpoints | no | `signoff` slack |
-| Recovery and removal | 0 ns | met | yes | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.030 ns (fast) | yes | `signoff` slack |
+| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.055 ns | yes | `signoff` slack |
+| Recovery and removal | 0 ns | +0.316 ns (slow) | yes | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.038 ns (fast) | yes | `signoff` slack |
 | Throughput | 4.0 cycles a sample | 3.989 | yes | bench `workload` |
 | Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
-| `clk` insertion delay | 3.0 ns | 2.854 ns slow, 1.344 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
-| `clk` skew (flip-flops) | 0.6 ns | 1.063 ns slow, 0.558 ns fast | no | `scripts/clock_tree.tcl` |
-| Macro clock lead | 0.4 ns, no lag | 0.314 ns at most | yes | `scripts/clock_tree.tcl` |
-| Clock pin slew, typical | 150 ps | 430.7 ps at 14 of 10,463 pins | no | `signoff` clocks |
-| Port register skew | 2% / 300 ps | 155 ps at slow | yes | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty, SDC | 10 slew and 6 capacitance pins over at slow | no | `signoff` electrical |
+| `clk` insertion delay | 3.0 ns | 2.604 ns slow, 1.189 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
+| `clk` skew (flip-flops) | 0.6 ns | 0.675 ns slow, 0.338 ns fast | no | `scripts/clock_tree.tcl`, `signoff` figure |
+| Macro clock lead | 0.4 ns, no lag | 0.367 ns at most | yes | `scripts/clock_tree.tcl` |
+| Clock pin slew, typical | 150 ps | 174.8 ps at 1 of 10,463 pins (a spare flip-flop) | no | `signoff` clocks |
+| Port register skew | 2% / 300 ps | 177 ps at slow | yes | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty, SDC | none over | yes | `signoff` electrical |
 | Port buffers | every port | every port | yes | `signoff` electrical |
-| Parasitics | every net extracted | 1 net (a spare tie-low net) partial | no | `signoff` parasitics |
+| Parasitics | every net extracted | every net | yes | `signoff` parasitics |
 | Routing | no violation, open or short | clean | yes | `signoff` routing |
 | Antennas | ratio 200 | none over | yes | `signoff` antenna |
-| Static IR drop | 3% a rail | VDD 0.19%, VSS 0.20% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
+| Static IR drop | 3% a rail | VDD 0.20%, VSS 0.21% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
 | DRC | clean | no marker (GDS with base and metal fill) | yes | `signoff` drc |
 | LVS | clean | clean (macros as black boxes) | yes | `signoff` lvs |
 | Grid | pins on their nets, straps | pass | yes | `signoff` grid |
 | Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
-| Spare cells | 2.5%, 80 um reach | 2.73% of 79,945 instances; 73.5 um at worst | yes | `scripts/spare_reach.tcl` |
+| Spare cells | 2.5%, 80 um reach | 2.70% of 80,736 instances; 74.2 um at worst | yes | `scripts/spare_reach.tcl` |
 | Scan | full scan, every chain | 9 chains (8 x 1,299 or 1,300, 1 x 67) shift clean | yes | `scripts/scan_shift.sh` |
 | TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
 | Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
 | Size | about 32,000 cells (estimate) | 57,438 cells, buffers and ties aside | see status | `signoff` size |
-| Power | (figure) | 172.6 mW, typical, workload | (none) | `signoff` power |
+| Power | (figure) | 174.7 mW, typical, workload | (none) | `signoff` power |
 | Bench, coverage, mutants | pass | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
 
-The recorded run of the base gave `SIGNOFF FAIL` with 23 checks passed; it
-read the previous list of open items. `signoff run --release` on the same
-database with the current list gave `SIGNOFF FAIL` with 25 checks passed and
-parasitics, slack, clocks and electrical failed, every failing item on the
-list, and the record check passed.
+The recorded run of the base gave `SIGNOFF FAIL` with 24 checks passed:
+it read the list of open items of R3, whose rows for setup, slew,
+capacitance and parasitics had nothing failing under them any more, and such
+a row fails its check; clocks was open (the one slew pin). The only failing
+own check is `scripts/clock_tree.tcl` (skew); scan, spares, TopMetal2, XOR
+and utilization pass. Macro clock pins lead the mean flip-flop by 0.367 ns at
+most; three of the tile SRAMs come up to 0.087 ns after the mean, before the
+latest flip-flop, and hold at their inputs is met.
 
 The metal-only respin (changes A and B, `eco/`) was built in the same run by
-its ECO script on R3's routed base and judged by its own configuration
+its ECO script on R4's routed base and judged by its own configuration
 (`signoff/oneida_rfi_respin.toml`) from the patched tree, with `--record`.
 The following table gives its figures.
 
-| Target | Limit | Respin (R3) | Met | Source |
+| Target | Limit | Respin (R4) | Met | Source |
 |---|---|---|---|---|
-| Spare gates per change | 30 | change A 5, change B 19 | yes | `scripts/respin_gates.tcl` |
+| Spare gates per change | 30 | change A 5, change B 21 (2 inverters on the zero fill's way) | yes | `scripts/respin_gates.tcl` |
 | Frozen base: placement, base layers, tree, pins, outline | no change | 0 changes; 0 cells added, removed, moved or resized | yes | `signoff` frozen, goals |
 | Base-layer XOR against the base | clean | 7 layers and datatypes clean (fill included) | yes | `scripts/layer_xor.py` |
 | Equivalence and RTL match with the patched RTL | pass | pass | yes | `signoff` equiv, rtl |
-| Bench, coverage, mutants on the patched RTL | pass | 12 runs pass; 99.7% lines; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
-| DRC, LVS, routing, IR drop | clean, 3% | clean; VDD and VSS within 3% | yes | `signoff` |
-| Setup, slow | 0 ns | -0.285 ns, 2 endpoints (the base's) | no | `signoff` slack |
-| Slew, slow | Liberty | 13 pins: the base's 10 and 3 on change B's own 1.6 mm net | no | `signoff` electrical |
-| Antennas | ratio 200 | 2 nets of the ECO's routing (262.7, 247.3) | no | `signoff` antenna |
+| Bench, coverage, mutants on the patched RTL | pass | pass | yes | `signoff` |
+| DRC, LVS, routing, IR drop | clean, 3% | clean; VDD 0.20%, VSS 0.21% | yes | `signoff` |
+| Setup, slow; hold, fast | 0 ns | +0.055 ns; +0.038 ns | yes | `signoff` slack |
+| Slew, capacitance | Liberty | none over | yes | `signoff` electrical |
+| Antennas | ratio 200 | none over | yes | `signoff` antenna |
+| Clock pin slew, typical | 150 ps | the base's 174.8 ps at one spare flip-flop | no | `signoff` clocks |
 
-The respin's verdict is `SIGNOFF OPEN` with 24 checks passed: every failing
-item is on the list of open items, and the respin keeps the base's timing,
-capacitance, parasitics and clock slew misses, since it moves no cell.
-`signoff run --release` on the respin gave `SIGNOFF FAIL` with 25 checks
-passed and antenna, parasitics, slack, clocks and electrical failed, every
-failing item on the list, and the record check passed.
+The respin's recorded verdict is `SIGNOFF FAIL` with 24 checks passed, for
+the same reason as the base's: its rows of R3 for antenna, setup, slew,
+capacitance and parasitics had nothing failing under them; clocks was open.
+It keeps the base's clock slew and skew, since it moves no cell. Its
+antenna and slew misses of R3 are gone: the zero fill now crosses to the
+register file through two spare inverters, and the ECO script gives an
+antenna pin that a jumper pass leaves the inputs of a nearby spare nand and
+nor (none was needed in R4; the trial on R3's base needed three, run record
+20).
 
 ## Status
 
-The floorplan was redesigned from the data flow after run R1, and R3 adds a
-repair stage on the routed wires (`flow/route_repair.tcl`). Each round
-extracts the routed database, times it as `signoff` does (both modes, slow
-and fast, 5% OCV, the sign-off capacitance scaling), repairs slew,
-capacitance, setup and hold, legalizes only the changed cells and routes
-only their nets again. On R3 three rounds took setup from -1.397 to
--0.285 ns, cleared recovery and hold and left 10 slew and 6 capacitance pins
-(run record 18). What remains lies on nets that the router takes round a
-tile row: repair sizes from the Steiner tree of a net's pins and does not see
-the detour, so those nets need a repair that reads the routed length.
+R4 is the first build in which setup, hold, slew, capacitance and
+parasitics are all met at sign-off. The floorplan was redesigned from the
+data flow after run R1, and a repair stage works on the routed wires
+(`flow/route_repair.tcl`). Each round extracts the routed database, times it
+as `signoff` does (both modes, slow and fast, 5% OCV, the sign-off
+capacitance scaling), puts a strong buffer beside the driver of every net
+whose extracted wire breaks a limit or lies detoured on a failing path
+(repair sizes from the Steiner tree of a net's pins and does not see a
+detour round a tile row), repairs slew, capacitance, setup and hold,
+legalizes only the changed cells and routes only their nets again. On R4
+three rounds took setup from -1.435 to +0.055 ns and the slew and
+capacitance pins from 58 to none (run record 22).
 
-The skew miss comes from 84 flip-flops behind the refill and detector clock
-gates, which arrive up to 0.65 ns after the bulk of the registers (1.9 to
-2.2 ns at the slow corner). Two attempts are recorded: leaf balancing after
-the tree (0.748 ns in R2, 1.063 ns in R3) and again on the extracted wires
-(0.637 ns on R2's base in run 17, left off because the repair then missed
-setup by 1.0 ns). A tree that takes up the delay of the clock gates is not
-built yet.
+The skew miss comes from the registers behind the refill clock gates: the
+tree builder puts a gate's clock pin behind chains of its own delay buffers,
+which keep their delay on the routed wires while the rest of the tree gets
+faster (run record 21). Three attempts are recorded: leaf balancing after the
+tree (0.748 ns in R2, 1.063 ns in R3), again on the extracted wires (0.637 ns
+on R2's base in run 17, which then missed setup by 1.0 ns), and flip-flops
+moved off the branch nets of the tree (0.675 ns in R4). A fourth takes each
+clock gate's clock from higher in the tree (`flow/clock_gate_lift.tcl`,
+0.473 to 0.339 ns on placement estimates); it is not part of R4.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
@@ -151,6 +163,6 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 | `make respin-tree`, `respin-function` | the patched copy of the tree and its bench, coverage and mutants |
 | `make respin` | the metal-only respin on the routed base, and its spare gate count |
 | `make project-checks` | the own checks on the final layout |
-| `make signoff` | rebuilds both revisions from a clean checkout, runs `signoff` on each with `--record` and the own checks |
-| `make release` | the release bars of `signoff` on both revisions, against the record of `make signoff` |
+| `make signoff` | rebuilds both revisions from a clean checkout, runs `signoff` on each with `--record` (the base's beside the respin's build, on `SIGNOFF_CORES` cores) and the own checks |
+| `make release` | the release bars of `signoff` on both revisions side by side, against the record of `make signoff` |
 | `make views` | hand-off views of both revisions into `build/views` |
