@@ -17,7 +17,13 @@ with its own LEF, Liberty views at the slow and fast corners, GDS and
 netlist, all built by ``make views``. The Liberty views are estimates: they
 rest on the flow's own extraction of the final layout and on the kit's SRAM
 views, and the top level should time the block flat with the SPEF files of
-the views where a margin is thin.
+the views where a margin is thin. They are written from the block's own
+constraints, which drive every input, ``clk`` included, with
+``sg13g2_buf_4``; the timing model then counts that driver into the clock
+arcs, so that hold at the top level may read some tens of picoseconds better
+from the views than from flat timing. Each corner's view is written in an
+OpenROAD session of its own, so the fast view does not take the slow
+corner's delays.
 
 2. Pins
 =======

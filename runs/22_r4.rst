@@ -149,5 +149,46 @@ match with the patched RTL, DRC, LVS, routing and IR drop clean.
 6. Not run
 ==========
 
-The views (``make views``) were not built from R4. The release bars
-(``make release``) had not run when this record was written.
+The views (``make views``) are given in section 8.
+
+7. Release bars
+===============
+
+After the open items above were committed (3f3229a) and pulled, and the
+respin tree was made again from that commit so that it read them too, ``make
+release`` ran ``signoff run --release`` on both revisions side by side, on 6
+cores each.
+
+========  ====================================================================
+Revision  Verdict
+========  ====================================================================
+Base      ``SIGNOFF FAIL``, 28 passed; failed: clocks (the one clock pin over
+          its slew limit, an open item, which the release bars fail);
+          record 18 of 18
+Respin    ``SIGNOFF FAIL``, 29 passed; failed: clocks (the same pin); record
+          18 of 18
+========  ====================================================================
+
+Every other check passed under the release bars on both revisions, DRC
+included. The skew is an own check (``scripts/clock_tree.tcl``) and is not
+among ``signoff``'s checks.
+
+8. Views
+========
+
+``make views`` ran after the release bars and wrote, for each revision, into
+``build/views/base`` and ``build/views/respin``: the filled GDS (116 MB), the
+LEF abstract, Liberty views at the slow and fast corners (each written by an
+OpenROAD session with that corner alone), the netlist, the SPEF of each of
+the three sign-off corners, the SDC of both modes, the spare map and the XOR
+log (PASS, 7 base layers and datatypes clean). No view failed. The views are
+built, not committed.
+
+9. Continuous integration
+=========================
+
+``.ci/run`` in a fresh clone of 3f3229a, started with an empty environment
+apart from ``PATH`` (so with no ``HOME`` and no tool variables), gave "5
+passed, 0 failed" (function 144 s, xcheck 2 s, place 834 s, early 39 s,
+floorplan 10 s). The later commits change only documents, the list of open
+items' wording and the run records.

@@ -47,6 +47,8 @@ R3     respin sign-off        3586261        -0.285    -0.36     +0.031     0   
 R4     global route           d02ae26        -0.12     -0.16     (none)     0         (none)  2.72
 R4     repair round 3         ab3d8b4        +0.055    0.00      +0.038     0         0       2.73
 R4     sign-off               c223d81        +0.055    0.00      +0.038     0         0       2.73
+R5     global route           f5f94b7 (br.)  -0.00     -0.00     (none)     0         (none)  2.72
+R5     routed, extracted      f5f94b7 (br.)  -2.189    -93.68    -0.112     0         (none)  2.72
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -78,3 +80,6 @@ the tree of c223d81 with ``flow/clock_gate_lift.tcl`` added (wd: working
 copy) on R3's placed database, up to global routing (run records 20 and 21);
 neither is part of a release. Run R4 is the clean-clone build of both
 revisions at the commits of run record 22.
+Run R5 built the change of ``runs/23_r5.patch`` (commits of a branch that was
+not merged, br.) from R4's placed database, and was stopped in its routed
+repair (run record 23).

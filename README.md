@@ -17,7 +17,9 @@ The table below sets every target of the specification against the figures of
 run R4, a build of a clean clone (synthesis to placement at `4c14ff7`, the
 tree to detailed routing at `d02ae26`, the routed repair, finish and fill at
 `ab3d8b4`, both sign-off runs, the respin and the own checks at `c223d81`, by
-`make signoff`; run record 22 gives what each commit changed). The base
+`make signoff`; run record 22 gives what each commit changed), and the
+release bars ran at `3f3229a`, the commit that holds its open items and its
+record, as release 1.0 of both revisions. The base
 figures come from one whole `signoff` run with `--record` in both modes and at
 three corners, and from the own scripts. **Neither revision is signed off**:
 the base misses the clock skew limit and the clock pin slew limit at one
@@ -62,7 +64,10 @@ a row fails its check; clocks was open (the one slew pin). The only failing
 own check is `scripts/clock_tree.tcl` (skew); scan, spares, TopMetal2, XOR
 and utilization pass. Macro clock pins lead the mean flip-flop by 0.367 ns at
 most; three of the tile SRAMs come up to 0.087 ns after the mean, before the
-latest flip-flop, and hold at their inputs is met.
+latest flip-flop, and hold at their inputs is met. `make release`
+(`signoff run --release`, at `3f3229a`, which holds the current list) gave
+`SIGNOFF FAIL` with 28 checks passed and only clocks failed, and the record
+check passed.
 
 The metal-only respin (changes A and B, `eco/`) was built in the same run by
 its ECO script on R4's routed base and judged by its own configuration
@@ -90,7 +95,8 @@ antenna and slew misses of R3 are gone: the zero fill now crosses to the
 register file through two spare inverters, and the ECO script gives an
 antenna pin that a jumper pass leaves the inputs of a nearby spare nand and
 nor (none was needed in R4; the trial on R3's base needed three, run record
-20).
+20). `signoff run --release` on the respin gave `SIGNOFF FAIL` with 29
+checks passed and only clocks failed, and the record check passed.
 
 ## Status
 
@@ -113,9 +119,13 @@ which keep their delay on the routed wires while the rest of the tree gets
 faster (run record 21). Three attempts are recorded: leaf balancing after the
 tree (0.748 ns in R2, 1.063 ns in R3), again on the extracted wires (0.637 ns
 on R2's base in run 17, which then missed setup by 1.0 ns), and flip-flops
-moved off the branch nets of the tree (0.675 ns in R4). A fourth takes each
-clock gate's clock from higher in the tree (`flow/clock_gate_lift.tcl`,
-0.473 to 0.339 ns on placement estimates); it is not part of R4.
+moved off the branch nets of the tree (0.675 ns in R4). A fourth took each
+clock gate's clock from higher in the tree: 0.339 ns on placement estimates,
+but 0.855 ns on the routed wires and 0.75 ns worse setup (run R5, stopped
+after its first extraction, run record 23), so it is not in the flow. The
+tree is built and balanced on estimated clock wires that are about 0.37 ns
+slower than the routed ones, except on the delay buffer chains ahead of the
+gates; a wire model that matches the routed clock wires is the next step.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
