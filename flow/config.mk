@@ -141,6 +141,12 @@ export MACRO_CLOCK_LEAD       = 0.22
 # flip-flop get one buffer in front of those flip-flops (0.6 ns skew limit)
 export CLOCK_LEAF_SPREAD      = 0.45
 export CLOCK_BALANCE_CELL     = sg13g2_buf_2
+
+# After the routed repair, a flip-flop clock pin whose slew at typical is over
+# this many ps on the extracted wires gets a leaf buffer of CLOCK_LEAF_CELL of
+# its own beside its leaf's driver (flow/clock_pins.tcl). The limit is 150 ps.
+export CLOCK_PIN_SLEW         = 120
+export CLOCK_LEAF_CELL        = sg13g2_buf_8
 export CLOCK_BALANCE_STEP     = 0.15
 
 # The routed repair stage can balance the leaves again on the extracted

@@ -41,14 +41,22 @@ REPAIRED := $(FLOW_RESULTS)/5_4_route_repair.odb
 
 # The copies go by content, so that the later stages are not run again for
 # a repaired database that did not change.
+# After the repair, flip-flops far from their leaf buffer get a leaf buffer
+# of their own (flow/clock_pins.tcl), and that database goes on.
+CLOCK_PINS := $(FLOW_RESULTS)/5_5_clock_pins.odb
+
 route-repair: route
 	$(MAKE) --no-print-directory $(REPAIRED)
-	cmp -s $(REPAIRED) $(FLOW_RESULTS)/5_route.odb || cp $(REPAIRED) $(FLOW_RESULTS)/5_route.odb
-	cmp -s $(FLOW_RESULTS)/5_4_route_repair.sdc $(FLOW_RESULTS)/5_route.sdc || \
-	    cp $(FLOW_RESULTS)/5_4_route_repair.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(CLOCK_PINS)
+	cmp -s $(CLOCK_PINS) $(FLOW_RESULTS)/5_route.odb || cp $(CLOCK_PINS) $(FLOW_RESULTS)/5_route.odb
+	cmp -s $(FLOW_RESULTS)/5_5_clock_pins.sdc $(FLOW_RESULTS)/5_route.sdc || \
+	    cp $(FLOW_RESULTS)/5_5_clock_pins.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
+
+$(CLOCK_PINS): $(REPAIRED) flow/clock_pins.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_pins.tcl) RUN_LOG_NAME_STEM=5_5_clock_pins
 
 final: route-repair
 	$(ORFS) finish
