@@ -143,9 +143,11 @@ export CLOCK_LEAF_SPREAD      = 0.45
 export CLOCK_BALANCE_CELL     = sg13g2_buf_2
 
 # After the routed repair, a flip-flop clock pin whose slew at typical is over
-# this many ps on the extracted wires gets a leaf buffer of CLOCK_LEAF_CELL of
-# its own beside its leaf's driver (flow/clock_pins.tcl). The limit is 150 ps.
-export CLOCK_PIN_SLEW         = 120
+# the limit of 150 ps on the extracted wires gets a leaf buffer of
+# CLOCK_LEAF_CELL of its own beside its leaf's driver (flow/clock_pins.tcl).
+# A margin would reach the leaves of the balance buffers, whose pins stand up
+# to 147.5 ps in run R4, and move registers that are within the limit.
+export CLOCK_PIN_SLEW         = 150
 export CLOCK_LEAF_CELL        = sg13g2_buf_8
 export CLOCK_BALANCE_STEP     = 0.15
 
