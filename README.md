@@ -113,6 +113,13 @@ legalizes only the changed cells and routes only their nets again. On R4
 three rounds took setup from -1.435 to +0.055 ns and the slew and
 capacitance pins from 58 to none (run record 22).
 
+After R4 the flow gained a stage after the routed repair
+(`flow/clock_pins.tcl`, commits `92bd639` and `9633dd9`): a flip-flop whose
+clock pin slew at typical is over the 150 ps limit on the extracted wires
+gets a leaf buffer of its own. It is aimed at R4's one spare flip-flop at
+174.8 ps and is being built as run R6 on a copy of R4's repaired database;
+the figures above are R4's, without it.
+
 The skew miss comes from the registers behind the refill clock gates: the
 tree builder puts a gate's clock pin behind chains of its own delay buffers,
 which keep their delay on the routed wires while the rest of the tree gets
