@@ -46,7 +46,9 @@ then delayed 787 leaf nets (latest flip-flop 2.976 ns on placement
 estimates), hold repair inserted 3,721 buffers, and the clock gates were split
 into 151 copies as in R3. Global routing ended with no overflow at
 -0.12 ns (TNS -0.16 ns), against -0.04 ns in R3. Detailed routing ended with
-no violation and no antenna.
+no violation and no antenna. The 20 longest signal nets of the detailed
+route had 0.983 to 1.010 times their global-routed length
+(``make -f scripts/checks.mk report-net-lengths``, 2.25 to 2.86 mm routed).
 
 The routed repair stage gave the following figures at the slow corner in the
 functional mode, from its own report, which times the database as ``signoff``

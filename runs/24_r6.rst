@@ -1,0 +1,68 @@
+.. ==========================================================================
+.. 24_r6.rst  run R6, R4 with the clock pin stage
+.. ==========================================================================
+
+==========================================
+Run R6: R4 with the clock pin stage
+==========================================
+
+1. Build
+========
+
+Run R6 is a copy of R4's clone and build folder (record 22), pulled to the
+commits that add ``flow/clock_pins.tcl`` (92bd639, 9633dd9) and the open
+items without the clock pin row (ffaf1eb). Every stage up to the routed
+repair is R4's: its inputs did not change, and make took them as up to date.
+``make fill-base`` then ran the new stage, the finish stage, the GDS and the
+base-layer fill, and ``make signoff`` both sign-off runs, the respin and the
+own checks. The first start of the stage, at 92bd639 with a threshold of
+120 ps, found 18 pins over it, 16 of them behind balance buffers and within
+the 150 ps limit (up to 147.5 ps); it was stopped before routing, and
+9633dd9 set the threshold to the limit.
+
+2. Clock pin stage
+==================
+
+The stage timed R4's repaired database at the typical corner on its own
+nominal extraction. One flip-flop clock pin was over 150 ps:
+``spare_337_flop`` at 174.8 ps on ``clknet_leaf_554_clk_regs``, the figure
+that ``signoff`` had read on R4. It got a ``sg13g2_buf_8`` beside the leaf's
+driver; the two touched nets were routed again. ``signoff run --only
+clocks,slack,electrical,parasitics`` on the finished base (its own output
+folder) then found no clock pin over the limit, setup +0.0549 ns and hold
++0.0378 ns, against +0.0547 and +0.0379 ns in R4.
+
+3. Sign-off of the base
+=======================
+
+``signoff run signoff/oneida_rfi.toml --record`` on R6's base, with the open
+items of ffaf1eb (only the project's own ``clock_skew`` row), gave ``SIGNOFF
+PASS oneida_rfi: 28 passed`` (not applicable: lock, frozen, rebuilt, levels,
+faults, record). Figures against R4's: setup +0.0549 ns (R4 +0.0547), hold
++0.0378 ns (+0.0379), worst clock pin slew at typical 147.6 ps (174.8 ps),
+port register skew 0.177 ns, IR drop VDD 0.197% and VSS 0.208%, DRC, LVS,
+routing and antenna clean, 57,438 cells, 174.7 mW.
+
+``make signoff`` started this run and was stopped once the respin was built
+and the base's sign-off was running in its DRC, since its recipe would have
+waited for that DRC before judging the respin. The base's sign-off went on
+to its end; the respin's sign-off with ``--record`` was then started by hand
+in the patched tree, and the own checks and the gate count by hand with
+``make -k project-checks`` and ``make check-respin-gates``.
+
+4. Own checks
+=============
+
+=============================  =====  ==========================================
+Check                          Result Figures
+=============================  =====  ==========================================
+``scripts/clock_tree.tcl``     FAIL   skew 0.675 ns slow (limit 0.6), 0.338
+                                      fast; insertion 2.604 and 1.189 ns;
+                                      macro lead 0.367 ns at most
+``scripts/scan_shift.sh``      PASS   9 chains, 1,556 shift cycles
+``scripts/spare_reach.tcl``    PASS   2.70% of 80,737 instances, 74.2 um
+``scripts/no_topmetal2.py``    PASS   no TopMetal2 shape
+``scripts/layer_xor.py``       PASS   7 base layers and datatypes clean
+``scripts/utilization.tcl``    PASS   52.98% at the floorplan
+``scripts/respin_gates.tcl``   PASS   change A 5, change B 21 spare cells
+=============================  =====  ==========================================

@@ -9,23 +9,24 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R4 (final report view of the flow)](runs/layout_routed.png)
+![Routed oneida_rfi, run R4 (final report view of the flow; R6 adds one buffer)](runs/layout_routed.png)
 
 ## Targets and results
 
 The table below sets every target of the specification against the figures of
-run R4, a build of a clean clone (synthesis to placement at `4c14ff7`, the
-tree to detailed routing at `d02ae26`, the routed repair, finish and fill at
-`ab3d8b4`, both sign-off runs, the respin and the own checks at `c223d81`, by
-`make signoff`; run record 22 gives what each commit changed), and the
-release bars ran at `3f3229a`, the commit that holds its open items and its
-record, as release 1.0 of both revisions. The base
+run R6: the build of run R4, a clean clone (synthesis to placement at
+`4c14ff7`, the tree to detailed routing at `d02ae26`, the routed repair at
+`ab3d8b4`), carried on by the clock pin stage of `92bd639` and `9633dd9`, with
+the finish, fill, both sign-off runs, the respin and the own checks at
+`ffaf1eb` (run records 22 and 24 give what each commit changed). The base
 figures come from one whole `signoff` run with `--record` in both modes and at
-three corners, and from the own scripts. **Neither revision is signed off**:
-the base misses the clock skew limit and the clock pin slew limit at one
-spare flip-flop, each listed in `signoff/pending`; every other target is met.
+three corners, and from the own scripts. **The base gives `SIGNOFF PASS`**
+(28 checks passed). One target of the specification is still missed, the
+`clk` skew of 0.675 ns against 0.6 ns, which `signoff` does not judge and
+the own script `scripts/clock_tree.tcl` fails; it is listed in
+`signoff/pending`.
 
-| Target | Limit | Base (R4) | Met | Source |
+| Target | Limit | Base (R6) | Met | Source |
 |---|---|---|---|---|
 | `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.055 ns | yes | `signoff` slack |
 | Recovery and removal | 0 ns | +0.316 ns (slow) | yes | `signoff` slack |
@@ -35,7 +36,7 @@ spare flip-flop, each listed in `signoff/pending`; every other target is met.
 | `clk` insertion delay | 3.0 ns | 2.604 ns slow, 1.189 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
 | `clk` skew (flip-flops) | 0.6 ns | 0.675 ns slow, 0.338 ns fast | no | `scripts/clock_tree.tcl`, `signoff` figure |
 | Macro clock lead | 0.4 ns, no lag | 0.367 ns at most | yes | `scripts/clock_tree.tcl` |
-| Clock pin slew, typical | 150 ps | 174.8 ps at 1 of 10,463 pins (a spare flip-flop) | no | `signoff` clocks |
+| Clock pin slew, typical | 150 ps | 147.6 ps at worst (R4: 174.8 ps at one spare flip-flop) | yes | `signoff` clocks |
 | Port register skew | 2% / 300 ps | 177 ps at slow | yes | `signoff` clocks |
 | Slew, capacitance, fanout | Liberty, SDC | none over | yes | `signoff` electrical |
 | Port buffers | every port | every port | yes | `signoff` electrical |
@@ -48,7 +49,7 @@ spare flip-flop, each listed in `signoff/pending`; every other target is met.
 | Grid | pins on their nets, straps | pass | yes | `signoff` grid |
 | Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
-| Spare cells | 2.5%, 80 um reach | 2.70% of 80,736 instances; 74.2 um at worst | yes | `scripts/spare_reach.tcl` |
+| Spare cells | 2.5%, 80 um reach | 2.70% of 80,737 instances; 74.2 um at worst | yes | `scripts/spare_reach.tcl` |
 | Scan | full scan, every chain | 9 chains (8 x 1,299 or 1,300, 1 x 67) shift clean | yes | `scripts/scan_shift.sh` |
 | TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
 | Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
@@ -57,17 +58,17 @@ spare flip-flop, each listed in `signoff/pending`; every other target is met.
 | Bench, coverage, mutants | pass | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
 
-The recorded run of the base gave `SIGNOFF FAIL` with 24 checks passed:
-it read the list of open items of R3, whose rows for setup, slew,
-capacitance and parasitics had nothing failing under them any more, and such
-a row fails its check; clocks was open (the one slew pin). The only failing
-own check is `scripts/clock_tree.tcl` (skew); scan, spares, TopMetal2, XOR
-and utilization pass. Macro clock pins lead the mean flip-flop by 0.367 ns at
-most; three of the tile SRAMs come up to 0.087 ns after the mean, before the
-latest flip-flop, and hold at their inputs is met. `make release`
-(`signoff run --release`, at `3f3229a`, which holds the current list) gave
-`SIGNOFF FAIL` with 28 checks passed and only clocks failed, and the record
-check passed.
+The recorded run of the base gave `SIGNOFF PASS` with 28 checks passed. The
+only failing own check is `scripts/clock_tree.tcl` (skew); scan, spares,
+TopMetal2, XOR and utilization pass. Macro clock pins lead the mean
+flip-flop by 0.367 ns at most; three of the tile SRAMs come up to 0.087 ns
+after the mean, before the latest flip-flop, and hold at their inputs is met.
+The release bars on R6's base were running when this was written.
+
+Run R4 itself, without the clock pin stage, gave `SIGNOFF FAIL` (24 passed)
+in its recorded run, which read the open items of R3, and `SIGNOFF FAIL`
+with only clocks failed (one spare flip-flop's clock pin at 174.8 ps) under
+the release bars of `3f3229a` on both revisions (run record 22).
 
 The metal-only respin (changes A and B, `eco/`) was built in the same run by
 its ECO script on R4's routed base and judged by its own configuration
@@ -87,21 +88,20 @@ The following table gives its figures.
 | Antennas | ratio 200 | none over | yes | `signoff` antenna |
 | Clock pin slew, typical | 150 ps | the base's 174.8 ps at one spare flip-flop | no | `signoff` clocks |
 
-The respin's recorded verdict is `SIGNOFF FAIL` with 24 checks passed, for
-the same reason as the base's: its rows of R3 for antenna, setup, slew,
-capacitance and parasitics had nothing failing under them; clocks was open.
-It keeps the base's clock slew and skew, since it moves no cell. Its
+The respin of R4 gave `SIGNOFF FAIL` with 24 checks passed in its recorded
+run (it read R3's open items) and `SIGNOFF FAIL` with only clocks failed
+under the release bars. The respin of R6, on R6's base, was being judged
+when this was written (the ECO gave the same 5 and 21 spare cells). It keeps the base's skew, since it moves no cell. Its
 antenna and slew misses of R3 are gone: the zero fill now crosses to the
 register file through two spare inverters, and the ECO script gives an
 antenna pin that a jumper pass leaves the inputs of a nearby spare nand and
-nor (none was needed in R4; the trial on R3's base needed three, run record
-20). `signoff run --release` on the respin gave `SIGNOFF FAIL` with 29
-checks passed and only clocks failed, and the record check passed.
+nor (none was needed in R4 or R6; the trial on R3's base needed three, run
+record 20).
 
 ## Status
 
 R4 is the first build in which setup, hold, slew, capacitance and
-parasitics are all met at sign-off. The floorplan was redesigned from the
+parasitics are all met at sign-off, and R6 the first with `SIGNOFF PASS`. The floorplan was redesigned from the
 data flow after run R1, and a repair stage works on the routed wires
 (`flow/route_repair.tcl`). Each round extracts the routed database, times it
 as `signoff` does (both modes, slow and fast, 5% OCV, the sign-off
@@ -113,12 +113,10 @@ legalizes only the changed cells and routes only their nets again. On R4
 three rounds took setup from -1.435 to +0.055 ns and the slew and
 capacitance pins from 58 to none (run record 22).
 
-After R4 the flow gained a stage after the routed repair
-(`flow/clock_pins.tcl`, commits `92bd639` and `9633dd9`): a flip-flop whose
-clock pin slew at typical is over the 150 ps limit on the extracted wires
-gets a leaf buffer of its own. It is aimed at R4's one spare flip-flop at
-174.8 ps and is being built as run R6 on a copy of R4's repaired database;
-the figures above are R4's, without it.
+A stage after the routed repair (`flow/clock_pins.tcl`) gives a flip-flop
+whose clock pin slew at typical is over the 150 ps limit on the extracted
+wires a leaf buffer of its own; in R6 it mended R4's one spare flip-flop at
+174.8 ps, the last miss that `signoff` judged.
 
 The skew miss comes from the registers behind the refill clock gates: the
 tree builder puts a gate's clock pin behind chains of its own delay buffers,
