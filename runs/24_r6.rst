@@ -66,3 +66,12 @@ Check                          Result Figures
 ``scripts/utilization.tcl``    PASS   52.98% at the floorplan
 ``scripts/respin_gates.tcl``   PASS   change A 5, change B 21 spare cells
 =============================  =====  ==========================================
+
+5. Release bars of the base
+===========================
+
+``signoff run signoff/oneida_rfi.toml --release`` on R6's base, at
+``4b4155d`` (pulled, runs/signoff.csv holding the rows of the recorded run),
+on 6 cores beside the respin's recorded run, gave ``SIGNOFF PASS oneida_rfi:
+29 passed`` (not applicable: lock, frozen, rebuilt, levels, faults), record
+18 of 18.
