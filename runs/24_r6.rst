@@ -70,8 +70,8 @@ Check                          Result Figures
 5. Release bars of the base
 ===========================
 
-``signoff run signoff/oneida_rfi.toml --release`` on R6's base, at
-``4b4155d`` (pulled, runs/signoff.csv holding the rows of the recorded run),
-on 6 cores beside the respin's recorded run, gave ``SIGNOFF PASS oneida_rfi:
+``signoff run signoff/oneida_rfi.toml --release`` on R6's base, in its
+clone at ``ffaf1eb`` with the ``runs/signoff.csv`` that the recorded run had
+written there (the file that 4b4155d commits), on 6 cores beside the respin's recorded run, gave ``SIGNOFF PASS oneida_rfi:
 29 passed`` (not applicable: lock, frozen, rebuilt, levels, faults), record
 18 of 18.

@@ -63,8 +63,8 @@ only failing own check is `scripts/clock_tree.tcl` (skew); scan, spares,
 TopMetal2, XOR and utilization pass. Macro clock pins lead the mean
 flip-flop by 0.367 ns at most; three of the tile SRAMs come up to 0.087 ns
 after the mean, before the latest flip-flop, and hold at their inputs is met.
-`signoff run --release` on R6's base (at `4b4155d`, whose record holds its
-rows) gave `SIGNOFF PASS` with 29 checks passed, the record check
+`signoff run --release` on R6's base (in its clone at `ffaf1eb`, with the
+record that its recorded run had written, as committed in `4b4155d`) gave `SIGNOFF PASS` with 29 checks passed, the record check
 included.
 
 Run R4 itself, without the clock pin stage, gave `SIGNOFF FAIL` (24 passed)
