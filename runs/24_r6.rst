@@ -75,3 +75,20 @@ clone at ``ffaf1eb`` with the ``runs/signoff.csv`` that the recorded run had
 written there (the file that 4b4155d commits), on 6 cores beside the respin's recorded run, gave ``SIGNOFF PASS oneida_rfi:
 29 passed`` (not applicable: lock, frozen, rebuilt, levels, faults), record
 18 of 18.
+
+6. Respin
+=========
+
+The respin ECO ran on R6's routed base in ``make signoff`` (4 threads): the
+same clusters as in R4, change A from 5 and change B from 21 spare cells, no
+antenna pin after the first detailed route. ``signoff run
+signoff/oneida_rfi_respin.toml --record``, started by hand in the patched
+tree (section 3), gave ``SIGNOFF PASS oneida_rfi_respin: 29 passed`` (not
+applicable: lock, rebuilt, levels, faults, record): frozen 6 of 6 against
+R6's base (no cell added, removed, moved or resized), equivalence and RTL
+match with the patched RTL, bench, coverage and mutants on it, setup
++0.0548 ns, hold +0.0379 ns, worst clock pin 147.6 ps, no slew,
+capacitance or antenna miss, DRC, LVS, routing and IR drop clean. Its
+record rows joined the base's in ``runs/signoff.csv`` by
+``scripts/merge_record.py``. The layer XOR of the two filled GDS files is
+clean on 7 base layers and datatypes (section 4).
