@@ -552,7 +552,10 @@ than the rest, and a branch net spans several hundred um, so that its clock
 pin slew broke the 150 ps limit at typical (431 ps in run R3). After the
 tree each of them moves to the nearest leaf net below the same branch that
 has room under the fanout limit (134 in R4); a flip-flop for which no such
-leaf exists stays (12 in R4).
+leaf exists stays (12 in R4). After the routed repair, a flip-flop whose
+clock pin slew at typical is over 150 ps on the extracted wires gets a leaf
+buffer of its own beside its leaf's driver (one spare, 235 um from its leaf
+buffer, in run R6).
 
 The tree builder balances the levels across the clock gates, but the
 flip-flops behind a gate still arrive later than some free leaves. After the

@@ -92,3 +92,22 @@ capacitance or antenna miss, DRC, LVS, routing and IR drop clean. Its
 record rows joined the base's in ``runs/signoff.csv`` by
 ``scripts/merge_record.py``. The layer XOR of the two filled GDS files is
 clean on 7 base layers and datatypes (section 4).
+
+8. Views
+========
+
+``make views`` in R6's clone wrote, for each revision, the filled GDS, the
+LEF abstract, Liberty views at the slow and fast corners (each written by an
+OpenROAD session with that corner alone), the netlist, the SPEF of each
+sign-off corner, the SDC of both modes, the spare map and the XOR log (PASS,
+7 base layers and datatypes clean) into ``build/views``. No view failed.
+They are built, not committed.
+
+9. Continuous integration
+=========================
+
+``.ci/run`` in a fresh clone of 77263a0 (which holds ``flow/clock_pins.tcl``
+and the threshold of 9633dd9), with an empty environment apart from
+``PATH``, gave "5 passed, 0 failed" (function 121 s, xcheck 2 s, place 626 s,
+early 35 s, floorplan 10 s). The later commits change only documents, the
+record and the run records.
