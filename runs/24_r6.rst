@@ -93,6 +93,15 @@ record rows joined the base's in ``runs/signoff.csv`` by
 ``scripts/merge_record.py``. The layer XOR of the two filled GDS files is
 clean on 7 base layers and datatypes (section 4).
 
+7. Release bars of the respin
+=============================
+
+After its recorded run, the respin's record rows were merged into
+``runs/signoff.csv`` of R6's clone, and ``signoff run
+signoff/oneida_rfi_respin.toml --release`` ran in the patched tree on 12
+cores: ``SIGNOFF PASS oneida_rfi_respin: 30 passed`` (not applicable: lock,
+rebuilt, levels, faults), record 18 of 18.
+
 8. Views
 ========
 

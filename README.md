@@ -91,7 +91,8 @@ The following table gives its figures.
 | Clock pin slew, typical | 150 ps | 147.6 ps at worst | yes | `signoff` clocks |
 
 The respin's recorded run gave `SIGNOFF PASS` with 29 checks passed.
-Its release bars were running when this was written. The respin of R4 had given `SIGNOFF FAIL` with only clocks
+`signoff run --release` on it gave `SIGNOFF PASS` with 30 checks passed,
+the record check included. The respin of R4 had given `SIGNOFF FAIL` with only clocks
 failed under the release bars (run record 22). It keeps the base's skew, since it moves no cell. Its
 antenna and slew misses of R3 are gone: the zero fill now crosses to the
 register file through two spare inverters, and the ECO script gives an
