@@ -14,14 +14,17 @@ SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 ## Targets and results
 
 The table below sets every target of the specification against the figures of
-run R6: the build of run R4, a clean clone (synthesis to placement at
-`4c14ff7`, the tree to detailed routing at `d02ae26`, the routed repair at
-`ab3d8b4`), carried on by the clock pin stage of `92bd639` and `9633dd9`, with
-the finish, fill, both sign-off runs, the respin and the own checks at
-`ffaf1eb` (run records 22 and 24 give what each commit changed). The base
-figures come from one whole `signoff` run with `--record` in both modes and at
-three corners, and from the own scripts. **The base gives `SIGNOFF PASS`**
-(28 checks passed), **and so does the respin** (29). One target of the specification is still missed, the
+run R6, which is release 1.0: the build of run R4, a clean clone (synthesis
+to placement at `4c14ff7`, the tree to detailed routing at `d02ae26`, the
+routed repair at `ab3d8b4`), carried on by the clock pin stage, finish and
+fill at `9633dd9`, and both sign-off runs, the respin, the own checks and
+the release bars at `ffaf1eb`, with the record that `b034d7d` commits (run
+records 22 and 24 give what each commit changed, and which steps of `make
+signoff` were started by hand). The base figures come from one whole
+`signoff` run with `--record` in both modes and at three corners, and from
+the own scripts. **The base gives `SIGNOFF PASS`** (28 checks passed), **and
+so does the respin** (29), under the release bars too (29 and 30). One
+target of the specification is still missed, the
 `clk` skew of 0.675 ns against 0.6 ns, which `signoff` does not judge and
 the own script `scripts/clock_tree.tcl` fails; it is listed in
 `signoff/pending`.
@@ -64,8 +67,8 @@ TopMetal2, XOR and utilization pass. Macro clock pins lead the mean
 flip-flop by 0.367 ns at most; three of the tile SRAMs come up to 0.087 ns
 after the mean, before the latest flip-flop, and hold at their inputs is met.
 `signoff run --release` on R6's base (in its clone at `ffaf1eb`, with the
-record that its recorded run had written, as committed in `4b4155d`) gave `SIGNOFF PASS` with 29 checks passed, the record check
-included.
+record that its recorded run had written, as committed in `4b4155d`) gave
+`SIGNOFF PASS` with 29 checks passed, the record check included.
 
 Run R4 itself, without the clock pin stage, gave `SIGNOFF FAIL` (24 passed)
 in its recorded run, which read the open items of R3, and `SIGNOFF FAIL`
@@ -92,8 +95,9 @@ The following table gives its figures.
 
 The respin's recorded run gave `SIGNOFF PASS` with 29 checks passed.
 `signoff run --release` on it gave `SIGNOFF PASS` with 30 checks passed,
-the record check included. The respin of R4 had given `SIGNOFF FAIL` with only clocks
-failed under the release bars (run record 22). It keeps the base's skew, since it moves no cell. Its
+the record check included. The respin of R4 had given `SIGNOFF FAIL` with
+only clocks failed under the release bars (run record 22). It keeps the
+base's skew, since it moves no cell. Its
 antenna and slew misses of R3 are gone: the zero fill now crosses to the
 register file through two spare inverters, and the ECO script gives an
 antenna pin that a jumper pass leaves the inputs of a nearby spare nand and
@@ -103,8 +107,8 @@ record 20).
 ## Status
 
 R4 is the first build in which setup, hold, slew, capacitance and
-parasitics are all met at sign-off, and R6 the first with `SIGNOFF PASS`. The floorplan was redesigned from the
-data flow after run R1, and a repair stage works on the routed wires
+parasitics are all met at sign-off, and R6 the first with `SIGNOFF PASS`.
+The floorplan was redesigned from the data flow after run R1, and a repair stage works on the routed wires
 (`flow/route_repair.tcl`). Each round extracts the routed database, times it
 as `signoff` does (both modes, slow and fast, 5% OCV, the sign-off
 capacitance scaling), puts a strong buffer beside the driver of every net
@@ -123,7 +127,7 @@ wires a leaf buffer of its own; in R6 it mended R4's one spare flip-flop at
 The skew miss comes from the registers behind the refill clock gates: the
 tree builder puts a gate's clock pin behind chains of its own delay buffers,
 which keep their delay on the routed wires while the rest of the tree gets
-faster (run record 21). Three attempts are recorded: leaf balancing after the
+faster (run record 21). Four attempts are recorded: leaf balancing after the
 tree (0.748 ns in R2, 1.063 ns in R3), again on the extracted wires (0.637 ns
 on R2's base in run 17, which then missed setup by 1.0 ns), and flip-flops
 moved off the branch nets of the tree (0.675 ns in R4). A fourth took each
