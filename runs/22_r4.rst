@@ -194,3 +194,11 @@ apart from ``PATH`` (so with no ``HOME`` and no tool variables), gave "5
 passed, 0 failed" (function 144 s, xcheck 2 s, place 834 s, early 39 s,
 floorplan 10 s). The later commits change only documents, the list of open
 items' wording and the run records.
+
+10. Layout picture
+==================
+
+``runs/layout_routed.png`` is the flow's final report view of R4
+(``reports/.../base/final_all.webp.png``), scaled to 1,000 pixels wide by
+ImageMagick: ``convert final_all.webp.png -resize 1000x -colors 256
+PNG8:layout_routed.png``. R6 differs from it by one buffer.
