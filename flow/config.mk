@@ -151,6 +151,15 @@ export CLOCK_PIN_SLEW         = 150
 export CLOCK_LEAF_CELL        = sg13g2_buf_8
 export CLOCK_BALANCE_STEP     = 0.15
 
+# On the extracted tree, registers later than the earliest by more than
+# CLOCK_TRIM_SKEW lose delay buffers above them in each round of the routed
+# repair (flow/clock_trim.tcl). The figure is taken with the late derate, so
+# 0.55 ns leaves about 0.08 ns of the 0.6 ns limit for the rerouted clock
+# nets. A buffer whose own net spans more than CLOCK_TRIM_SPAN um stays,
+# since its driver would take over a long wire.
+export CLOCK_TRIM_SKEW        = 0.55
+export CLOCK_TRIM_SPAN        = 150
+
 # The routed repair stage can balance the leaves again on the extracted
 # clock wires (CLOCK_LEAF_SPREAD_ROUTED). It is left off: at 0.5 ns it
 # delayed 1,333 leaf nets of R2 and 2,130 of R3, nearly the whole tree, and

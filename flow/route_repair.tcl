@@ -211,6 +211,14 @@ foreach scene [get_scenes] {
     incr failing [expr {$ends + $hold_ends + $slew + $cap}]
     set negative [expr {$negative + $setup_tns + $hold_tns}]
 }
+
+# The clk skew on the extracted tree, which the clock trim below works on
+if {[info exists ::env(CLOCK_TRIM_SKEW)]} {
+    set trim_scene func_[lindex $::env(CORNERS) 0]
+    set trim_apply 0
+    source [file join [file dirname [info script]] clock_trim.tcl]
+    puts $report "route_repair round $round $trim_summary"
+}
 close $report
 
 set improved [expr {$previous eq "" || $failing < [lindex $previous 0] || $negative > [lindex $previous 1]}]
@@ -271,6 +279,20 @@ if {[info exists ::env(CLOCK_LEAF_SPREAD_ROUTED)] && $round == 0} {
     source [file join [file dirname [info script]] clock_balance.tcl]
 }
 
+# Registers that the extracted tree clocks late lose delay buffers above them
+# (flow/clock_trim.tcl), ahead of the repair, so that hold repair sees the
+# trimmed tree. The changed clock nets are routed again with the rest.
+if {[info exists ::env(CLOCK_TRIM_SKEW)]} {
+    set trim_apply 1
+    source [file join [file dirname [info script]] clock_trim.tcl]
+    set report [open $reports/$stage.rpt a]
+    foreach entry $trim_removed {
+        lassign $entry name net delay count
+        puts $report [format "route_repair round %d clock_trim: %s removed, %.3f ns off %d registers" $round $name $delay $count]
+    }
+    puts $report "route_repair round $round $trim_summary"
+    close $report
+}
 
 # Nets of every new, changed, moved or removed cell between two snapshots
 proc changed_nets {before after} {
