@@ -43,30 +43,32 @@ ci:
 	bash .ci/run
 
 # Both revisions from a clean build folder, each judged by its own
-# configuration, then the own checks. The respin is judged from its patched
-# tree, whose RTL and bench are the changed ones; the rows that its run
-# records there join the base's rows in runs/signoff.csv. A failing verdict
-# does not stop the other revision or the own checks, but fails the target.
-# The base's sign-off runs while the respin is built from the base, on
-# SIGNOFF_CORES cores beside the respin's RESPIN_THREADS, and its log is
-# shown when both are done. The release bars compare with that record, so
-# they run after it, as `make release`.
-SIGNOFF_FLAGS ?= --record
-SIGNOFF_CORES ?= 10
+# configuration from this root, then the own checks. The base's sign-off
+# runs on SIGNOFF_CORES while the respin is built on RESPIN_THREADS, and the
+# respin's sign-off starts on RESPIN_SIGNOFF_CORES as soon as the respin is
+# built, so that at most 14 cores are busy by default. Both runs write their
+# rows to runs/signoff.csv. A failing verdict does not stop the other
+# revision or the own checks, but fails the target. Both logs are shown when
+# both runs are done. The release bars compare with that record, so they run
+# after it, as `make release`.
+SIGNOFF_FLAGS        ?= --record
+SIGNOFF_CORES        ?= 8
+RESPIN_SIGNOFF_CORES ?= 6
 
 signoff: fill-base
 	mkdir -p build/logs; \
 	status=0; \
 	signoff run $(CONFIG) -v -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/logs/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) fill-respin respin-synth || status=2; \
-	wait $$base || status=1; \
-	cat build/logs/signoff_base.log; \
-	if [ $$status = 2 ]; then echo "the respin was not built"; exit 1; fi; \
-	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)) || status=1; \
-	$(MAKE) check-respin-gates || status=1; \
-	if [ -f $(RESPIN_TREE)/runs/signoff.csv ]; then \
-	    $(PYTHON) scripts/merge_record.py runs/signoff.csv $(RESPIN_TREE)/runs/signoff.csv oneida_rfi_respin || status=1; \
+	if $(MAKE) fill-respin respin-synth; then \
+	    signoff run signoff/oneida_rfi_respin.toml -v -j $(RESPIN_SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	        > build/logs/signoff_respin.log 2>&1 || status=1; \
+	    $(MAKE) check-respin-gates || status=1; \
+	else \
+	    echo "the respin was not built" > build/logs/signoff_respin.log; \
+	    status=1; \
 	fi; \
+	wait $$base || status=1; \
+	cat build/logs/signoff_base.log build/logs/signoff_respin.log; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
@@ -77,8 +79,8 @@ RELEASE_CORES ?= 6
 release:
 	mkdir -p build/logs; \
 	status=0; \
-	(cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v -j $(RELEASE_CORES) --release \
-	    --out build/signoff/release_respin) > build/logs/release_respin.log 2>&1 & respin=$$!; \
+	signoff run signoff/oneida_rfi_respin.toml -v -j $(RELEASE_CORES) --release --out build/signoff/release_respin \
+	    > build/logs/release_respin.log 2>&1 & respin=$$!; \
 	signoff run $(CONFIG) -v -j $(RELEASE_CORES) --release --out build/signoff/release_base || status=1; \
 	wait $$respin || status=1; \
 	cat build/logs/release_respin.log; \

@@ -2,13 +2,15 @@
 # oneida_rfi_respin.toml - sign-off configuration of the metal-only respin
 # ==============================================================================
 
-# Run from the respin tree, where design.json names the patched RTL and
-# build/ is the main build folder
-include  = ["signoff/oneida_rfi.limits.toml", "signoff/feed_points.toml"]
-design   = "design.json"
+# Run from the project root, as the base is, so that the locked limits are
+# compared. make respin-tree writes the design file, which names the patched
+# RTL, bench and cases of the tree.
+include  = ["signoff/oneida_rfi.limits.toml", "$tree/signoff/feed_points.toml"]
+design   = "build/respin/design.json"
 patience = 4
 
 [vars]
+tree    = "build/respin/tree"
 base    = "build/flow/results/ihp-sg13g2/oneida_rfi/base"
 results = "build/flow/results/ihp-sg13g2/oneida_rfi/respin"
 synth   = "build/flow/results/ihp-sg13g2/oneida_rfi/respin_synth"
@@ -57,11 +59,11 @@ max    = 0
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["$tree/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["$tree/constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -161,7 +161,7 @@ the layer XOR for the respin.
 | `tb/` | self-checking testbench and the four-state reset check |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
-| `eco/` | the respin's RTL patches (changes A and B), its ECO script and make rules |
+| `eco/` | the respin's RTL patches (changes A and B), the patch that points its bench at its own cases, its ECO script, the writer of its design file and make rules |
 | `scripts/` | the project's own checks, the base-layer fill and the CI driver |
 | `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
 | `runs/` | run table, run records and the layout picture |
@@ -181,9 +181,9 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `route-repair`, `final` | the base flow, stage by stage, into `build/flow`; `route-repair` repairs on the extracted routed wires |
 | `make fill-base`, `make fill-respin` | Activ and GatPoly fill into a copy of each revision's GDS |
-| `make respin-tree`, `respin-function` | the patched copy of the tree and its bench, coverage and mutants |
+| `make respin-tree`, `respin-function` | the patched copy of the tree with its design file, and the respin's bench, coverage and mutants |
 | `make respin` | the metal-only respin on the routed base, and its spare gate count |
 | `make project-checks` | the own checks on the final layout |
-| `make signoff` | rebuilds both revisions from a clean checkout, runs `signoff` on each with `--record` (the base's beside the respin's build, on `SIGNOFF_CORES` cores) and the own checks |
+| `make signoff` | rebuilds both revisions from a clean checkout, runs `signoff` on each with `--record` (the base's on `SIGNOFF_CORES` cores, the respin's on `RESPIN_SIGNOFF_CORES` as soon as it is built) and the own checks |
 | `make release` | the release bars of `signoff` on both revisions side by side, against the record of `make signoff` |
 | `make views` | hand-off views of both revisions into `build/views` |
