@@ -92,6 +92,13 @@ release:
 VIEWS        := build/views
 VIEW_CORNERS := slow fast
 
+# The timing model counts an input's driving cell into its arcs, clk's
+# included, so the abstracts are written from func.sdc without
+# set_driving_cell. ORFS reads the SDC of an abstract from the results
+# folder, so each revision gets a results folder of its own that holds this
+# SDC as 6_final.sdc beside links to the final database and its extraction.
+ABSTRACT := $(abspath build/abstract)
+
 .PHONY: views
 
 views: views-base views-respin
@@ -102,15 +109,21 @@ views-base: fill-base
 views-respin: $(if $(wildcard $(RESPIN_RESULTS)/6_final_filled.gds),,fill-respin)
 
 views-%:
-	mkdir -p $(VIEWS)/$*
+	mkdir -p $(VIEWS)/$* $(ABSTRACT)/$*
 	cp $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/6_final_filled.gds $(VIEWS)/$*/oneida_rfi.gds
 	cp $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/6_final.v $(VIEWS)/$*/oneida_rfi.v
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/$*/
-	for corner in $(VIEW_CORNERS); do \
-	    $(ORFS) FLOW_VARIANT=$* CORNERS=$$corner do-generate_abstract || exit 1; \
-	    cp $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/oneida_rfi_$$corner.lib $(VIEWS)/$*/ || exit 1; \
+	for file in 6_final.odb 6_final.spef; do \
+	    test -s $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/$$file || exit 1; \
+	    ln -sfn $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/$$file $(ABSTRACT)/$*/$$file; \
 	done
-	cp $(FLOW_WORK)/results/ihp-sg13g2/oneida_rfi/$*/oneida_rfi.lef $(VIEWS)/$*/
+	sed '/^set_driving_cell /d' constraints/func.sdc > $(ABSTRACT)/$*/6_final.sdc
+	! grep -n set_driving_cell $(ABSTRACT)/$*/6_final.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) FLOW_VARIANT=$* RESULTS_DIR=$(ABSTRACT)/$* CORNERS=$$corner do-generate_abstract || exit 1; \
+	    cp $(ABSTRACT)/$*/oneida_rfi_$$corner.lib $(VIEWS)/$*/ || exit 1; \
+	done
+	cp $(ABSTRACT)/$*/oneida_rfi.lef $(VIEWS)/$*/
 	cp build/signoff/$(if $(filter respin,$*),oneida_rfi_respin,oneida_rfi)/parasitics/*.spef $(VIEWS)/$*/
 	cp $(FLOW_WORK)/reports/ihp-sg13g2/oneida_rfi/$*/spare_map.csv $(VIEWS)/$*/
 	cp build/checks/layer_xor.log $(VIEWS)/$*/

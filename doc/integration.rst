@@ -13,17 +13,20 @@ The processor carries two instances of ``oneida_rfi``, one for each
 polarization. Each sits between the BAQ decoder, which drives its west edge,
 and the range-compression block, which takes its east edge. The register port,
 clocks, resets and scan pins are on the south edge. The block is a hard macro
-with its own LEF, Liberty views at the slow and fast corners, GDS and
-netlist, all built by ``make views``. The Liberty views are estimates: they
-rest on the flow's own extraction of the final layout and on the kit's SRAM
-views, and the top level should time the block flat with the SPEF files of
-the views where a margin is thin. They are written from the block's own
-constraints, which drive every input, ``clk`` included, with
-``sg13g2_buf_4``; the timing model then counts that driver into the clock
-arcs, so that hold at the top level may read some tens of picoseconds better
-from the views than from flat timing. Each corner's view is written in an
-OpenROAD session of its own, so the fast view does not take the slow
-corner's delays.
+with its own LEF, Liberty views at the slow and fast corners, GDS and netlist,
+all built by ``make views``. The Liberty views are estimates: they rest on the
+flow's own extraction of the final layout and on the kit's SRAM views, and the
+top level should time the block flat with the SPEF files of the views where a
+margin is thin. They are written from the functional constraints without their
+driving cells, because the timing model would count an input's driver into its
+arcs, and the top level adds its own. On R6's base database, taking
+``sg13g2_buf_4`` off the inputs shortens the model's latest ``clk`` insertion
+of a rising edge from 2.515 to 2.256 ns at slow and from 1.241 to 1.158 ns at
+fast. At fast, every clock-to-output arc is then 46 to 83 ps shorter and every
+input hold requirement 37 to 77 ps lower. The arcs assume a sharp edge at each
+pin, so a slow clock edge from the top level adds delay that the views do not
+show. Each corner's view is written in an OpenROAD session of its own, so the
+fast view does not take the slow corner's delays.
 
 2. Pins
 =======
