@@ -110,7 +110,7 @@ respin-synth: respin-tree
 	cd $(RESPIN_TREE) && $(MAKE) synth FLOW_VARIANT=respin_synth NUM_CORES=$(RESPIN_THREADS)
 
 respin-signoff: respin respin-synth
-	cd $(RESPIN_TREE) && signoff run signoff/oneida_rfi_respin.toml -v
+	signoff run signoff/oneida_rfi_respin.toml -v
 
 # ------------------------------------------------------------------------------
 # Base-layer fill
