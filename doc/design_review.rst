@@ -137,3 +137,41 @@ DR23   minor     Band heights in the text did not match the     Text and table n
 DR24   minor     The ``reg_clk`` tree serves about 80           One count is given, from the scan chain of      ``scripts/scan_shift.sh``
                  registers but its chain holds about 70.        the final netlist (12).
 =====  ========  =============================================  ==============================================  ==========================================
+
+6. Release 1.0
+==============
+
+A reading of release 1.0 found the fault in the following table. Its fix is a
+testbench case, and the specification is unchanged.
+
+=====  ========  =============================================  ==============================================  ==========================================
+Id     Severity  Failing case                                   Fix                                             Covered by
+=====  ========  =============================================  ==============================================  ==========================================
+G2     moderate  Two mutants survive every run: bit 6 of the    Case ``fullscale`` brings -32768 to that        Run ``saturation``, sign-off ``mutants``
+                 saturation constant of the negation in the     negation. The label pointer mutant changes no   (30 of 30 and 19 of 20 caught)
+                 seventh rotation (``u_fft.u_rotate7``), and    output and stays a survivor.
+                 bit 1 of the label read pointer inverted
+                 (``u_sched.label_read``).
+=====  ========  =============================================  ==============================================  ==========================================
+
+The forward transform never brings -32768 to a rotation. Its input components
+are at most 16384 in magnitude (4.1), so a point is at most 23,170 in
+magnitude, and every forward butterfly halves (4.2). The rounding of the seven
+butterflies and three twiddles ahead of stage 7 adds at most about 10, so no
+component there exceeds 23,200. The inverse does not scale, and a refill at
+weights near 2.0 reaches full scale (4.6). In case ``fullscale`` the masked
+cells of frame 0 of line 17 are refilled from two clipped neighbours, and the
+real part of the inverse reaches -32768 ahead of the last -j rotation. With the
+mutant, line 17 differs from the reference model from its sample 230 on (run
+``saturation``, mutant 29 of the draw).
+
+Bit 1 inverted at the output of ``label_read`` changes no output. The
+register's hold path also takes the inverted bit, so in a cycle without a pop
+the pointer alternates between the true entry and the entry two places on, and
+a pop loads the value read plus one. The pointer and ``phase`` leave the same
+reset together, so the pointer holds the true entry in every phase 1 cycle. The
+label queue is used and popped only in a cycle with a forward result, and a
+forward result leaves the engine on phase 1, 21 cycles after the push on phase
+0 that releases it (5.1 and ``rfi_fft``). Detect therefore never sees the other
+entry. The proof of the mutant check does not decide this in its time, so the
+control draw stays at 19 of 20 against a bar of 14.

@@ -276,6 +276,32 @@ def case_saturation():
     return case
 
 
+def case_fullscale():
+    case = Case("fullscale", 113)
+
+    # Statistics frozen as in case saturation. Frame 0 of the middle line is
+    # masked at bin 1 and its nearest bins, which are refilled at weights
+    # near 2.0 from two clipped neighbours. Their inverse reaches -32768 in
+    # the real part ahead of the last -j rotation, whose negation must
+    # saturate. The line is quiet elsewhere, so that the result shows in the
+    # second half of frame 0.
+    words = dict(k=0x00, step_m=0x00, step_s=0x00, w_prev=0xFF, w_next=0xFF, tile_len=3)
+    clipped = partial(tone, amplitude=1.0e6, cycles_per_sample=1 / 256, phase=5 * math.pi / 8)
+    marker = partial(tone, amplitude=2000, cycles_per_sample=1 / 256, phase=5 * math.pi / 8, stop=HOP)
+
+    case.warm_up(config(**words))
+
+    # line: enable, echo level, extra
+    lines = (
+        (0, ECHO_RMS, clipped),
+        (1, 100, marker),
+        (0, ECHO_RMS, clipped),
+    )
+    for n, (enable, rms, extra) in enumerate(lines):
+        case.add_line(config(enable=enable, **words), extra, tile_last=n == len(lines) - 1, rms=rms)
+    return case
+
+
 CASES = (
     case_clean,
     case_narrow,
@@ -284,6 +310,7 @@ CASES = (
     case_tilelen,
     case_malformed,
     case_config,
+    case_fullscale,
     case_workload,
     case_resume,
     case_saturation,

@@ -70,6 +70,14 @@ after the mean, before the latest flip-flop, and hold at their inputs is met.
 record that its recorded run had written, as committed in `4b4155d`) gave
 `SIGNOFF PASS` with 29 checks passed, the record check included.
 
+The bench of release 1.0 let two mutants survive, bit 6 of the saturation
+constant of the negation in the FFT's seventh rotation and bit 1 of the
+scheduler's label read pointer. Case `fullscale` in run `saturation` now
+catches the first. The second changes no output (design review, section 6).
+`signoff run signoff/oneida_rfi.toml --only bench,coverage,mutants` on the
+tree that adds the case gives 30 of 30 and 19 of 20 mutants, with coverage
+unchanged.
+
 Run R4 itself, without the clock pin stage, gave `SIGNOFF FAIL` (24 passed)
 in its recorded run, which read the open items of R3, and `SIGNOFF FAIL`
 with only clocks failed (one spare flip-flop's clock pin at 174.8 ps) under
