@@ -198,7 +198,9 @@ items' wording and the run records.
 10. Layout picture
 ==================
 
-``runs/layout_routed.png`` is the flow's final report view of R4
+The layout picture of R4 was the flow's final report view
 (``reports/.../base/final_all.webp.png``), scaled to 1,000 pixels wide by
 ImageMagick: ``convert final_all.webp.png -resize 1000x -colors 256
-PNG8:layout_routed.png``. R6 differs from it by one buffer.
+PNG8:layout_routed.png``. It showed neither the bands nor the macro names,
+and it was replaced by the pictures of R6 that ``make pictures`` draws (run
+record 24).

@@ -120,3 +120,42 @@ and the threshold of 9633dd9), with an empty environment apart from
 ``PATH``, gave "5 passed, 0 failed" (function 121 s, xcheck 2 s, place 626 s,
 early 35 s, floorplan 10 s). The later commits change only documents, the
 record and the run records.
+
+10. Layout pictures
+===================
+
+``make pictures PICTURE_RUN=R6``, with ``CHECK_RESULTS`` and
+``CHECK_PARASITICS`` set to R6's base results and sign-off parasitics, drew
+the three pictures below with ``scripts/layout_pictures.tcl`` in OpenROAD's
+GUI without a display (2 threads, 35 s in all). Each one is 2,000 x 1,326
+pixels, reduced to 256 colours by ImageMagick, and its caption names the
+run, the database and the die size. The pictures are listed in the
+following table.
+
+=========================  ==============  ===============================================  =======
+File                       Database        Content                                          Size
+=========================  ==============  ===============================================  =======
+``layout_placed.png``      ``3_place.odb`` cells by unit, macros by instance name, band     0.60 MB
+                                           heights, macro rows and channel widths
+``layout_routed.png``      ``6_final.odb`` signal and clock wires on Metal1 to Metal5,      1.02 MB
+                                           macros by instance name
+``layout_clock.png``       ``6_final.odb`` every net and driver of the ``clk`` tree by      0.39 MB
+                                           its late arrival, 0.4 ns a colour, with the
+                                           clock gates marked
+=========================  ==============  ===============================================  =======
+
+The rulers of the placed picture are measured between macro edges on the
+database. They give an FFT band of 698.41 um, a south street of 180.53 um,
+a north street of 182.02 um, a spine of 285.01 um and two pair channels of
+121.68 um, as in the specification's floorplan section. The clock picture
+times the tree at the slow corner on the sign-off SPEF without derate. The
+script reached 3,901 tree nets and 212 clock gates from ``clk``, and the
+latest arrival at a driver is 2.603 ns. Most tree nets (about 2,300) are
+driven between 2.0 and 2.4 ns, and 29 later. Most of those 29 lie behind the refill
+and detector clock gates in the south street, and six are leaves in the
+north-west corner.
+
+The power grid is not drawn in the routed picture, nor the ``reg_clk`` tree
+in the clock picture. The layer colours of the routed picture's legend are
+fixed in the script, as read off the GUI's drawing, and would not follow a
+change of the GUI's palette.

@@ -32,7 +32,7 @@ PORT_SDC           ?= constraints/func.sdc
 
 .PHONY: project-checks check-clock-tree check-scan-shift check-spares \
         check-topmetal2 check-layer-xor check-utilization \
-        report-net-lengths report-port-slacks
+        report-net-lengths report-port-slacks pictures
 
 # Each target keeps its log, and its last line is PASS or FAIL
 project-checks: check-clock-tree check-scan-shift check-spares check-topmetal2 check-layer-xor check-utilization
@@ -88,3 +88,26 @@ report-port-slacks:
 	set -o pipefail; PORT_ODB=$(PORT_ODB) PORT_SDC=$(PORT_SDC) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
 	    PORT_REPORT=$(CHECK_LOGS)/port_slacks.rpt \
 	    $(CHECK_OPENROAD) scripts/port_slacks.tcl 2>&1 | tee $(CHECK_LOGS)/port_slacks.log
+
+# ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+
+# make pictures PICTURE_RUN=<run> draws the placed, routed and clock views of
+# a build into runs/. The GUI draws in full colour, and 256 colours keep each
+# file near 1 MB.
+PICTURE_PLACED_ODB ?= $(CHECK_RESULTS)/3_place.odb
+PICTURE_ROUTED_ODB ?= $(CHECK_RESULTS)/6_final.odb
+PICTURE_DIR        ?= runs
+PICTURE_GUI        := QT_QPA_PLATFORM=offscreen openroad -threads 2 -no_init -no_splash -gui -exit
+
+pictures:
+	@test -n "$(PICTURE_RUN)" || { echo "pictures: set PICTURE_RUN to the run that made the build"; exit 1; }
+	@mkdir -p $(CHECK_LOGS) $(PICTURE_DIR)
+	set -o pipefail; for view in placed routed clock; do \
+	    odb=$(PICTURE_ROUTED_ODB); [ $$view = placed ] && odb=$(PICTURE_PLACED_ODB); \
+	    PICTURE_VIEW=$$view PICTURE_ODB=$$odb PICTURE_RUN=$(PICTURE_RUN) PICTURE_FILE=$(PICTURE_DIR)/layout_$$view.png \
+	        PICTURE_SDC=$(CLOCK_SDC) PICTURE_SPEF=$(SPEF_SLOW) \
+	        $(PICTURE_GUI) scripts/layout_pictures.tcl 2>&1 | grep -v STA-1212 || exit 1; \
+	    convert $(PICTURE_DIR)/layout_$$view.png -colors 256 PNG8:$(PICTURE_DIR)/layout_$$view.png || exit 1; \
+	done 2>&1 | tee $(CHECK_LOGS)/pictures.log

@@ -9,7 +9,11 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R4 (final report view of the flow; R6 adds one buffer)](runs/layout_routed.png)
+![Routed oneida_rfi, run R6, drawn by make pictures](runs/layout_routed.png)
+
+The placed cells by unit with the bands and channels, and the clock tree
+coloured by the arrival of `clk` at each driver, are drawn from the same run
+in `runs/layout_placed.png` and `runs/layout_clock.png`.
 
 ## Targets and results
 
@@ -172,7 +176,7 @@ the layer XOR for the respin.
 | `eco/` | the respin's RTL patches (changes A and B), the patch that points its bench at its own cases, its ECO script, the writer of its design file and make rules |
 | `scripts/` | the project's own checks, the base-layer fill and the CI driver |
 | `signoff/` | sign-off configurations of both revisions, locked limits and the list of open items |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
 
 ## Tools
 
@@ -195,3 +199,4 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 | `make signoff` | rebuilds both revisions from a clean checkout, runs `signoff` on each with `--record` (the base's on `SIGNOFF_CORES` cores, the respin's on `RESPIN_SIGNOFF_CORES` as soon as it is built) and the own checks |
 | `make release` | the release bars of `signoff` on both revisions side by side, against the record of `make signoff` |
 | `make views` | hand-off views of both revisions into `build/views` |
+| `make pictures PICTURE_RUN=R6` | placed, routed and clock tree pictures of the build into `runs/` |
