@@ -1,0 +1,119 @@
+.. ==========================================================================
+.. 25_clock_wires.rst  estimated against extracted clk wires, and the trim
+.. ==========================================================================
+
+=============================================================
+Run 25: the clk wires, estimated and extracted, and the trim
+=============================================================
+
+1. Measurement
+==============
+
+``scripts/clock_wires.tcl`` timed R6's final base database (``6_1_fill.odb``)
+twice at each corner, without derate: once on the wire model that the tree
+stage uses (``setRC.tcl`` of the platform, ``estimate_parasitics
+-placement``, clock wires at 2.486 ohm/um and 0.145 fF/um) and once on
+sign-off's extraction of the same database (its SPEF of R6's recorded run).
+It writes, for each of the 3,929 ``clk`` nets, the wire capacitance, the
+arrivals at the driver's input and output and at the loads, the slews, the
+pin half perimeter and the routed length on each layer, and the arrival at
+every register clock pin. ``scripts/clock_wires.py`` compares the two tables
+by kind of net (root, delay-buffer chain, clock gate input, leaf, other
+branches). The figures below are the slow corner's unless marked.
+
+The tree's wires sit mostly on Metal2 and Metal3, the branches and chains
+with 14 to 24% on Metal5.
+
+=======  =====  ===========  =========================================
+Kind     Nets   Routed (um)  Layers
+=======  =====  ===========  =========================================
+branch   1,606  181,450      Metal2 26%, Metal3 43%, Metal4 17%, Metal5 14%
+chain      167   25,086      Metal2 17%, Metal3 38%, Metal4 21%, Metal5 24%
+gate        67   10,396      Metal2 21%, Metal3 61%, Metal4 8%, Metal5 9%
+leaf     2,086  176,155      Metal2 41%, Metal3 54%, Metal4 4%, Metal5 2%
+root         2    1,596      Metal2 45%, Metal3 42%, Metal4 13%
+=======  =====  ===========  =========================================
+
+Per micron of routed wire, the model and the extraction agree. The median
+net has about the same capacitance, and the wire and driver delays of the
+median net differ by a picosecond or two.
+
+========  ==================  ==================  ==================  ===================
+Kind      C est. (fF/um)      C extr. (fF/um)     Routed / half per.  Driver delay (ns)
+                                                                      est. / extr.
+========  ==================  ==================  ==================  ===================
+branch    0.146 (0.13-0.23)   0.151 (0.12-0.21)   1.00 (0.64-1.26)    0.137 / 0.134
+chain     0.145 (0.13-0.19)   0.161 (0.12-0.21)   1.01 (0.75-1.08)    0.101 / 0.102
+gate      0.144 (0.14-0.16)   0.174 (0.14-0.20)   1.03 (0.98-1.13)    0.136 / 0.132
+leaf      0.172 (0.16-0.18)   0.173 (0.14-0.21)   1.14 (1.00-1.37)    0.130 / 0.130
+========  ==================  ==================  ==================  ===================
+
+Medians, with the 10th and 90th percentiles in parentheses. The extracted
+resistance is 2.3 to 4.6 ohm/um at the median (vias included), against the
+model's 2.49, and adds no more than a few picoseconds on nets this short.
+
+The sinks still come 0.396 ns earlier on the extraction at the median, and
+the shift spreads from -0.519 to -0.031 ns. Two causes account for it.
+
+* The root net ``clk`` (1,596 um from the port to ``clkbuf_0_clk`` and
+  ``delaybuf_196_clk``) is routed wide, at 1.0 ohm/um extracted against the
+  model's 2.49. Its wire delay drops from 0.491 to 0.292 ns and its slew
+  from 0.779 to 0.389 ns, which takes another 0.08 ns off ``clkbuf_0_clk``.
+  This reaches every sink alike.
+* 28 clock nets are routed at more than twice their half perimeter (over
+  300 um). They run round the tile rows, mostly on Metal5, at two to four
+  times the length that the model sees. On them the extracted capacitance
+  is up to 4.6 times the estimate, the slew up to 0.48 ns, and the
+  registers below come up to 0.17 ns later on each.
+
+=================================  ===========  =========  ==========  =============  ===============
+Net                                Routed (um)  Half per.  On Metal5   C est. / extr.  Extra delay
+                                                                       (pF)            (ns)
+=================================  ===========  =========  ==========  =============  ===============
+``clknet_8_84__leaf_clk_regs``     1,850        523        71%         0.076 / 0.348  +0.171
+``clknet_8_83__leaf_clk_regs``     1,640        409        33%         0.063 / 0.302  +0.153
+``clknet_8_87__leaf_clk_regs``     1,959        723        64%         0.105 / 0.366  +0.148
+``clknet_leaf_556_clk_regs``       1,092        317        40%         0.056 / 0.221  +0.145
+``delaynet_124_clk``               1,866        848        62%         0.124 / 0.316  +0.118
+=================================  ===========  =========  ==========  =============  ===============
+
+``delaynet_124_clk`` lies on the path to the latest registers of the
+refill and detector gates. There the extra slew makes the next delay
+buffer (``delaybuf_122_clk``) 0.355 ns slow against 0.179 ns estimated, and
+with the chain of delay buffers that the tree builder put ahead of the
+clock gates for balance, those registers come out latest.
+
+================  ==============  ==============  ===================
+Flip-flops        Estimate (ns)   Extracted (ns)  Latest, extracted
+================  ==============  ==============  ===================
+slow, skew        0.470           0.675           ``u_refill/keep_own2``
+slow, mean        2.503           2.127
+fast, skew        0.298           0.338
+fast, mean        1.386           0.932
+================  ==============  ==============  ===================
+
+So one calibrated clock wire model cannot hold. The model is already right
+per micron, and what it misses is the length of the nets that the router
+takes round the tile rows, which no figure per micron can give. A wider
+root wire in the model would only move every sink together. The clock wire
+model of the tree stage is therefore left as it is.
+
+2. Routed trim
+==============
+
+``flow/clock_trim.tcl`` runs in each round of the routed repair, ahead of
+repair, on that round's extraction at the slow corner. Registers later than
+the earliest by more than ``CLOCK_TRIM_SKEW`` (0.55 ns, taken with the late
+derate) lose delay buffers (``delaybuf_*``, ``clock_balance_*``) on their
+clock path, nearest first. A buffer is removed only if no register below it
+then falls before the earliest, no macro clock pin hangs below it, the net
+that takes over its loads stays within the fanout limit of 8, and its own
+net spans no more than 150 um. Its loads go over to its input net, and the
+touched nets are routed again with the round's repair, which then mends
+hold on the trimmed tree.
+
+On R6's final database with sign-off's slow extraction (no derate), a trial
+run of the script removed ``delaybuf_114_clk`` (0.095 ns, 2 registers) and
+``delaybuf_122_clk`` (0.213 ns, 20 registers). Timed again, with estimates
+on the two changed nets, the flip-flops spread from 1.929 to 2.465 ns, a
+skew of 0.536 ns.
