@@ -147,7 +147,7 @@ testbench case, and the specification is unchanged.
 =====  ========  =============================================  ==============================================  ==========================================
 Id     Severity  Failing case                                   Fix                                             Covered by
 =====  ========  =============================================  ==============================================  ==========================================
-G2     moderate  Two mutants survive every run: bit 6 of the    Case ``fullscale`` brings -32768 to that        Run ``saturation``, sign-off ``mutants``
+DR25   moderate  Two mutants survive every run: bit 6 of the    Case ``fullscale`` brings -32768 to that        Run ``saturation``, sign-off ``mutants``
                  saturation constant of the negation in the     negation. The label pointer mutant changes no   (30 of 30 and 19 of 20 caught)
                  seventh rotation (``u_fft.u_rotate7``), and    output and stays a survivor.
                  bit 1 of the label read pointer inverted
