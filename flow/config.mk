@@ -188,9 +188,11 @@ export PROJECT_SDC            = $(SDC_FILE)
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Repair on the routed wires (flow/route_repair.tcl): rounds of extraction,
-# repair and incremental routing, each about half an hour on 8 threads. The
-# stage ends early when nothing is left or a round made it worse.
-export ROUTE_REPAIR_ROUNDS  = 3
+# repair and incremental routing, 10 to 25 minutes each on 8 threads. The
+# stage ends early when nothing is left or a round made it worse. With the
+# clock trim, R6's base still missed setup by 1.09 ns after two rounds
+# (run record 25), so five are allowed.
+export ROUTE_REPAIR_ROUNDS  = 5
 
 # Metal fill on Metal1 to TopMetal1 (flow/fill.json, given in flow.mk). The
 # top level owns TopMetal2.
