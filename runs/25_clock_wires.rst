@@ -117,3 +117,51 @@ run of the script removed ``delaybuf_114_clk`` (0.095 ns, 2 registers) and
 ``delaybuf_122_clk`` (0.213 ns, 20 registers). Timed again, with estimates
 on the two changed nets, the flip-flops spread from 1.929 to 2.465 ns, a
 skew of 0.536 ns.
+
+3. Trial on R6's routed base
+============================
+
+The routed repair stage with the trim (commit 724c477, three rounds, 8
+threads) ran in a copy of R6's build from its ``5_3_fillcell.odb``, which
+is the input of the stage in every build of the unchanged earlier stages.
+The first round removed the same two buffers as the script on the final
+database. The later rounds found every register within the window and
+removed none. The stage's own figures (sign-off's view, both modes, 5%
+derate, extracted wires) are set against R6's in the following table.
+
+=====  ==========================  ==========================  ===========================
+Round  R6, setup slow (ns)         Trial, setup slow (ns)      Trial, skew with derate
+=====  ==========================  ==========================  ===========================
+0      -1.435 (210 endpoints)      -1.435 (210 endpoints)      0.707 ns, 2 buffers removed
+1      -0.794 (98)                 -0.912 (100)                0.533 ns
+2      -0.480 (50)                 -1.093 (62)                 0.537 ns
+3      +0.055                      +0.042                      0.536 ns
+=====  ==========================  ==========================  ===========================
+
+Hold at fast ended at +0.037 ns (R6 +0.038 ns), with no slew or
+capacitance miss. The worst path after round 2 ran from
+``u_tile/read_half`` to ``u_refill/own_q1[13]`` through a ``sg13g2_buf_1``
+that a round's repair had given 0.244 pF of routed wire (1.53 ns slew).
+That path is not behind a trimmed buffer. The repairs of a round differ from
+R6's once the tree differs, and a round can end worse on some path before
+the next one mends it, so ``ROUTE_REPAIR_ROUNDS`` is now 5 (cf116af). The
+stage still ends at the first round with nothing left, which was round 3
+here.
+
+``scripts/clock_tree.tcl`` on the trial's repaired database, with the
+stage's last extraction at slow and fast (scaled as sign-off scales it),
+gave the following.
+
+======  ==============  ==============  ==============  =========  ==================
+Corner  Earliest (ns)   Mean (ns)       Latest (ns)     Skew (ns)  Macro lead at most
+======  ==============  ==============  ==============  =========  ==================
+slow    1.929           2.126           2.439           0.510      0.366 ns
+fast    0.850           0.932           1.128           0.278      0.150 ns
+======  ==============  ==============  ==============  =========  ==================
+
+The latest flip-flop is now a tile write-data register
+(``u_tile/u_tile_ram5/wdata_q[7]``), no longer one behind the refill gates.
+Two tile SRAM clock pins come after the mean (``u_tile_ram2`` by 0.079 ns,
+``u_tile_ram5`` by 0.010 ns), before the latest flip-flop, as in R6. The
+clock pin stage, the finish and sign-off were not run on the trial. Run R7
+builds the same commit's flow from a clean checkout.
