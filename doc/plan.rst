@@ -569,6 +569,18 @@ placement estimates, while those buffer chains did not, so that the gated
 flip-flops ended up to 0.78 ns after the mean. Unused spare flip-flops
 launch and capture nothing and are left out of the skew.
 
+Per micron, the tree stage's clock wire model matches the extraction. What
+it misses is length: a few tree nets are routed round the tile rows at two
+to four times the half perimeter of their pins, and the registers below
+each come up to 0.17 ns later (run 25). Each round of the routed repair
+therefore times the extracted tree at the slow corner, and every register
+more than 0.55 ns (with the late derate) after the earliest loses delay
+buffers above it, nearest first. A buffer goes only where no register below
+it then falls before the earliest, no macro clock pin hangs below it, the
+net that takes over its loads keeps within the fanout limit, and its own
+net spans no more than 150 um. The trimmed nets are routed again and hold
+is repaired on the trimmed tree in the same round.
+
 Macro clock pins lie in a window of 0 to 0.22 ns ahead of the mean flip-flop
 arrival on placement estimates, within the 0.4 ns that this specification
 allows. The extracted wires added 0.08 to 0.11 ns to the lead in run R2. An
