@@ -92,11 +92,32 @@ fast, skew        0.298           0.338
 fast, mean        1.386           0.932
 ================  ==============  ==============  ===================
 
+Global routes see the detours, but not their delay. With
+``WIRES_GLOBAL_ROUTE`` set, ``scripts/clock_wires.tcl`` routes the database
+globally with the flow's layers and capacities and times the clock on the
+global routes (``estimate_parasitics -global_routing``). On R6's tree
+database and its global-route database the latest register is the right one,
+but the spread is overstated.
+
+===============================  ========  =========  ========  =========  =======================
+R6 database, slow, no derate     Earliest  Mean (ns)  Latest    Skew (ns)  Latest flip-flop
+===============================  ========  =========  ========  =========  =======================
+``4_cts``, placement estimate    2.361     2.503      2.834     0.473      ``u_fft`` stage 5 line
+``4_cts``, global routes         2.402     2.589      3.346     0.944      ``u_refill/keep_own2``
+``5_1_grt``, global routes       2.365     2.569      3.359     0.994      ``u_refill/keep_own2``
+``6_1_fill``, extracted          1.929     2.127      2.604     0.675      ``u_refill/keep_own2``
+===============================  ========  =========  ========  =========  =======================
+
+Taken from the mean, a register's arrival on the global routes of
+``5_1_grt`` differs from its extracted arrival by -0.347 to +0.291 ns
+(-0.057 to +0.072 ns between the 10th and 90th percentiles).
+
 So one calibrated clock wire model cannot hold. The model is already right
 per micron, and what it misses is the length of the nets that the router
 takes round the tile rows, which no figure per micron can give. A wider
 root wire in the model would only move every sink together. The clock wire
-model of the tree stage is therefore left as it is.
+model of the tree stage is therefore left as it is, and the late registers
+are trimmed on the extracted tree instead.
 
 2. Routed trim
 ==============
@@ -164,4 +185,5 @@ The latest flip-flop is now a tile write-data register
 Two tile SRAM clock pins come after the mean (``u_tile_ram2`` by 0.079 ns,
 ``u_tile_ram5`` by 0.010 ns), before the latest flip-flop, as in R6. The
 clock pin stage, the finish and sign-off were not run on the trial. Run R7
-builds the same commit's flow from a clean checkout.
+builds the flow from a clean checkout of cf116af, whose stages are the
+trial's but for the round limit.

@@ -50,6 +50,15 @@ if {[info exists ::env(WIRES_SPEF)] && $::env(WIRES_SPEF) ne ""} {
     }
     read_spef $::env(WIRES_SPEF)
     set parasitics spef
+} elseif {[info exists ::env(WIRES_GLOBAL_ROUTE)] && $::env(WIRES_GLOBAL_ROUTE) ne ""} {
+    # Global routes of the database, with the flow's layers and capacities
+    source $flow_home/platforms/ihp-sg13g2/setRC.tcl
+    set ::env(MIN_ROUTING_LAYER) Metal2
+    set ::env(MAX_ROUTING_LAYER) Metal5
+    source $::env(WIRES_GLOBAL_ROUTE)
+    global_route
+    estimate_parasitics -global_routing
+    set parasitics "global routes"
 } else {
     set rc_file [expr {[info exists ::env(WIRES_RC)] && $::env(WIRES_RC) ne "" ? $::env(WIRES_RC) : "$flow_home/platforms/ihp-sg13g2/setRC.tcl"}]
     source $rc_file
