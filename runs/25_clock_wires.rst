@@ -187,3 +187,11 @@ Two tile SRAM clock pins come after the mean (``u_tile_ram2`` by 0.079 ns,
 clock pin stage, the finish and sign-off were not run on the trial. Run R7
 builds the flow from a clean checkout of cf116af, whose stages are the
 trial's but for the round limit.
+
+4. Scripts on bad input
+=======================
+
+``scripts/clock_wires.tcl`` with ``WIRES_ODB`` unset printed
+"clock_wires: FAIL WIRES_ODB is not set" and exited 1, and
+``scripts/clock_wires.py`` given a file without the table's header printed
+"clock_wires: FAIL ...: no header" and exited 1.
