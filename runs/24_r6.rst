@@ -159,3 +159,6 @@ The power grid is not drawn in the routed picture, nor the ``reg_clk`` tree
 in the clock picture. The layer colours of the routed picture's legend are
 fixed in the script, as read off the GUI's drawing, and would not follow a
 change of the GUI's palette.
+
+The committed pictures are now those of run R7, drawn the same way (run
+record 26).
