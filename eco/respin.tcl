@@ -334,7 +334,8 @@ check_antennas -report_file $antenna_report
 # the inputs of the nand and the nor of the nearest free cluster join the net
 # and four more gates divide it. Their outputs go on nets of their own with no
 # load, named for the change whose spare cells the net feeds, so that the
-# gate count of that change takes them.
+# gate count of that change takes them. In run R7 the router left a base net
+# over the ratio (u_refill/_2240_).
 proc antenna_violations {report} {
     set found {}
     set net ""
@@ -367,6 +368,14 @@ if {[dict size $violations] > 0} {
                     set change $name
                 }
             }
+        }
+        # A net of the base that the router took round the new wires feeds no
+        # spare cell, so its gates count to the change with the fewest
+        if {$change eq ""} {
+            foreach {name cells} $used {
+                if {$change eq "" || [llength $cells] < [llength [dict get $used $change]]} { set change $name }
+            }
+            puts "respin: antenna net $net_name of the base feeds no spare cell, its gates count to change [string toupper $change]"
         }
         if {$change eq ""} {
             utl::error FLW 139 "respin: antenna net $net_name feeds no spare cell of a change"
