@@ -9,42 +9,52 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R6, drawn by make pictures](runs/layout_routed.png)
+![Routed oneida_rfi, run R7 (release 1.1), drawn by make pictures](runs/layout_routed.png)
 
 The placed cells by unit with the bands and channels, and the clock tree
 coloured by the arrival of `clk` at each driver, are drawn from the same run
 in `runs/layout_placed.png` and `runs/layout_clock.png`.
 
+## Releases
+
+Each release is one build of both revisions. Their verdicts and main
+figures are given in the following table (slow corner unless marked, own
+scripts on sign-off's extraction).
+
+| Release | Commit | Run | Base | Respin | `clk` skew slow / fast | Setup | Hold (fast) | Insertion slow / fast | Power |
+|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW |
+| 1.1 | `cf116af` | R7 | `SIGNOFF PASS`, 29 passed, lock included | see below | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
+
+Release 1.1 is one `make signoff` from a clean checkout of `cf116af` with
+the locked limits beside it (run R7, run record 26). It rebuilt the base
+and gave `SIGNOFF PASS oneida_rfi: 29 passed`, every own check of the base
+passing. Its respin ECO stopped on an antenna pin of a base net that the
+router had taken round the new wires, which the ECO script of `cf116af`
+did not handle, so the recipe failed on the respin alone. The fix
+(`be20b78`, in `eco/respin.tcl` only) was pulled into the same checkout and
+the respin's steps of the recipe were run again there by hand on R7's
+base. Release 1.0 was assembled from stages built at several commits (run
+records 22 and 24) and stays buildable from its commit.
+
 ## Targets and results
 
-The table below sets every target of the specification against the figures of
-run R6, which is release 1.0: the build of run R4, a clean clone (synthesis
-to placement at `4c14ff7`, the tree to detailed routing at `d02ae26`, the
-routed repair at `ab3d8b4`), carried on by the clock pin stage, finish and
-fill at `9633dd9`, and both sign-off runs, the respin, the own checks and
-the release bars at `ffaf1eb`, with the record that `b034d7d` commits (run
-records 22 and 24 give what each commit changed, and which steps of `make
-signoff` were started by hand). The base figures come from one whole
-`signoff` run with `--record` in both modes and at three corners, and from
-the own scripts. **The base gives `SIGNOFF PASS`** (28 checks passed), **and
-so does the respin** (29), under the release bars too (29 and 30). One
-target of the specification is still missed, the
-`clk` skew of 0.675 ns against 0.6 ns, which `signoff` does not judge and
-the own script `scripts/clock_tree.tcl` fails; it is listed in
-`signoff/pending`.
+The following table sets every target of the specification against the
+figures of run R7. The base figures come from its recorded `signoff` run
+in both modes at three corners, and from the own scripts.
 
-| Target | Limit | Base (R6) | Met | Source |
+| Target | Limit | Base (R7) | Met | Source |
 |---|---|---|---|---|
-| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.055 ns | yes | `signoff` slack |
-| Recovery and removal | 0 ns | +0.316 ns (slow) | yes | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.038 ns (fast) | yes | `signoff` slack |
+| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.042 ns | yes | `signoff` slack |
+| Recovery and removal | 0 ns | +0.326 ns (slow) | yes | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.037 ns (fast) | yes | `signoff` slack |
 | Throughput | 4.0 cycles a sample | 3.989 | yes | bench `workload` |
 | Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
-| `clk` insertion delay | 3.0 ns | 2.604 ns slow, 1.189 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
-| `clk` skew (flip-flops) | 0.6 ns | 0.675 ns slow, 0.338 ns fast | no | `scripts/clock_tree.tcl`, `signoff` figure |
-| Macro clock lead | 0.4 ns, no lag | 0.367 ns at most | yes | `scripts/clock_tree.tcl` |
-| Clock pin slew, typical | 150 ps | 147.6 ps at worst (R4: 174.8 ps at one spare flip-flop) | yes | `signoff` clocks |
-| Port register skew | 2% / 300 ps | 177 ps at slow | yes | `signoff` clocks |
+| `clk` insertion delay | 3.0 ns | 2.497 ns slow, 1.128 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
+| `clk` skew (flip-flops) | 0.6 ns | 0.511 ns slow, 0.278 ns fast | yes | `scripts/clock_tree.tcl` |
+| Macro clock lead | 0.4 ns, no lag | 0.366 ns at most; two tile SRAMs up to 0.079 ns after the mean, before the latest flip-flop | yes | `scripts/clock_tree.tcl` |
+| Clock pin slew, typical | 150 ps | 147.6 ps at worst | yes | `signoff` clocks |
+| Port register skew | 2% / 300 ps | 176 ps at slow | yes | `signoff` clocks |
 | Slew, capacitance, fanout | Liberty, SDC | none over | yes | `signoff` electrical |
 | Port buffers | every port | every port | yes | `signoff` electrical |
 | Parasitics | every net extracted | every net | yes | `signoff` parasitics |
@@ -56,70 +66,40 @@ the own script `scripts/clock_tree.tcl` fails; it is listed in
 | Grid | pins on their nets, straps | pass | yes | `signoff` grid |
 | Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
-| Spare cells | 2.5%, 80 um reach | 2.70% of 80,737 instances; 74.2 um at worst | yes | `scripts/spare_reach.tcl` |
-| Scan | full scan, every chain | 9 chains (8 x 1,299 or 1,300, 1 x 67) shift clean | yes | `scripts/scan_shift.sh` |
+| Spare cells | 2.5%, 80 um reach | 2.70% of 80,755 instances; 74.2 um at worst | yes | `scripts/spare_reach.tcl` |
+| Scan | full scan, every chain | 9 chains shift clean (1,556 cycles) | yes | `scripts/scan_shift.sh` |
 | TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
 | Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
 | Size | about 32,000 cells (estimate) | 57,438 cells, buffers and ties aside | see status | `signoff` size |
-| Power | (figure) | 174.7 mW, typical, workload | (none) | `signoff` power |
-| Bench, coverage, mutants | pass | 12 runs pass; 99.7% lines, 98.9% branches; 29 of 30 and 19 of 20 mutants | yes | `signoff` |
+| Power | (figure) | 174.6 mW, typical, workload | (none) | `signoff` power |
+| Hold and clock buffers | (figure) | 4,346 hold buffers, 3,711 clock buffers (R6: 4,346 and 3,713) | (none) | final database |
+| Bench, coverage, mutants | pass | runs pass; 99.7% lines, 98.9% branches; 30 of 30 and 19 of 20 mutants | yes | `signoff` |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
 
-The recorded run of the base gave `SIGNOFF PASS` with 28 checks passed. The
-only failing own check is `scripts/clock_tree.tcl` (skew); scan, spares,
-TopMetal2, XOR and utilization pass. Macro clock pins lead the mean
-flip-flop by 0.367 ns at most; three of the tile SRAMs come up to 0.087 ns
-after the mean, before the latest flip-flop, and hold at their inputs is met.
-`signoff run --release` on R6's base (in its clone at `ffaf1eb`, with the
-record that its recorded run had written, as committed in `4b4155d`) gave
-`SIGNOFF PASS` with 29 checks passed, the record check included.
+`signoff`'s own skew figure over all clock pins is 0.568 ns. The skew of
+the target is taken over the flip-flops, unused spare flip-flops aside, by
+`scripts/clock_tree.tcl`. The latest of every sink is a spare flip-flop
+(`spare_337_flop`, 2.497 ns), which sets the insertion figure.
 
 The bench of release 1.0 let two mutants survive, bit 6 of the saturation
 constant of the negation in the FFT's seventh rotation and bit 1 of the
 scheduler's label read pointer. Case `fullscale` in run `saturation` now
-catches the first. The second changes no output (design review, section 6).
-`signoff run signoff/oneida_rfi.toml --only bench,coverage,mutants` on the
-tree that adds the case gives 30 of 30 and 19 of 20 mutants, with coverage
-unchanged.
+catches the first. The second changes no output (design review, section 6),
+which is reasoned from the RTL and was not proved, since `signoff`'s proof
+of that mutant reached its limit undecided. R7's recorded run gave 30 of
+30 and 19 of 20 mutants.
 
-Run R4 itself, without the clock pin stage, gave `SIGNOFF FAIL` (24 passed)
-in its recorded run, which read the open items of R3, and `SIGNOFF FAIL`
-with only clocks failed (one spare flip-flop's clock pin at 174.8 ps) under
-the release bars of `3f3229a` on both revisions (run record 22).
-
-The metal-only respin (changes A and B, `eco/`) was built in the same run by
-its ECO script on R6's routed base and judged by its own configuration
-(`signoff/oneida_rfi_respin.toml`) from the patched tree, with `--record`.
-The following table gives its figures.
-
-| Target | Limit | Respin (R6) | Met | Source |
-|---|---|---|---|---|
-| Spare gates per change | 30 | change A 5, change B 21 (2 inverters on the zero fill's way) | yes | `scripts/respin_gates.tcl` |
-| Frozen base: placement, base layers, tree, pins, outline | no change | 0 changes; 0 cells added, removed, moved or resized | yes | `signoff` frozen, goals |
-| Base-layer XOR against the base | clean | 7 layers and datatypes clean (fill included) | yes | `scripts/layer_xor.py` |
-| Equivalence and RTL match with the patched RTL | pass | pass | yes | `signoff` equiv, rtl |
-| Bench, coverage, mutants on the patched RTL | pass | pass | yes | `signoff` |
-| DRC, LVS, routing, IR drop | clean, 3% | clean; VDD 0.20%, VSS 0.21% | yes | `signoff` |
-| Setup, slow; hold, fast | 0 ns | +0.055 ns; +0.038 ns | yes | `signoff` slack |
-| Slew, capacitance | Liberty | none over | yes | `signoff` electrical |
-| Antennas | ratio 200 | none over | yes | `signoff` antenna |
-| Clock pin slew, typical | 150 ps | 147.6 ps at worst | yes | `signoff` clocks |
-
-The respin's recorded run gave `SIGNOFF PASS` with 29 checks passed.
-`signoff run --release` on it gave `SIGNOFF PASS` with 30 checks passed,
-the record check included. The respin of R4 had given `SIGNOFF FAIL` with
-only clocks failed under the release bars (run record 22). It keeps the
-base's skew, since it moves no cell. Its
-antenna and slew misses of R3 are gone: the zero fill now crosses to the
-register file through two spare inverters, and the ECO script gives an
-antenna pin that a jumper pass leaves the inputs of a nearby spare nand and
-nor (none was needed in R4 or R6; the trial on R3's base needed three, run
-record 20).
+The metal-only respin (changes A and B, `eco/`) is built by its ECO script
+on the routed base and judged by its own configuration
+(`signoff/oneida_rfi_respin.toml`), which is now run from the project root
+as the base's is, so that its lock check applies. Its figures on R7's base
+are given in run record 26.
 
 ## Status
 
 R4 is the first build in which setup, hold, slew, capacitance and
-parasitics are all met at sign-off, and R6 the first with `SIGNOFF PASS`.
+parasitics are all met at sign-off, R6 the first with `SIGNOFF PASS`, and
+R7 the first whose base meets every timing and clock target.
 The floorplan was redesigned from the data flow after run R1, and a repair stage works on the routed wires
 (`flow/route_repair.tcl`). Each round extracts the routed database, times it
 as `signoff` does (both modes, slow and fast, 5% OCV, the sign-off
@@ -136,19 +116,18 @@ whose clock pin slew at typical is over the 150 ps limit on the extracted
 wires a leaf buffer of its own; in R6 it mended R4's one spare flip-flop at
 174.8 ps, the last miss that `signoff` judged.
 
-The skew miss comes from the registers behind the refill clock gates: the
-tree builder puts a gate's clock pin behind chains of its own delay buffers,
-which keep their delay on the routed wires while the rest of the tree gets
-faster (run record 21). Four attempts are recorded: leaf balancing after the
-tree (0.748 ns in R2, 1.063 ns in R3), again on the extracted wires (0.637 ns
-on R2's base in run 17, which then missed setup by 1.0 ns), and flip-flops
-moved off the branch nets of the tree (0.675 ns in R4). A fourth took each
-clock gate's clock from higher in the tree: 0.339 ns on placement estimates,
-but 0.855 ns on the routed wires and 0.75 ns worse setup (run R5, stopped
-after its first extraction, run record 23), so it is not in the flow. The
-tree is built and balanced on estimated clock wires that are about 0.37 ns
-slower than the routed ones, except on the delay buffer chains ahead of the
-gates; a wire model that matches the routed clock wires is the next step.
+R7 is the first build that meets the `clk` skew. The tree's clock wire
+model matches the extraction per micron, but a few tree nets are routed
+round the tile rows at two to four times their estimated length, and the
+registers below them came up to 0.17 ns late (run record 25). Each round of
+the routed repair now removes delay buffers above the registers that the
+extraction puts more than 0.55 ns after the earliest
+(`flow/clock_trim.tcl`). In R7 it removed two, and the skew went from
+0.675 to 0.511 ns at slow, with setup and hold within 13 ps of R6's. Global
+routes do not predict the routed clock either (0.944 to 0.994 ns of skew on
+R6's tree), so the tree is still balanced on placement estimates, and
+0.470 ns estimated stands against 0.675 ns extracted on R6's tree. Earlier
+attempts are recorded in run records 21 and 23.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
