@@ -62,19 +62,16 @@ the measured insertion delay in the following table.
 ================  ==============  ==============  ===========  ==============
 Corner            Earliest (ns)   Mean (ns)       Latest (ns)  Skew (ns)
 ================  ==============  ==============  ===========  ==============
-slow, 1.08 V      1.929           2.128           2.604        0.675
-fast, 1.32 V      0.851           0.932           1.189        0.338
+slow, 1.08 V      1.929           2.126           2.497        0.511
+fast, 1.32 V      0.850           0.931           1.128        0.278
 ================  ==============  ==============  ===========  ==============
 
-These are the figures of run R4 on sign-off's extracted wires, measured by
-``scripts/clock_tree.tcl``: earliest and skew over the flip-flops, latest over
-every sink. The skew at the slow corner is above the block's limit, since the
-registers behind the refill clock gates arrive up to 0.48 ns after the mean
-(``runs/21_clock_gates.rst``), so the spread of the block's own arrivals, not
-only the mean, must be allowed for until the block is closed. The port
-budgets count from the mean arrival of the port registers, which ``signoff``
-measured at 2.129 ns (slow), 1.361 ns (typical) and 0.932 ns (fast), with
-the port registers within 0.177 ns of that mean.
+These are the figures of run R7 (release 1.1) on sign-off's extracted wires,
+measured by ``scripts/clock_tree.tcl``: earliest and skew over the
+flip-flops, latest over every sink (a spare flip-flop). The port budgets
+count from the mean arrival of the port registers, which ``signoff``
+measured at 2.127 ns (slow) and 0.931 ns (fast) in R7, with the port
+registers within 0.176 ns of that mean.
 
 ``reg_clk`` is asynchronous to ``clk``. Every crossing goes through a
 two-stage synchronizer, so no relation between the two clocks is assumed at
