@@ -98,3 +98,13 @@ check-respin-gates``). With it, the two antenna pins left after the jumper
 pass (``u_refill/_2767_/B1`` on ``u_refill/_2240_``, and
 ``u_refill/u_stage2_gate.u_gate/GATE``) took the inputs of the nand and
 the nor of clusters 315 and 318.
+
+6. Release bars of the base
+===========================
+
+``signoff run signoff/oneida_rfi.toml --release`` in R7's checkout, with
+the record of its recorded run, was started by hand on 5 cores as soon as
+that run had ended, beside the respin's build, so that both bars would be
+done within the session. It gave ``SIGNOFF PASS oneida_rfi: 30 passed``
+(not applicable: frozen, rebuilt, levels, faults), the lock and record
+checks included.

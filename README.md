@@ -24,7 +24,7 @@ scripts on sign-off's extraction).
 | Release | Commit | Run | Base | Respin | `clk` skew slow / fast | Setup | Hold (fast) | Insertion slow / fast | Power |
 |---|---|---|---|---|---|---|---|---|---|
 | 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW |
-| 1.1 | `cf116af` | R7 | `SIGNOFF PASS`, 29 passed, lock included | see below | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
+| 1.1 | `cf116af` | R7 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | see below | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
 
 Release 1.1 is one `make signoff` from a clean checkout of `cf116af` with
 the locked limits beside it (run R7, run record 26). It rebuilt the base
