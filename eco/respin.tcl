@@ -380,11 +380,22 @@ if {[dict size $violations] > 0} {
         if {$change eq ""} {
             utl::error FLW 139 "respin: antenna net $net_name feeds no spare cell of a change"
         }
+        # The new inputs must leave the net within the kit's fanout limit of
+        # 8 (run R7: a clock gate's enable net had 5 loads), and an input
+        # left out stays on the cluster's low tie
+        set room [expr {8 - ([llength [$net getITerms]] - 1)}]
+        if {$room < 1} {
+            utl::error FLW 140 "respin: antenna net $net_name has no room under the fanout limit"
+        }
+        set nand_inputs [lrange [list A $net B $net] 0 [expr {2 * min($room, 2) - 1}]]
+        set nor_inputs  [lrange [list A $net B $net] 0 [expr {2 * min(max($room - 2, 0), 2) - 1}]]
         lassign [centre $inst] x y
         set index [nearest_cluster_at $x $y "the antenna pin $pin_name"]
         incr count
-        gate $index nand eco_${change}_antenna_${count}_nand [list A $net B $net]
-        gate $index nor  eco_${change}_antenna_${count}_nor  [list A $net B $net]
+        gate $index nand eco_${change}_antenna_${count}_nand $nand_inputs
+        if {[llength $nor_inputs] > 0} {
+            gate $index nor eco_${change}_antenna_${count}_nor $nor_inputs
+        }
     }
     count_used
     hold_again
