@@ -115,3 +115,21 @@ change B 23 (21, and cluster 318), against 30 each.
 ``make check-layer-xor``, run by hand in R7's checkout once the respin's
 filled GDS existed, gave ``layer_xor: PASS 7 base layers and datatypes XOR
 clean``.
+
+7. Sign-off of the respin
+=========================
+
+``signoff run signoff/oneida_rfi_respin.toml --record`` on the respin of
+be20b78, run from the project root, passed the lock (which now applies to
+the respin), frozen 6 of 6, equivalence, RTL match, bench, coverage,
+mutants, gate simulation, LVS, routing, IR drop and slack, and failed
+``electrical`` with 13 of 19 items: "fanout ... 1 pins over; worst
+u_refill/valid1$_DFF_PN0_/Q 9 (at most 8)" in both modes at all three
+corners. That net is the enable of the clock gate ``u_refill/u_stage2_gate``
+and had 4 loads in the base. Change B joins it once, and the antenna
+repair joined the two inputs of a spare nand and of a spare nor to it for
+the gate's ``GATE`` pin. The run was stopped before its DRC, to build the
+respin again with f77e030, whose antenna repair joins only as many inputs
+as the fanout limit leaves (here three). That build and its sign-off were
+still running when this record was written; their verdict is not recorded
+here.
