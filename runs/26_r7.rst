@@ -130,6 +130,14 @@ and had 4 loads in the base. Change B joins it once, and the antenna
 repair joined the two inputs of a spare nand and of a spare nor to it for
 the gate's ``GATE`` pin. The run was stopped before its DRC, to build the
 respin again with f77e030, whose antenna repair joins only as many inputs
-as the fanout limit leaves (here three). That build and its sign-off were
-still running when this record was written; their verdict is not recorded
-here.
+as the fanout limit leaves (here three). In that build the ECO joined the inputs of the nand and one input of
+the nor of cluster 318 to the enable net, and the router left it at a
+ratio of 255 after the next detailed route ("Found 1 net violations").
+The respin's sign-off, run the same way, passed lock, design, size, bench,
+structure, placement, crossings, grid, parasitics, electrical (the fanout
+now within 8), corners, slack and equivalence, and failed ``antenna``:
+"u_refill/u_stage2_gate.enable on Metal3 at u_refill/_4559_/B (ratio
+255.01, at most 200.00)". Its later checks (DRC among them) were still
+running when this record was written and are not recorded here. The
+respin of release 1.1 is therefore not signed off, and its release bars
+were not run. The miss is listed in ``signoff/pending``.

@@ -24,7 +24,7 @@ scripts on sign-off's extraction).
 | Release | Commit | Run | Base | Respin | `clk` skew slow / fast | Setup | Hold (fast) | Insertion slow / fast | Power |
 |---|---|---|---|---|---|---|---|---|---|
 | 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW |
-| 1.1 | `cf116af` | R7 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | not signed off, see below | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
+| 1.1 | `cf116af` | R7 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF FAIL`, antenna on one net (see below) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
 
 Release 1.1 is one `make signoff` from a clean checkout of `cf116af` with
 the locked limits beside it (run R7, run record 26). It rebuilt the base
@@ -35,13 +35,15 @@ did not handle, so the recipe failed on the respin alone. The fix
 (`be20b78`, in `eco/respin.tcl` only) was pulled into the same checkout and
 the respin's steps of the recipe were run again there by hand on R7's
 base. Its sign-off there failed on one item: `electrical` found the net of
-`u_refill/valid1` at a fanout of 9 against the kit's 8 in both modes at
-every corner, because the ECO had joined four spare gate inputs to it to
-mend an antenna pin of a clock gate's enable on that net. That run was
-stopped before its DRC. `f77e030` keeps the spare inputs for an antenna
-within the fanout limit, and the respin was being built with it again in
-R7's checkout when this revision of the README was written, so release
-1.1 has no respin verdict yet and the miss stands in `signoff/pending`.
+`u_refill/valid1` at a fanout of 9 against the kit's 8, because the ECO had
+joined four spare gate inputs to that clock gate enable to mend an antenna
+pin on it. With `f77e030`, which keeps those inputs within the fanout
+limit, the respin was built again in the same checkout. Its sign-off then
+passed electrical, slack, equivalence and the lock, and failed `antenna`
+on the same net (ratio 255 against 200 at `u_refill/_4559_/B`), since three
+inputs were too little gate area. So release 1.1 has no signed-off respin,
+the miss stands in `signoff/pending`, and the respin's release bars were
+not run (run record 26).
 Release 1.0 was assembled from stages built at several commits (run
 records 22 and 24) and stays buildable from its commit.
 
