@@ -141,3 +141,19 @@ now within 8), corners, slack and equivalence, and failed ``antenna``:
 running when this record was written and are not recorded here. The
 respin of release 1.1 is therefore not signed off, and its release bars
 were not run. The miss is listed in ``signoff/pending``.
+
+8. Record
+=========
+
+``runs/signoff.csv`` is the file that R7's checkout holds after the base's
+recorded run: its ``oneida_rfi`` rows are R7's, and its
+``oneida_rfi_respin`` rows are still those of R6, since no recorded respin
+run of R7 passed to its end.
+
+9. Continuous integration
+=========================
+
+``.ci/run`` in fresh clones with an empty environment apart from ``PATH``
+gave "5 passed, 0 failed" on cf116af (862 s) and on eaabbda (858 s). The
+later commits change ``eco/respin.tcl``, which CI does not run, and
+documents.

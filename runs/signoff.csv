@@ -2,19 +2,19 @@ name,figure,value
 oneida_rfi,bench_cycles,79898
 oneida_rfi,bench_cycles_per_sample,3.989
 oneida_rfi,bench_line_latency_cycles,653
-oneida_rfi,cell_area_um2,1.44551e+06
+oneida_rfi,cell_area_um2,1.44529e+06
 oneida_rfi,core_area_um2,4.49568e+06
 oneida_rfi,die_area_um2,4.58994e+06
 oneida_rfi,excepted_endpoints,20410
 oneida_rfi,exceptions,17
-oneida_rfi,hold_slack_ns,0.037846
+oneida_rfi,hold_slack_ns,0.03704
 oneida_rfi,max_delays_ns,7.35
 oneida_rfi,period_ns,7.35
-oneida_rfi,power_mw,174.664
-oneida_rfi,setup_slack_ns,0.054921
+oneida_rfi,power_mw,174.57
+oneida_rfi,setup_slack_ns,0.041869
 oneida_rfi,synth_cells,60212
 oneida_rfi,timed_endpoints,63421
-oneida_rfi,wire_length_um,4.43595e+06
+oneida_rfi,wire_length_um,4.4342e+06
 oneida_rfi_respin,bench_cycles,79898
 oneida_rfi_respin,bench_cycles_per_sample,3.989
 oneida_rfi_respin,bench_line_latency_cycles,653
