@@ -148,7 +148,7 @@ were not run. The miss is listed in ``signoff/pending``.
 ``runs/signoff.csv`` is the file that R7's checkout holds after the base's
 recorded run: its ``oneida_rfi`` rows are R7's, and its
 ``oneida_rfi_respin`` rows are still those of R6, since no recorded respin
-run of R7 passed to its end.
+run of R7 had ended when it was committed.
 
 9. Continuous integration
 =========================
