@@ -12,8 +12,9 @@ Run R7: release 1.1, with the clock trim
 Run R7 is ``make signoff`` in a clean checkout of cf116af, with the locked
 limits beside it, on 8 threads (started 09:16, GDS at 12:06). Every stage up
 to ``5_3_fillcell.odb`` is byte for byte R6's, since none of their inputs
-changed. The routed repair ran four rounds with the clock trim of run record
-25 and wrote a database byte for byte equal to the trial's of that record.
+changed. The routed repair ran three rounds of repair and a fourth of
+timing only, with the clock trim of run record 25, and wrote a database
+byte for byte equal to the trial's of that record.
 The stage times are given in the following table.
 
 =====================  ==========
