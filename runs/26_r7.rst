@@ -138,10 +138,12 @@ The respin's sign-off, run the same way, passed lock, design, size, bench,
 structure, placement, crossings, grid, parasitics, electrical (the fanout
 now within 8), corners, slack and equivalence, and failed ``antenna``:
 "u_refill/u_stage2_gate.enable on Metal3 at u_refill/_4559_/B (ratio
-255.01, at most 200.00)". Its later checks (DRC among them) were still
-running when this record was written and are not recorded here. The
-respin of release 1.1 is therefore not signed off, and its release bars
-were not run. The miss is listed in ``signoff/pending``.
+255.01, at most 200.00)". Its other checks passed, DRC (48 minutes),
+LVS, frozen 6 of 6 and clocks among them, and the run ended with
+``SIGNOFF FAIL oneida_rfi_respin (not signed off): 29 passed; failed:
+antenna; not applicable: rebuilt, levels, faults, record``. The respin of
+release 1.1 is therefore not signed off, and its release bars were not
+run. The miss is listed in ``signoff/pending``.
 
 8. Record
 =========
