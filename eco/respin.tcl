@@ -307,7 +307,15 @@ proc unroute {} {
 }
 unroute
 puts "respin: [dict size $touched] nets to route again"
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_respin.rpt
+
+# Layer assignment by resistance puts long nets on the upper layers, as the
+# base's full global route has them. Without it, the incremental route gave
+# u_refill/u_stage2_gate.enable (760 um from valid1 to its clock gate, on
+# Metal5 in R7's base) 403 um of Metal3 guides; the detailed router drew it
+# all on Metal3 with one short hop up to Metal5, which left 510 um of Metal3
+# on the clock gate's side over the antenna ratio (255 against 200). With it,
+# the same net's guides hold 814 um of Metal5 and 43 um of Metal3.
+log_cmd global_route -end_incremental -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_respin.rpt
 
 # The detailed router also routes the clock trunks again, since they carry a
 # non-default rule. Their rules stay on, so that new wires keep the double
@@ -401,7 +409,7 @@ if {[dict size $violations] > 0} {
     hold_again
     unroute
     puts "respin: [dict size $violations] antenna pins take spare gate area, [dict size $touched] nets to route again"
-    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_respin_antenna.rpt
+    log_cmd global_route -end_incremental -resistance_aware -congestion_report_file $::env(REPORTS_DIR)/congestion_respin_antenna.rpt
     log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
     check_antennas -report_file $antenna_report
