@@ -100,6 +100,14 @@ pass (``u_refill/_2767_/B1`` on ``u_refill/_2240_``, and
 ``u_refill/u_stage2_gate.u_gate/GATE``) took the inputs of the nand and
 the nor of clusters 315 and 318.
 
+Every pin was within the ratio after the next detailed route. Change A then
+used 7 spare cells (5 for its logic, the nand and nor of cluster 315) and
+change B 23 (21, and cluster 318), against 30 each.
+
+``make check-layer-xor``, run by hand in R7's checkout once the respin's
+filled GDS existed, gave ``layer_xor: PASS 7 base layers and datatypes XOR
+clean``.
+
 6. Release bars of the base
 ===========================
 
@@ -109,13 +117,6 @@ that run had ended, beside the respin's build, so that both bars would be
 done within the session. It gave ``SIGNOFF PASS oneida_rfi: 30 passed``
 (not applicable: frozen, rebuilt, levels, faults), the lock and record
 checks included.
-Every pin was within the ratio after the next detailed route. Change A then
-used 7 spare cells (5 for its logic, the nand and nor of cluster 315) and
-change B 23 (21, and cluster 318), against 30 each.
-
-``make check-layer-xor``, run by hand in R7's checkout once the respin's
-filled GDS existed, gave ``layer_xor: PASS 7 base layers and datatypes XOR
-clean``.
 
 7. Sign-off of the respin
 =========================
