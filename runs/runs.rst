@@ -52,6 +52,8 @@ R5     routed, extracted      f5f94b7 (br.)  -2.189    -93.68    -0.112     0   
 R6     sign-off               ffaf1eb        +0.055    0.00      +0.038     0         0       2.73
 25     repair round 3, trim   724c477        +0.042    0.00      +0.037     0         0       2.73
 R7     sign-off               cf116af        +0.042    0.00      +0.037     0         0       2.73
+27     respin global route    be9a1bb + wd   (none)    (none)    (none)     (none)    (none)  2.73
+R7     respin sign-off        168710d        +0.041    0.00      +0.037     0         0       2.73
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -90,5 +92,8 @@ Run R6 is R4's build carried on by the clock pin stage (run record 24).
 Run 25 ran the routed repair stage with the clock trim on a copy of R6's
 build from its routed database, and is not part of a release (run record
 25).
-Run R7 is release 1.1, ``make signoff`` in a clean checkout of cf116af, with
-its respin built again at be20b78 in the same checkout (run record 26).
+Run R7 is ``make signoff`` in a clean checkout of cf116af, with its respin
+built again at be20b78, f77e030 and 168710d in the same checkout (run
+records 26 and 27). Run 27 ran the respin ECO script of be9a1bb up to its
+first global route on R7's base in three variants (wd: a shortened copy of
+the script), and is not part of a release (run record 27).

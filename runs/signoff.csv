@@ -18,16 +18,16 @@ oneida_rfi,wire_length_um,4.4342e+06
 oneida_rfi_respin,bench_cycles,79898
 oneida_rfi_respin,bench_cycles_per_sample,3.989
 oneida_rfi_respin,bench_line_latency_cycles,653
-oneida_rfi_respin,cell_area_um2,1.44551e+06
+oneida_rfi_respin,cell_area_um2,1.44529e+06
 oneida_rfi_respin,core_area_um2,4.49568e+06
 oneida_rfi_respin,die_area_um2,4.58994e+06
 oneida_rfi_respin,excepted_endpoints,20412
 oneida_rfi_respin,exceptions,17
-oneida_rfi_respin,hold_slack_ns,0.037885
+oneida_rfi_respin,hold_slack_ns,0.037062
 oneida_rfi_respin,max_delays_ns,7.35
 oneida_rfi_respin,period_ns,7.35
-oneida_rfi_respin,power_mw,174.674
-oneida_rfi_respin,setup_slack_ns,0.054764
+oneida_rfi_respin,power_mw,174.578
+oneida_rfi_respin,setup_slack_ns,0.040912
 oneida_rfi_respin,synth_cells,59912
 oneida_rfi_respin,timed_endpoints,63425
-oneida_rfi_respin,wire_length_um,4.44162e+06
+oneida_rfi_respin,wire_length_um,4.43977e+06

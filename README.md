@@ -24,27 +24,29 @@ scripts on sign-off's extraction).
 | Release | Commit | Run | Base | Respin | `clk` skew slow / fast | Setup | Hold (fast) | Insertion slow / fast | Power |
 |---|---|---|---|---|---|---|---|---|---|
 | 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW |
-| 1.1 | `cf116af` | R7 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF FAIL`, antenna on one net (see below) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
+| 1.1 | `cf116af` | R7 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30, respin rebuilt at `168710d` by hand (see below) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
 
 Release 1.1 is one `make signoff` from a clean checkout of `cf116af` with
 the locked limits beside it (run R7, run record 26). It rebuilt the base
 and gave `SIGNOFF PASS oneida_rfi: 29 passed`, every own check of the base
-passing. Its respin ECO stopped on an antenna pin of a base net that the
-router had taken round the new wires, which the ECO script of `cf116af`
-did not handle, so the recipe failed on the respin alone. The fix
-(`be20b78`, in `eco/respin.tcl` only) was pulled into the same checkout and
-the respin's steps of the recipe were run again there by hand on R7's
-base. Its sign-off there failed on one item: `electrical` found the net of
-`u_refill/valid1` at a fanout of 9 against the kit's 8, because the ECO had
-joined four spare gate inputs to that clock gate enable to mend an antenna
-pin on it. With `f77e030`, which keeps those inputs within the fanout
-limit, the respin was built again in the same checkout. Its sign-off then
-passed electrical, slack, equivalence and the lock, and failed `antenna`
-on the same net (ratio 255 against 200 at `u_refill/_4559_/B`), since three
-inputs were too little gate area. So release 1.1 has no signed-off respin,
-the miss stands in `signoff/pending`, and the respin's release bars were
-not run (run record 26).
-Release 1.0 was assembled from stages built at several commits (run
+passing, and the base's release bars passed (30). Its respin did not sign
+off. The ECO of `cf116af` stopped on an antenna pin of a base net; with
+the fixes `be20b78` and `f77e030` the respin's antenna repair broke the
+fanout limit and then left one net, the enable of the clock gate
+`u_refill/u_stage2_gate`, at an antenna ratio of 255 against 200. The
+cause was the ECO's incremental global route, which put that 760 um net on
+Metal3 where the base has it on Metal5 (run record 27). With `168710d` the
+ECO's global routes assign layers by resistance, the net stays on Metal5,
+and no net breaks the antenna rule. That respin was built by hand in R7's
+checkout on R7's base and gave `SIGNOFF PASS oneida_rfi_respin: 30
+passed` at `f45e1f3` (whose only change for the build removes the pending
+row of the miss), with change A on 5 spare gates, change B on 21 and a
+clean layer XOR. Its release bars have not been run.
+
+Run R9, one `make signoff` in a clean checkout of `f45e1f3` followed by
+`make release`, rebuilds both revisions from that one commit with nothing
+started by hand; its results are given in run record 27 once it has
+ended. Release 1.0 was assembled from stages built at several commits (run
 records 22 and 24) and stays buildable from its commit.
 
 ## Targets and results
@@ -103,7 +105,7 @@ The metal-only respin (changes A and B, `eco/`) is built by its ECO script
 on the routed base and judged by its own configuration
 (`signoff/oneida_rfi_respin.toml`), which is now run from the project root
 as the base's is, so that its lock check applies. Its figures on R7's base
-are given in run record 26.
+are given in run records 26 and 27.
 
 ## Status
 
