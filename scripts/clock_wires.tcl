@@ -22,22 +22,10 @@ foreach name {WIRES_ODB WIRES_SDC} {
 # Libraries and design
 # ------------------------------------------------------------------------------
 
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set cell_libs $flow_home/platforms/ihp-sg13g2/lib
-set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-set views     {
-    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-}
+source [file join [file dirname [info script]] views.tcl]
 set corner $::env(WIRES_CORNER)
-if {![dict exists $views $corner]} {
-    stop "no views for corner $corner"
-}
-lassign [dict get $views $corner] cell_view sram_view
-read_liberty $cell_libs/$cell_view.lib
-foreach sram $srams {
-    read_liberty $sram_libs/${sram}_$sram_view.lib
+foreach file [view_files $corner] {
+    read_liberty $file
 }
 read_db  $::env(WIRES_ODB)
 read_sdc $::env(WIRES_SDC)
