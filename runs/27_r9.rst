@@ -123,6 +123,17 @@ respin's ``antenna``. Nothing of it is used.
 
 Run R9 is ``make signoff`` in a clean checkout of f45e1f3, with the locked
 limits beside it, on 8 threads, started at 17:36, followed by ``make
-release`` in the same checkout when it ended.
+release`` in the same checkout when it ended. The base's flow inputs are
+those of cf116af, and its databases ``5_3_fillcell.odb``,
+``5_4_route_repair.odb``, ``5_5_clock_pins.odb`` and ``6_final.odb`` are
+byte for byte R7's (``cmp``). The stage times were 56 minutes from synthesis to
+``5_3_fillcell.odb`` (18:32), 96 minutes of routed repair (20:08), 7 of
+clock pins and a few of finish and fill.
 
-(pending)
+Its sign-off had not ended when this record was written.
+
+7. Continuous integration
+=========================
+
+``.ci/run`` in fresh clones with an empty environment apart from ``PATH``
+gave "5 passed, 0 failed" on fb2ef3a (929 s) and on ede255e (850 s).
