@@ -130,7 +130,14 @@ byte for byte R7's (``cmp``). The stage times were 56 minutes from synthesis to
 ``5_3_fillcell.odb`` (18:32), 96 minutes of routed repair (20:08), 7 of
 clock pins and a few of finish and fill.
 
-Its sign-off had not ended when this record was written.
+The base's recorded sign-off (8 cores, DRC 48 minutes) gave ``SIGNOFF
+PASS oneida_rfi: 29 passed`` (not applicable: frozen, rebuilt, levels,
+faults, record), the lock included, and wrote base rows to
+``runs/signoff.csv`` identical to R7's. The respin's ECO in the same run
+wrote a ``6_final.odb`` byte for byte that of section 3 (no antenna
+violation after the first detailed route; change A 5 spare cells, change B
+21). The respin's sign-off and ``make release`` had not ended when this
+record was written.
 
 7. Continuous integration
 =========================
