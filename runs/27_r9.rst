@@ -132,12 +132,41 @@ clock pins and a few of finish and fill.
 
 The base's recorded sign-off (8 cores, DRC 48 minutes) gave ``SIGNOFF
 PASS oneida_rfi: 29 passed`` (not applicable: frozen, rebuilt, levels,
-faults, record), the lock included, and wrote base rows to
-``runs/signoff.csv`` identical to R7's. The respin's ECO in the same run
-wrote a ``6_final.odb`` byte for byte that of section 3 (no antenna
-violation after the first detailed route; change A 5 spare cells, change B
-21). The respin's sign-off and ``make release`` had not ended when this
-record was written.
+faults, record), the lock included. The respin's ECO in the same run wrote
+a ``6_final.odb`` byte for byte that of section 3 (no antenna violation
+after the first detailed route; change A 5 spare cells, change B 21), and
+its recorded sign-off (6 cores, DRC 49 minutes) gave ``SIGNOFF PASS
+oneida_rfi_respin: 30 passed`` (not applicable: rebuilt, levels, faults,
+record), lock, frozen 6 of 6, antenna, LVS and DRC included. ``make
+signoff`` ended at 21:31 with exit status 0, after 3 hours 55 minutes.
+
+Both recorded runs together wrote a ``runs/signoff.csv`` identical to the
+one committed since fb2ef3a (R7's base rows, and the respin rows of
+section 4), which is the file the release bars compare with. The main
+figures are given in the following table.
+
+=============================  ======================  ======================
+Figure                         Base                    Respin
+=============================  ======================  ======================
+Setup, slow                    +0.0419 ns              +0.0409 ns
+Hold, fast                     +0.0370 ns              +0.0371 ns
+Recovery, slow                 +0.326 ns               +0.325 ns
+Port register skew, slow       0.176 ns                0.176 ns
+Power, typical, workload       174.57 mW               174.58 mW
+Mutants                        30 of 30, 19 of 20      30 of 30, 19 of 20
+=============================  ======================  ======================
+
+The own checks at the end of ``make signoff`` all passed:
+``clock_tree: PASS`` with a log identical to R7's (skew 0.511 ns slow and
+0.278 ns fast, insertion 2.497 and 1.128 ns, macro lead at most 0.366 ns),
+``scan_shift: PASS 9 chains shift 1556 cycles``, ``spare_reach: PASS``,
+``no_topmetal2: PASS``, ``layer_xor: PASS 7 base layers and datatypes XOR
+clean``, ``utilization: PASS 52.98%``, and ``respin_gates: PASS every
+change within 30 spare cells``.
+
+``make release`` was started in the same checkout at 21:32, by a script
+that waited for ``make signoff`` to end. Its verdicts had not come when
+this record was written.
 
 7. Continuous integration
 =========================

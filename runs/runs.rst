@@ -54,6 +54,8 @@ R6     sign-off               ffaf1eb        +0.055    0.00      +0.038     0   
 R7     sign-off               cf116af        +0.042    0.00      +0.037     0         0       2.73
 27     respin global route    be9a1bb + wd   (none)    (none)    (none)     (none)    (none)  2.73
 R7     respin sign-off        168710d        +0.041    0.00      +0.037     0         0       2.73
+R9     sign-off               f45e1f3        +0.042    0.00      +0.037     0         0       2.73
+R9     respin sign-off        f45e1f3        +0.041    0.00      +0.037     0         0       2.73
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -97,3 +99,6 @@ built again at be20b78, f77e030 and 168710d in the same checkout (run
 records 26 and 27). Run 27 ran the respin ECO script of be9a1bb up to its
 first global route on R7's base in three variants (wd: a shortened copy of
 the script), and is not part of a release (run record 27).
+Run R8, a clean checkout of 168710d, was stopped in its routed repair. Run
+R9 is release 1.1, ``make signoff`` and then ``make release`` in a clean
+checkout of f45e1f3, with a base byte for byte R7's (run record 27).

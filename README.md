@@ -9,7 +9,7 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R7 (release 1.1), drawn by make pictures](runs/layout_routed.png)
+![Routed oneida_rfi, run R7, whose base release 1.1 (run R9) repeats byte for byte, drawn by make pictures](runs/layout_routed.png)
 
 The placed cells by unit with the bands and channels, and the clock tree
 coloured by the arrival of `clk` at each driver, are drawn from the same run
@@ -24,38 +24,33 @@ scripts on sign-off's extraction).
 | Release | Commit | Run | Base | Respin | `clk` skew slow / fast | Setup | Hold (fast) | Insertion slow / fast | Power |
 |---|---|---|---|---|---|---|---|---|---|
 | 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW |
-| 1.1 | `cf116af` | R7 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30, respin rebuilt at `168710d` by hand (see below) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
+| 1.1 | `f45e1f3` | R9 | `SIGNOFF PASS`, 29 passed, lock included | `SIGNOFF PASS`, 30 | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
 
-Release 1.1 is one `make signoff` from a clean checkout of `cf116af` with
-the locked limits beside it (run R7, run record 26). It rebuilt the base
-and gave `SIGNOFF PASS oneida_rfi: 29 passed`, every own check of the base
-passing, and the base's release bars passed (30). Its respin did not sign
-off. The ECO of `cf116af` stopped on an antenna pin of a base net; with
-the fixes `be20b78` and `f77e030` the respin's antenna repair broke the
-fanout limit and then left one net, the enable of the clock gate
-`u_refill/u_stage2_gate`, at an antenna ratio of 255 against 200. The
-cause was the ECO's incremental global route, which put that 760 um net on
-Metal3 where the base has it on Metal5 (run record 27). With `168710d` the
-ECO's global routes assign layers by resistance, the net stays on Metal5,
-and no net breaks the antenna rule. That respin was built by hand in R7's
-checkout on R7's base and gave `SIGNOFF PASS oneida_rfi_respin: 30
-passed` at `f45e1f3` (whose only change for the build removes the pending
-row of the miss), with change A on 5 spare gates, change B on 21 and a
-clean layer XOR. Its release bars have not been run.
-
-Run R9, one `make signoff` in a clean checkout of `f45e1f3` followed by
-`make release`, rebuilds both revisions from that one commit with nothing
-started by hand; its results are given in run record 27 once it has
-ended. Release 1.0 was assembled from stages built at several commits (run
+Release 1.1 is run R9: one `make signoff` in a clean checkout of `f45e1f3`
+with the locked limits beside it, then `make release` in the same
+checkout as soon as it had ended, and nothing else run there (run record
+27). It rebuilt both
+revisions and gave `SIGNOFF PASS oneida_rfi: 29 passed` and `SIGNOFF PASS
+oneida_rfi_respin: 30 passed`, the lock included in both, with every own
+check passing, the layer XOR of the respin against the base among them.
+Its base is byte for byte that of run R7, `make signoff` at `cf116af`
+(run record 26), whose respin did not sign off: the ECO's incremental
+global route had put the enable net of the clock gate
+`u_refill/u_stage2_gate` (760 um, on Metal5 in the base) on Metal3, at an
+antenna ratio of 255 against 200. Since `168710d` the ECO's global routes
+assign layers by resistance, that net stays on Metal5 and no net breaks
+the antenna rule; change A takes 5 spare gates and change B 21.
+Release 1.0 was assembled from stages built at several commits (run
 records 22 and 24) and stays buildable from its commit.
 
 ## Targets and results
 
 The following table sets every target of the specification against the
-figures of run R7. The base figures come from its recorded `signoff` run
-in both modes at three corners, and from the own scripts.
+figures of run R9, whose base is byte for byte R7's. The base figures
+come from its recorded `signoff` run in both modes at three corners, and
+from the own scripts.
 
-| Target | Limit | Base (R7) | Met | Source |
+| Target | Limit | Base (R9) | Met | Source |
 |---|---|---|---|---|
 | `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.042 ns | yes | `signoff` slack |
 | Recovery and removal | 0 ns | +0.326 ns (slow) | yes | `signoff` slack |
@@ -98,20 +93,22 @@ constant of the negation in the FFT's seventh rotation and bit 1 of the
 scheduler's label read pointer. Case `fullscale` in run `saturation` now
 catches the first. The second changes no output (design review, section 6),
 which is reasoned from the RTL and was not proved, since `signoff`'s proof
-of that mutant reached its limit undecided. R7's recorded run gave 30 of
-30 and 19 of 20 mutants.
+of that mutant reached its limit undecided. R9's recorded runs gave 30 of
+30 and 19 of 20 mutants for each revision.
 
 The metal-only respin (changes A and B, `eco/`) is built by its ECO script
 on the routed base and judged by its own configuration
 (`signoff/oneida_rfi_respin.toml`), which is now run from the project root
-as the base's is, so that its lock check applies. Its figures on R7's base
-are given in run records 26 and 27.
+as the base's is, so that its lock check applies. On R9's base it signs off, with change A on 5
+spare gates and change B on 21, frozen 6 of 6 and a clean layer XOR (run
+record 27).
 
 ## Status
 
 R4 is the first build in which setup, hold, slew, capacitance and
 parasitics are all met at sign-off, R6 the first with `SIGNOFF PASS`, and
-R7 the first whose base meets every timing and clock target.
+R7 the first whose base meets every timing and clock target, and R9 the
+first release whose revisions both sign off from one commit.
 The floorplan was redesigned from the data flow after run R1, and a repair stage works on the routed wires
 (`flow/route_repair.tcl`). Each round extracts the routed database, times it
 as `signoff` does (both modes, slow and fast, 5% OCV, the sign-off
