@@ -165,8 +165,11 @@ clean``, ``utilization: PASS 52.98%``, and ``respin_gates: PASS every
 change within 30 spare cells``.
 
 ``make release`` was started in the same checkout at 21:32, by a script
-that waited for ``make signoff`` to end. Its verdicts had not come when
-this record was written.
+that waited for ``make signoff`` to end, and ended at 21:48 with exit
+status 0. It gave ``SIGNOFF PASS oneida_rfi: 30 passed`` (not applicable:
+frozen, rebuilt, levels, faults) and ``SIGNOFF PASS oneida_rfi_respin: 31
+passed`` (not applicable: rebuilt, levels, faults), the record check
+against the file above included.
 
 7. Continuous integration
 =========================

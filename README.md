@@ -24,7 +24,7 @@ scripts on sign-off's extraction).
 | Release | Commit | Run | Base | Respin | `clk` skew slow / fast | Setup | Hold (fast) | Insertion slow / fast | Power |
 |---|---|---|---|---|---|---|---|---|---|
 | 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW |
-| 1.1 | `f45e1f3` | R9 | `SIGNOFF PASS`, 29 passed, lock included | `SIGNOFF PASS`, 30 | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
+| 1.1 | `f45e1f3` | R9 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
 
 Release 1.1 is run R9: one `make signoff` in a clean checkout of `f45e1f3`
 with the locked limits beside it, then `make release` in the same
@@ -33,6 +33,8 @@ checkout as soon as it had ended, and nothing else run there (run record
 revisions and gave `SIGNOFF PASS oneida_rfi: 29 passed` and `SIGNOFF PASS
 oneida_rfi_respin: 30 passed`, the lock included in both, with every own
 check passing, the layer XOR of the respin against the base among them.
+The release bars then gave `SIGNOFF PASS oneida_rfi: 30 passed` and
+`SIGNOFF PASS oneida_rfi_respin: 31 passed`, the record check included.
 Its base is byte for byte that of run R7, `make signoff` at `cf116af`
 (run record 26), whose respin did not sign off: the ECO's incremental
 global route had put the enable net of the clock gate
