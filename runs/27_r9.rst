@@ -175,4 +175,5 @@ against the file above included.
 =========================
 
 ``.ci/run`` in fresh clones with an empty environment apart from ``PATH``
-gave "5 passed, 0 failed" on fb2ef3a (929 s) and on ede255e (850 s).
+gave "5 passed, 0 failed" on fb2ef3a (929 s), on ede255e (850 s) and on
+0c7e8ed (765 s).
