@@ -2,7 +2,8 @@
 # views.tcl  Liberty views of the cells and SRAMs for the own timing scripts
 # ==============================================================================
 
-# Sourced by clock_tree.tcl, port_slacks.tcl and clock_wires.tcl, each of
+# Sourced by clock_tree.tcl, port_slacks.tcl, clock_wires.tcl and
+# power_stage.tcl, each of
 # which defines the procedure stop. The cell views are the flow's platform's,
 # which the flow and sign-off time with; the kit's own copy is of another
 # revision.
@@ -17,6 +18,7 @@ set srams     {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist R
 set views     {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C  typ_1p20V_25C}
 }
 
 # The Liberty files of one corner, cells first, each of which must exist
