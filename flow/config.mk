@@ -122,12 +122,19 @@ export SPARE_RADIUS          = 80
 # length on Metal4 adds less delay than a buffer. Clock gates cluster four
 # at a time within 200 um, not across the die. Levels are balanced across
 # the clock gates, which took the skew from 0.736 to 0.627 ns (run 13).
+# Left to choose, the tree builder takes buf_16 for every leaf, and the 956
+# leaves of eight flip-flops drew 22 mW of release 1.1's 175 mW; buf_4
+# drives such a leaf within the slew limit at a quarter of the internal
+# power. The dummy loads that even out the branch loads drew another 3 mW
+# and are left out (run 28).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 8 \
                                 -distance_between_buffers 400 \
                                 -macro_clustering_size 4 \
                                 -macro_clustering_max_diameter 200 \
-                                -balance_levels
+                                -balance_levels \
+                                -sink_clustering_buffer sg13g2_buf_4 \
+                                -dont_use_dummy_load
 export CLOCK_MAX_FANOUT       = 8
 
 # Macro clock pins may lead the mean register arrival by this much (the
@@ -167,7 +174,11 @@ export CLOCK_TRIM_SPAN        = 150
 
 # The detailed router detours nets that cross a tile row, since Metal1 to
 # Metal4 are blocked over the macros and Metal5 runs along them. Repair
-# keeps margins for the longer wires that it cannot see yet.
+# keeps margins for the longer wires that it cannot see yet. The hold margin
+# also covers the clock arrivals, which the extraction moves from the
+# estimates: R9 still missed hold by 0.069 ns at fast before its routed
+# repair, and at 0.05 ns the repair after global routing left 0.075 ns
+# unmended (run 28).
 export SETUP_SLACK_MARGIN     = 0.10
 export HOLD_SLACK_MARGIN      = 0.10
 export SLEW_MARGIN            = 20

@@ -13,6 +13,7 @@ read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] macro_clock.tcl]
+source [file join [file dirname [info script]] gate_clock.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Setup first, then hold, then setup again for what the hold buffers took.
