@@ -32,7 +32,7 @@ PORT_SDC           ?= constraints/func.sdc
 
 .PHONY: project-checks check-clock-tree check-scan-shift check-spares \
         check-topmetal2 check-layer-xor check-utilization \
-        report-net-lengths report-port-slacks pictures
+        report-net-lengths report-port-slacks report-hold-census report-power pictures
 
 # Each target keeps its log, and its last line is PASS or FAIL
 project-checks: check-clock-tree check-scan-shift check-spares check-topmetal2 check-layer-xor check-utilization
@@ -88,6 +88,29 @@ report-port-slacks:
 	set -o pipefail; PORT_ODB=$(PORT_ODB) PORT_SDC=$(PORT_SDC) SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
 	    PORT_REPORT=$(CHECK_LOGS)/port_slacks.rpt \
 	    $(CHECK_OPENROAD) scripts/port_slacks.tcl 2>&1 | tee $(CHECK_LOGS)/port_slacks.log
+
+# Hold buffers by endpoint, once for each mode
+report-hold-census:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; for mode in func shift; do \
+	    HOLD_ODB=$(CLOCK_ODB) HOLD_SDC=constraints/$$mode.sdc SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	        HOLD_REPORT=$(CHECK_LOGS)/hold_census_$$mode.rpt HOLD_TABLE=$(CHECK_LOGS)/hold_census_$$mode.tsv \
+	        $(CHECK_OPENROAD) scripts/hold_census.tcl 2>&1 | tee $(CHECK_LOGS)/hold_census_$$mode.log || exit 1; \
+	done
+
+# Workload power by class, unit and clock origin, from the sign-off run's
+# extraction and activity
+POWER_SIGNOFF ?= build/signoff/oneida_rfi
+
+report-power:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; POWER_DB=$(CLOCK_ODB) POWER_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	    POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl POWER_REPORT=$(CHECK_LOGS)/power_stage.rpt \
+	    POWER_INSTANCES=$(CHECK_LOGS)/power_instances.tsv \
+	    $(CHECK_OPENROAD) scripts/power_stage.tcl 2>&1 | tee $(CHECK_LOGS)/power_stage.log
+	$(CHECK_PYTHON) scripts/power_breakdown.py $(CHECK_LOGS)/power_instances.tsv \
+	    --signoff $(POWER_SIGNOFF)/power/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	    > $(CHECK_LOGS)/power_breakdown.rpt
 
 # ------------------------------------------------------------------------------
 # Layout pictures

@@ -1,0 +1,290 @@
+.. ==========================================================================
+.. 28_power.rst  power breakdown of release 1.1 and the clock tree for power
+.. ==========================================================================
+
+=====================================================
+Run 28: where release 1.1's power goes, and the tree
+=====================================================
+
+1. Breakdown of release 1.1
+===========================
+
+Release 1.1 (run R9) draws 174.6 mW at typical on the bench's workload
+activity, as ``signoff`` gives it: 127.8 mW internal, 46.7 mW switching and
+0.02 mW leakage, of which 66.9 mW is in the clock network, 56.8 mW in
+sequential cells, 31.3 mW in combinational cells and 19.6 mW in the macros.
+``scripts/power_stage.tcl`` classified every instance of R9's final
+database, and ``scripts/power_breakdown.py`` summed the power that
+sign-off's own instance list (``power/instances.tsv`` of R9's recorded run)
+gives each one. The classes are given in the following table.
+
+============  ======  ========  =========  =======  ======  =====
+Class         Cells   Internal  Switching  Leakage  Total   Share
+============  ======  ========  =========  =======  ======  =====
+clock_buffer  3711    41.14     21.26      0.004    62.41   35.7%
+flop          10463   52.06     4.70       0.007    56.77   32.5%
+macro         16      19.47     0.12       0.003    19.59   11.2%
+logic         45280   7.05      10.67      0.006    17.72   10.2%
+buffer        12639   1.73      9.12       0.002    10.85   6.2%
+clock_load    1138    2.96      0.00       0.000    2.96    1.7%
+hold_buffer   4346    2.17      0.58       0.002    2.76    1.6%
+clock_gate    214     1.24      0.28       0.000    1.51    0.9%
+spare         2616    0.00      0.00       0.000    0.00    0.0%
+total                                               174.57
+============  ======  ========  =========  =======  ======  =====
+
+Figures are in mW. A clock buffer or clock load is a cell on the network of
+``clk`` or ``reg_clk`` below the port, found by walking the network down
+from the ports through buffers, inverters and clock gates. A buffer is a
+repair or port buffer off that network, and a hold buffer one that repair
+named ``hold``.
+
+By unit, with clock network cells counted with the unit of the clock gate
+above them, the power divides as in the following table (mW). The clock
+trunk is the network above every clock gate.
+
+=============  ============  ==========  ==========  =====  ===========  ======  =====  =====  =====
+Unit           clock_buffer  clock_load  clock_gate  flop   hold_buffer  buffer  logic  macro  total
+=============  ============  ==========  ==========  =====  ===========  ======  =====  =====  =====
+u_fft          13.38         0.16        0.00        37.68  0.39         5.65    14.81  13.36  85.44
+(clock trunk)  45.15         2.78        1.51        0.00   0.00         0.00    0.00   0.00   49.44
+u_tile         0.16          0.00        0.00        6.43   0.69         0.39    0.43   3.07   11.18
+(top)          0.00          0.00        0.00        2.78   1.40         3.61    0.06   0.00   7.86
+u_detect       2.01          0.01        0.00        3.96   0.14         0.33    0.42   0.71   7.58
+u_ola          0.31          0.00        0.00        2.22   0.07         0.33    0.90   1.17   5.00
+u_input        0.20          0.00        0.00        1.93   0.06         0.43    0.84   1.29   4.74
+u_refill       1.13          0.00        0.00        1.36   0.00         0.09    0.24   0.00   2.82
+u_sched        0.07          0.00        0.00        0.29   0.00         0.01    0.02   0.00   0.39
+u_regs         0.00          0.00        0.00        0.13   0.00         0.00    0.00   0.00   0.13
+=============  ============  ==========  ==========  =====  ===========  ======  =====  =====  =====
+
+The clock network's cells by the step that made them are given in the
+following table. Depth counts the buffers and gates between the port and the
+cell.
+
+=================================  =====  =====  ====================================  ==================
+Origin                             Cells  mW     Cells                                 Depth
+=================================  =====  =====  ====================================  ==================
+branch level (tree builder)        1532   26.54  buf_16                                1 to 12, mostly 9 to 11
+leaf buffer (tree builder)         956    22.25  buf_16                                5 to 11, 826 at 11
+leaf balance (clock_balance.tcl)   787    4.85   buf_2                                 9 to 13
+delay chain (tree builder)         165    4.47   buf_16                                0 to 12
+root (tree builder)                270    4.25   buf_16                                0 to 11
+dummy load (tree builder)          1137   2.96   inv_1 to inv_16, buf_1 to buf_16      5 to 13
+clock pin buffer (clock_pins.tcl)  1      0.04   buf_8                                 12
+=================================  =====  =====  ====================================  ==================
+
+The tree builder had chosen ``sg13g2_buf_16`` for every cell (``CTS-0050``,
+``CTS-0051``: "Root buffer is sg13g2_buf_16", "Sink buffer is
+sg13g2_buf_16"). A leaf buffer drives eight flip-flop clock pins of 2.8 fF
+on a short net, for which ``sg13g2_buf_16`` gives no faster edge than a
+smaller cell but costs about 0.077 pJ a transition of internal energy
+against 0.019 pJ for ``sg13g2_buf_4`` (typical Liberty, at 0.1 ns input
+slew). Each of the 956 leaves drew 23 uW. The 1,532 branch buffers are at
+fanout two of the builder's binary H-trees, one below the root and one below
+each clock gate copy.
+
+Flip-flops draw about 5 uW each while clocked, whatever their data does,
+and 4,488 of the 10,463 are on no clock gate. Their power by unit and
+clocking is given in the following table.
+
+========  ======  ==========  =====  =======
+Unit      Clock   Flip-flops  mW     uW each
+========  ======  ==========  =====  =======
+u_fft     free    2074        19.44  9.37
+u_fft     gated   4288        18.25  4.26
+u_tile    free    1099        6.28   5.71
+(top)     free    441         2.78   6.31
+u_detect  gated   657         2.06   3.13
+u_detect  free    307         1.90   6.19
+u_ola     free    253         1.74   6.88
+u_input   free    248         1.70   6.86
+u_refill  gated   291         1.26   4.34
+u_ola     gated   146         0.48   3.29
+others            550         0.51
+========  ======  ==========  =====  =======
+
+The 441 free flip-flops at the top are the 436 spare flip-flops, which the
+specification puts on existing clock leaves, and the reset synchronizers.
+
+The macros, with the fraction of the workload's time for which each enable
+is high, are given in the following table. Sign-off computes a macro's
+internal power from the probability of each ``when`` condition of its
+Liberty clock pin, taken from those fractions as if the pins were
+independent.
+
+============================  =========  =====  ==========  ================================
+Macro                         Cell       mW     pJ a cycle  Enables high (MEN, REN, WEN)
+============================  =========  =====  ==========  ================================
+u_fft/u_delay_ram128/u_macro  2P_256x32  6.684  49.2        A 0.894, 0, 0.894; B 0.894, 0.894, 0
+u_fft/u_delay_ram64/u_macro   2P_256x32  6.676  49.1        A 0.894, 0, 0.894; B 0.894, 0.894, 0
+u_input/u_frame_ram/u_macro   1P_256x32  1.289  9.5         0.583, 0.359, 0.224
+u_ola/u_ola_ram/u_macro       2P_256x32  1.166  8.6         A 0.359, 0, 0.359; B 0.359, 0.359, 0
+u_tile/u_tile_ram0 to 7       1P_256x64  0.383  2.8 each    0.157, 0.135, 0.022 each
+u_detect/u_stat_ram0 to 3     1P_256x32  0.176  1.3 each    0.179, 0.090, 0.090 each
+============================  =========  =====  ==========  ================================
+
+The workload is 79,898 cycles, 17,920 samples in and out (bench run
+``workload``). The FFT delay memories are enabled in 89.4% of its cycles,
+about 71,400, and write port A and read port B together in each: the
+streaming FFT moves one point a cycle while frames flow, and its idle 10.6%
+are the start and end of the run. A memory's enable is raised only for an
+access, so no macro is enabled in an idle cycle. Whether a read's data is
+used is not recorded by the bench. By the RTL, every tile read feeds the
+refill, and each statistics read is written back in the next cycle.
+
+2. Hold buffers of release 1.1
+==============================
+
+``scripts/hold_census.tcl`` (``make report-hold-census``) followed each of
+R9's 4,346 hold buffers (all ``sg13g2_dlygate4sd3_1``) through any chain of
+buffers to the endpoint that it feeds and timed that endpoint on sign-off's
+extraction at slow and fast, in each mode. Its classes in the functional
+mode are given in the following table. Slacks, arrivals and the library
+hold requirement are in ns, capture and launch are the clock arrivals at
+the endpoint's and at the startpoint's clock pins, and the last three
+columns are means at fast.
+
+=====================  =======  =========  =====  =====  =====  =====  =======  ======  ===========
+Endpoint               Buffers  Endpoints  Slow   Slow   Fast   Fast   Capture  Launch  Requirement
+                                           mean   min    mean   min
+=====================  =======  =========  =====  =====  =====  =====  =======  ======  ===========
+SRAM inputs            2038     947        0.682  0.155  0.257  0.037  0.922    0.903   0.353
+scan data (``SCD``)    1818     1779       0.919  0.521  0.345  0.145  0.986    0.877   -0.094
+flip-flop ``D``        345      331        0.944  0.554  0.349  0.201  0.947    0.879   -0.100
+logic ahead of ``D``   145      145        1.124  0.698  0.443  0.269  (none)   0.859   (none)
+=====================  =======  =========  =====  =====  =====  =====  =======  ======  ===========
+
+The fast corner binds at every endpoint. The shift mode gives the same
+table to one buffer, since the scan data pins are timed in both modes. Of
+the SRAM inputs, ``A_DIN`` takes 1,690 buffers and the addresses 317; the
+tile macros take 144 to 200 each, and ``u_tile/u_tile_ram2``, whose clock
+pin arrives at 1.074 ns at fast against a launch of 0.913 ns, has up to three
+buffers in series on its address and data pins. An SRAM input needs 0.35 ns
+of hold at fast with the macro clock 0.02 ns after the launching register.
+A scan path needs no hold of its own (the requirement is negative), and
+its buffers pay for the 0.11 ns by which the capturing flip-flop's clock
+arrives after the launching one's on average: the chains are stitched by
+location, not by clock arrival.
+
+3. Gains estimated before building
+==================================
+
+From these figures the following gains were estimated.
+
+==============================================  ===========  ============================================
+Change                                          Estimate     Basis
+==============================================  ===========  ============================================
+leaf buffers ``sg13g2_buf_4``                   -13 to -16   22.25 mW of leaves, a quarter internal energy,
+                                                             and a quarter of their input load on the branch
+no dummy loads                                  -3.0         2.96 mW
+no leaf balance buffers                         -4.9         4.85 mW, if the tree needs none
+branch buffers ``sg13g2_buf_8``                 -5           26.54 mW of branches, half the internal energy
+hold margin 0.05 ns                             -0.7         fewer hold buffers at 0.6 uW each
+gating the tile wrappers' registers             -4 to -5     1,008 free flip-flops of ``wdata_q`` and
+                                                             ``rdata`` load 2% and 13% of cycles
+==============================================  ===========  ============================================
+
+4. The tree
+===========
+
+Each change was built from R9's placed database (``3_place.odb``) through
+the tree stage alone (``do-4_1_cts``, 3 threads), the post-tree repair
+included, and its power estimated by ``scripts/power_stage.tcl`` with R9's
+workload activity and placement parasitics; on R9's own tree that gives
+173.7 mW, and 174.3 mW on its final database with sign-off's extraction,
+against sign-off's 174.6 mW. Skew and insertion are those of
+``scripts/clock_tree.tcl`` on placement estimates at the slow corner, which
+read 0.325 ns on R9's tree against 0.675 ns on its extracted wires before
+the routed trim. The trials are given in the following table.
+
+=========  ==============================================  ======  ======  =======  =====  =====  =========
+Trial      Tree builder and flow settings                  mW      Clock   Balance  Hold   Skew   Insertion
+=========  ==============================================  ======  ======  =======  =====  =====  =========
+R9         as released                                     173.74  3712    787      3721   0.325  1.572
+leaf8      leaves ``buf_8``                                163.25  3992    1067     3620   0.280  1.568
+leaf4      leaves ``buf_4``                                158.63  4454    1517     3885   0.273  1.643
+all8       branches and leaves ``buf_8``, root ``buf_16``  158.88  2971    42       3747   0.423  1.585
+leaf8nd    leaf8, no dummy loads                           158.88  3886    965      3640   0.295  1.564
+c1         leaf4, no dummy loads                           154.55  4263    1330     3810   0.281  1.643
+c2         c1, branches ``buf_8``                          154.00  4473    1545     3738   0.387  1.662
+c3         all8, no dummy loads                            155.89  2975    44       3756   0.334  1.585
+c4         c1, leaf spread 0.5 ns                          152.86  3508    575      3905   0.310  1.641
+c5         c1, balance cell ``buf_1``                      153.05  4211    1278     3801   0.280  1.641
+g1         c1 and gate_clock.tcl                           151.10  2926    0        3819   0.360  1.574
+g3         c2 and gate_clock.tcl                           150.03  2919    1        3813   0.409  1.564
+g1h        g1, hold margin 0.05 ns                         150.46  2926    0        2602   0.360  1.574
+=========  ==============================================  ======  ======  =======  =====  =====  =========
+
+Clock counts every cell on the clock network, balance buffers included;
+Balance is the leaf balance buffers, Hold the hold buffers, and skew and
+insertion are in ns. ``-buf_list`` with both sizes changed nothing against
+leaf8 (163.25 mW). With ``buf_4`` leaves, leaf balancing delayed 1,233 of
+the leaves in c1, at about 5 uW a buffer. The arrivals of c1's flip-flops
+before balancing showed why: 263 flip-flops arrived at 3.0 to 3.1 ns, with
+every other one at 2.55 to 2.9 ns. All 263 were behind the clock gates of
+the inverse delay lines of the FFT's stages 4 (164) and 5 (99), each of
+whose copies has a tree of up to five levels of its own hanging on the
+macro branch. The balancing therefore delayed nearly every free leaf to
+meet a few late gates.
+
+``flow/gate_clock.tcl`` moves the clock input of each gate whose latest
+flip-flop arrives after the latest free flip-flop up past its driving
+buffer, while the net above keeps within the fanout limit and the gate's
+latest flip-flop stays after the mean free flip-flop. In g1 it moved 25
+gates by 26 buffers (that gate from 3.098 to 2.729 ns), removed 7 buffers
+left without a load, and leaf balancing then found no leaf to delay
+("clock_balance: round 1, latest flip-flop 2.827 ns, 0 leaves below 2.377
+ns delayed"). g1's skew on estimates is 0.035 ns above R9's, all of it in
+the earliest flip-flops (1.214 against 1.247 ns); its latest is R9's to
+2 ps. Branches of ``buf_8`` (g3) saved 1.1 mW more for 0.049 ns more skew
+and missed setup at global route (section 5), so g1 was taken.
+
+5. Global route
+===============
+
+g1 and g1h were carried through global routing and its repair
+(``do-5_1_grt``, 6 threads). The results are given in the following
+table, power again by ``scripts/power_stage.tcl``.
+
+=====  ======  ===========  ==========  ==============  ======  ========  ==========
+Build  mW      Clock cells  Hold cells  Setup (repair)  Hold    Overflow  Area (mm2)
+=====  ======  ===========  ==========  ==============  ======  ========  ==========
+R9     174.27  3712         4317        +0.116          +0.100  0         2.72
+g1     151.84  2926         4655        +0.109          +0.087  0         2.68
+g1h    151.09  2926         3309        -0.009          -0.075  0         2.66
+g3     (none)  (none)       (none)      -0.046          (none)  0         (none)
+=====  ======  ===========  ==========  ==============  ======  ========  ==========
+
+Setup and hold are the worst slacks that the repair after global routing
+reports, at its margins. g1's repair started from -0.970 ns (R9: -0.728 ns)
+and ended at R9's figure. Its hold repair found 827 endpoints (R9: 591),
+and the hold buffers grew from 3,819 after the tree to 4,655 (R9: 3,721 to
+4,317), so that g1 has 338 more hold buffers than R9 at this stage. g1h ended with 1,346 fewer but
+left ``u_tile/u_tile_ram4/wdata_q[35]`` at -0.075 ns of hold
+(``RSZ-0064``, "Unable to repair all hold checks within margin") and setup
+at -0.009 ns.
+
+6. Hold margin
+==============
+
+``HOLD_SLACK_MARGIN`` is 0.10 ns on top of the 50 ps of hold uncertainty in
+the constraints. It covers the clock arrivals, which the extraction moves
+from the estimates that the tree and global route repair against: R9's
+routed repair found hold at -0.069 ns at fast on its first extraction
+("route_repair round 0 func_fast ... hold -0.069 -0.29 (11)") with the
+0.10 ns margin in place, and with 0.05 ns (g1h) the repair after global
+routing left 0.075 ns unmended. The routed repair itself repairs hold on
+the extraction with 0.03 ns. The margin therefore stays.
+
+7. What was not built
+=====================
+
+The tile wrappers (``rtl/rfi_sram_1p_256x64.v``) register write data and
+address into ``wdata_q`` and ``addr_q`` in every cycle and hold read data
+in ``rdata`` by a load enable, all on the free clock: 1,099 flip-flops at
+6.28 mW, of which the 512 ``wdata_q`` flip-flops matter in the 2.2% of
+cycles with a write and the 496 ``rdata`` flip-flops load in 13%. Clock
+gates on ``wen`` and on ``read_done`` would save an estimated 4 to 5 mW. It is
+an RTL change and was not made, since the tree met the target at the tree
+stage. The scan order and the macro clock window were not changed either.
