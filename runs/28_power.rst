@@ -106,6 +106,10 @@ others            550         0.51
 
 The 441 free flip-flops at the top are the 436 spare flip-flops, which the
 specification puts on existing clock leaves, and the reset synchronizers.
+No clock gate stays open through the workload. The 214 gate copies have
+5,966 flip-flops below them, open on average for 40% of the cycles; the
+most open are the FFT's stage 6 and 7 prefetch gates and the refill's
+factor gate, at 89% to 90%, the share of cycles in which the FFT moves.
 
 The macros, with the fraction of the workload's time for which each enable
 is high, are given in the following table. Sign-off computes a macro's

@@ -190,3 +190,4 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 | `make release` | the release bars of `signoff` on both revisions side by side, against the record of `make signoff` |
 | `make views` | hand-off views of both revisions into `build/views` |
 | `make pictures PICTURE_RUN=R6` | placed, routed and clock tree pictures of the build into `runs/` |
+| `make report-power`, `make report-hold-census` | the workload power of the final database by cell class, unit, clock origin and macro, from the sign-off run's extraction and activity, and its hold buffers by endpoint in each mode |
