@@ -122,20 +122,21 @@ export SPARE_RADIUS          = 80
 # length on Metal4 adds less delay than a buffer. Clock gates cluster four
 # at a time within 200 um, not across the die. Levels are balanced across
 # the clock gates, which took the skew from 0.736 to 0.627 ns (run 13).
-# Left to choose, the tree builder takes buf_16 for every leaf, and the 956
-# leaves of eight flip-flops drew 22 mW of release 1.1's 175 mW; buf_4
-# drives such a leaf within the slew limit at a quarter of the internal
-# power. The dummy loads that even out the branch loads drew another 3 mW
-# and are left out (run 28).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 8 \
                                 -distance_between_buffers 400 \
                                 -macro_clustering_size 4 \
                                 -macro_clustering_max_diameter 200 \
-                                -balance_levels \
-                                -sink_clustering_buffer sg13g2_buf_4 \
-                                -dont_use_dummy_load
+                                -balance_levels
 export CLOCK_MAX_FANOUT       = 8
+
+# The tree builder's 956 leaves of sg13g2_buf_16 drew 22 mW of release 1.1's
+# 175 mW, and its dummy loads 3 mW. After the tree each leaf takes the
+# smallest of these cells that delays its flip-flops by no more than 0.06 ns
+# over sg13g2_buf_16, and the dummy loads go (flow/clock_leaf_size.tcl, run
+# 28). sg13g2_buf_4 has a quarter of the internal energy of sg13g2_buf_16.
+export CLOCK_TREE_LEAF_CELLS  = sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_TREE_LEAF_DELAY  = 0.06
 
 # Macro clock pins may lead the mean register arrival by this much (the
 # specification allows 0.4 ns), which saves hold buffers at the SRAM inputs.

@@ -2,6 +2,7 @@
 # post_cts.tcl  port budgets on the built tree, then timing repair
 # ==============================================================================
 
+source [file join [file dirname [info script]] clock_leaf_size.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
@@ -13,7 +14,6 @@ read_sdc $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] macro_clock.tcl]
-source [file join [file dirname [info script]] gate_clock.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Setup first, then hold, then setup again for what the hold buffers took.
