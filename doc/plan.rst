@@ -547,11 +547,14 @@ behind a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
 
 The clock network draws the largest share of the block's power, so its cells
 are sized to their loads. The branch buffers are ``sg13g2_buf_16``, since
-they drive wires of up to 400 um. A leaf drives eight flip-flop clock pins
-(2.8 fF each) on a short net, which ``sg13g2_buf_4`` does within the slew
-limit at a quarter of the internal power of ``sg13g2_buf_16``. The tree
-builder's dummy loads, which even out the loads of sibling branches, are left
-out, because the skew is balanced below the clock gates instead.
+they drive wires of up to 400 um. A leaf that drives up to eight flip-flop
+clock pins (2.8 fF each) on a short net is resized after the tree to
+``sg13g2_buf_4``, at a quarter of the internal power, where that delays its
+flip-flops by no more than 0.06 ns; the leaves that drive clock gates or
+macros keep ``sg13g2_buf_16``, since a slower edge at a clock gate delays
+every register behind it. The tree builder's dummy loads, which even out
+the loads of sibling branches, are removed, since the leaf balancing after
+the tree sees the arrivals that they were there to even out.
 
 The tree builder leaves some flip-flops on the nets of its last branch
 level, between the branch buffers and the leaf buffers (146 on the tree of
@@ -565,19 +568,11 @@ clock pin slew at typical is over 150 ps on the extracted wires gets a leaf
 buffer of its own beside its leaf's driver (one spare, 235 um from its leaf
 buffer, in run R6).
 
-The tree builder hangs every clock gate on the macro branch and builds a
-tree of its own below each gate, so that the flip-flops behind a large gate
-(the inverse delay lines of the FFT's stages 4 and 5, up to 227 flip-flops on
-one gate copy) arrive up to
-0.3 ns after every free flip-flop. After the tree, each clock gate whose
-latest flip-flop arrives after the latest free flip-flop therefore moves its
-clock input up past the buffer that drives it, one buffer at a time, while
-the net above stays within the fanout limit and the gate's latest flip-flop
-stays after the mean free flip-flop. Every leaf net whose flip-flops still
-arrive more than 0.45 ns before the latest flip-flop then gets one buffer in
-front of those flip-flops. Moving 25 gates up by 26 buffers left no such
-leaf, where balancing alone had delayed 1,233 leaves of the same tree by a
-buffer each. Extraction moves the leaves apart again (0.748 ns in run R2, 1.063 ns in R3). In R3 the
+The tree builder balances the levels across the clock gates, but the
+flip-flops behind a gate still arrive later than some free leaves. After the
+tree, every leaf net whose flip-flops arrive more than 0.45 ns before the
+latest flip-flop gets one buffer in front of those flip-flops. Extraction
+moves the leaves apart again (0.748 ns in run R2, 1.063 ns in R3). In R3 the
 latest flip-flops sat behind the refill and detector clock gates, whose clock
 pins the tree builder had put behind chains of up to four of its own delay
 buffers: on the extracted wires the free leaves came 0.37 ns earlier than on

@@ -269,7 +269,37 @@ left ``u_tile/u_tile_ram4/wdata_q[35]`` at -0.075 ns of hold
 (``RSZ-0064``, "Unable to repair all hold checks within margin") and setup
 at -0.009 ns.
 
-6. Hold margin
+6. The g1 tree on the routed wires
+==================================
+
+Run R10 was ``make signoff`` in a clean checkout of 57f5e0c, which builds
+g1's tree; its tree and global route databases are byte for byte those of
+the trial above. Its routed repair's first extraction gave the following
+(``5_4_route_repair.log``; R9's first round beneath).
+
+::
+
+    R10  route_repair round 0 func_slow  setup   -1.220    -64.97 (212)  hold   0.111    0.00 (0)
+    R10  route_repair round 0 func_fast  setup    2.705      0.00 (0)  hold  -0.059   -0.89 (22)
+    R10  clock_trim: 9960 registers on clk, 1.948 to 3.358 ns, skew 1.410 ns in func_slow
+    R9   clock_trim: 9960 registers on clk, 2.026 to 2.733 ns, skew 0.707 ns in func_slow
+
+The 81 registers at 3.0 to 3.4 ns were behind the clock gates of the
+refill's stage 3, the scheduler's slot descriptors and detector stages 0
+and 3, all below one chain of the tree builder's delay buffers
+(``delaybuf_124_clk``, ``delaybuf_125_clk``, ``delaybuf_123_clk``). With
+g1's leaf cell the builder had placed that chain across the row of
+``u_tile/u_tile_ram1`` twice: ``delaybuf_124_clk`` at y = 1005 um drives
+``delaybuf_125_clk`` at y = 831 um, which drives ``delaybuf_123_clk`` at y
+= 1005 um again, the row lying at y = 865 to 984 um. The extracted loads of
+the three nets were 0.361, 0.413 and 0.327 pF against 0.043, 0.102 and
+0.142 pF estimated, and the three stages took 1.11 ns against 0.43 ns.
+R9's tree crossed that row once at the same place. The routed trim could
+not help, since each of the three nets spans more than its 150 um, and
+removing one would have put registers below it before the earliest
+register (1.948 ns, behind a gate of the FFT's stage 5 delay lines). R10 was stopped in its routed repair.
+
+7. Hold margin
 ==============
 
 ``HOLD_SLACK_MARGIN`` is 0.10 ns on top of the 50 ps of hold uncertainty in
@@ -281,7 +311,7 @@ routed repair found hold at -0.069 ns at fast on its first extraction
 routing left 0.075 ns unmended. The routed repair itself repairs hold on
 the extraction with 0.03 ns. The margin therefore stays.
 
-7. What was not built
+8. What was not built
 =====================
 
 The tile wrappers (``rtl/rfi_sram_1p_256x64.v``) register write data and
