@@ -299,7 +299,38 @@ not help, since each of the three nets spans more than its 150 um, and
 removing one would have put registers below it before the earliest
 register (1.948 ns, behind a gate of the FFT's stage 5 delay lines). R10 was stopped in its routed repair.
 
-7. Hold margin
+7. Leaves resized in place
+==========================
+
+The second build keeps the tree builder's own tree of release 1.1 and
+changes its cells after the tree (``flow/clock_leaf_size.tcl``): the dummy
+loads go, and every leaf that drives flip-flops alone takes the smallest of
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` that delays them by no more than
+0.06 ns on estimates at the slow corner. Leaves that drive clock gates or
+macros keep ``sg13g2_buf_16``: resizing all 956 leaves (trial l4) slowed
+the leaf above the gate copy ``u_fft/u_stage5.u_delay_inverse/u_gate.u_gate_copy5``
+from 0.159 to 0.278 ns and its clock gate from 0.284 to 0.332 ns, so that
+its 227 flip-flops came last at 3.13 ns and leaf balancing delayed 2,118
+leaves. The trials from R9's placed database are given in the following
+table, as in section 4.
+
+=====  ================================================  ======  ======  =======  ======  ======  =========
+Trial  Leaves                                            mW      Clock   Balance  Hold    Skew    Insertion
+=====  ================================================  ======  ======  =======  ======  ======  =========
+R9     956 ``buf_16``, dummy loads                       173.74  3712    787      3721    0.325   1.572
+l4     956 ``buf_4``, no dummy loads                     (none)  (none)  2118     (none)  (none)  (none)
+l4c    892 ``buf_4``, 64 ``buf_16``, no dummy loads      153.37  3480    553      3610    0.327   1.572
+=====  ================================================  ======  ======  =======  ======  ======  =========
+
+The power, skew and insertion of l4 were not estimated.
+
+In l4c every leaf that drives flip-flops alone stayed within 0.06 ns with
+``sg13g2_buf_4``. Its latest and earliest flip-flops are R9's
+(``u_detect/step_m3[2]`` and ``u_input/entry0[16]``), leaf balancing
+delayed 553 leaves against R9's 787, and the repair added 3,610 hold
+buffers against 3,721.
+
+8. Hold margin
 ==============
 
 ``HOLD_SLACK_MARGIN`` is 0.10 ns on top of the 50 ps of hold uncertainty in
@@ -311,7 +342,7 @@ routed repair found hold at -0.069 ns at fast on its first extraction
 routing left 0.075 ns unmended. The routed repair itself repairs hold on
 the extraction with 0.03 ns. The margin therefore stays.
 
-8. What was not built
+9. What was not built
 =====================
 
 The tile wrappers (``rtl/rfi_sram_1p_256x64.v``) register write data and
