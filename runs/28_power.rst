@@ -330,6 +330,14 @@ In l4c every leaf that drives flip-flops alone stayed within 0.06 ns with
 delayed 553 leaves against R9's 787, and the repair added 3,610 hold
 buffers against 3,721.
 
+l4c was carried through global routing and its repair (8 threads). It gave
+153.9 mW (R9 174.3 mW at this stage), no overflow, setup +0.104 ns after
+the repair (R9 +0.116 ns) and 4,196 hold buffers (R9 4,317). The stage's
+report reads a worst setup slack of -0.01 ns (R9 -0.12 ns) and a worst hold
+slack of -0.14 ns, on ``u_fft/u_stage3/u_delay_inverse.line[233]`` (R9
+-0.01 ns), which is left to the routed repair on the extraction. Its global
+route database is the one that run R11 routes (section 10).
+
 8. Hold margin
 ==============
 

@@ -56,6 +56,10 @@ R7     sign-off               cf116af        +0.042    0.00      +0.037     0   
 R7     respin sign-off        168710d        +0.041    0.00      +0.037     0         0       2.73
 R9     sign-off               f45e1f3        +0.042    0.00      +0.037     0         0       2.73
 R9     respin sign-off        f45e1f3        +0.041    0.00      +0.037     0         0       2.73
+28     tree, 14 trials        364efa1 + set  (none)    (none)    (none)     (none)    (none)  (none)
+28     global route, g1       57f5e0c        -0.11     -0.95     -0.07      0         (none)  2.68
+R10    routed, extracted      57f5e0c        -1.220    -64.97    -0.059     0         (none)  2.68
+28     global route, l4c      62b9893        -0.01     -0.01     -0.14      0         (none)  2.68
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -102,3 +106,8 @@ the script), and is not part of a release (run record 27).
 Run R8, a clean checkout of 168710d, was stopped in its routed repair. Run
 R9 is release 1.1, ``make signoff`` and then ``make release`` in a clean
 checkout of f45e1f3, with a base byte for byte R7's (run record 27).
+Run 28 built the tree stage alone from R9's placed database with settings
+given on the command line (set), and carried some of the trials through
+global routing (run record 28). Run R10, ``make signoff`` in a clean
+checkout of 57f5e0c, was stopped in its routed repair after its first
+extraction had read 1.410 ns of skew; its row gives that extraction.
