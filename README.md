@@ -19,12 +19,14 @@ in `runs/layout_placed.png` and `runs/layout_clock.png`.
 
 Each release is one build of both revisions. Their verdicts and main
 figures are given in the following table (slow corner unless marked, own
-scripts on sign-off's extraction).
+scripts on sign-off's extraction; power at typical on the bench's
+workload, as `signoff` gives it; buffers counted on the final database,
+clock buffers being the buffers of the clock network below the ports).
 
-| Release | Commit | Run | Base | Respin | `clk` skew slow / fast | Setup | Hold (fast) | Insertion slow / fast | Power |
-|---|---|---|---|---|---|---|---|---|---|
-| 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW |
-| 1.1 | `f45e1f3` | R9 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW |
+| Release | Commit | Run | Base | Respin | `clk` skew slow / fast | Setup | Hold (fast) | Insertion slow / fast | Power | Hold buffers | Clock buffers |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW | 4,346 | 3,713 |
+| 1.1 | `f45e1f3` | R9 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW | 4,346 | 3,711 |
 
 Release 1.1 is run R9: one `make signoff` in a clean checkout of `f45e1f3`
 with the locked limits beside it, then `make release` in the same
