@@ -360,4 +360,13 @@ in ``rdata`` by a load enable, all on the free clock: 1,099 flip-flops at
 cycles with a write and the 496 ``rdata`` flip-flops load in 13%. Clock
 gates on ``wen`` and on ``read_done`` would save an estimated 4 to 5 mW. It is
 an RTL change and was not made, since the tree met the target at the tree
-stage. The scan order and the macro clock window were not changed either.
+stage.
+
+The scan chains are still stitched by location, so that 1,818 hold buffers
+pay for shift paths whose capturing flip-flop is clocked after the
+launching one. The macro clock window is still the fixed 0.22 ns lead on
+estimates, not one set from each macro's read slack, and no delay cell
+other than ``sg13g2_dlygate4sd3_1`` was tried for the chains of hold
+buffers at ``u_tile/u_tile_ram2``. The leaf clusters are not filled to the
+fanout limit: of the 956 leaves of l4c's tree, 251 drive one pin, 497 two
+to seven and 229 eight.
