@@ -368,5 +368,5 @@ launching one. The macro clock window is still the fixed 0.22 ns lead on
 estimates, not one set from each macro's read slack, and no delay cell
 other than ``sg13g2_dlygate4sd3_1`` was tried for the chains of hold
 buffers at ``u_tile/u_tile_ram2``. The leaf clusters are not filled to the
-fanout limit: of the 956 leaves of l4c's tree, 251 drive one pin, 497 two
+fanout limit: of the 956 leaves of l4c's tree, 251 drive one pin, 476 two
 to seven and 229 eight.
