@@ -335,8 +335,9 @@ l4c was carried through global routing and its repair (8 threads). It gave
 the repair (R9 +0.116 ns) and 4,196 hold buffers (R9 4,317). The stage's
 report reads a worst setup slack of -0.01 ns (R9 -0.12 ns) and a worst hold
 slack of -0.14 ns, on ``u_fft/u_stage3/u_delay_inverse.line[233]`` (R9
--0.01 ns), which is left to the routed repair on the extraction. Its global
-route database is the one that run R11 routes (section 10).
+-0.01 ns), which is left to the routed repair on the extraction. Run R11
+builds the same tree (its ``4_1_cts.odb`` is byte for byte l4c's), and its
+global route gave the same repair figures (section 10).
 
 8. Hold margin
 ==============
