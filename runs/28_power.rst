@@ -371,3 +371,40 @@ other than ``sg13g2_dlygate4sd3_1`` was tried for the chains of hold
 buffers at ``u_tile/u_tile_ram2``. The leaf clusters are not filled to the
 fanout limit: of the 956 leaves of l4c's tree, 251 drive one pin, 476 two
 to seven and 229 eight.
+
+10. Run R11
+===========
+
+Run R11 is ``make signoff`` in a clean checkout of ed7c1de, which builds
+l4c's tree, with ``make release`` to follow in the same checkout once it
+ends. Its tree database is byte for byte l4c's, and its global route's
+repair ended as l4c's (setup +0.104 ns, hold +0.088 ns at the repair's
+margins). Its routed repair's extractions gave the following (R9's first
+two rounds beneath).
+
+::
+
+    R11  route_repair round 0 func_slow  setup   -2.067    -70.57 (183)  hold   0.052    0.00 (0)
+    R11  route_repair round 0 func_fast  setup    2.984      0.00 (0)  hold  -0.057   -0.15 (5)
+    R11  clock_trim: 9960 registers on clk, 2.013 to 3.079 ns, skew 1.066 ns in func_slow
+    R11  clock_trim: 9 buffers removed, skew 0.928 ns by their old delays
+    R11  clock_trim: 9960 registers on clk, 2.014 to 2.694 ns, skew 0.681 ns in func_slow
+    R11  clock_trim: 0 buffers removed, skew 0.681 ns by their old delays
+    R9   clock_trim: 9960 registers on clk, 2.026 to 2.733 ns, skew 0.707 ns in func_slow
+    R9   clock_trim: 9960 registers on clk, 2.026 to 2.559 ns, skew 0.533 ns in func_slow
+
+The latest registers of the first extraction were behind the clock gates
+of the refill's stages 2 and 3 and the detector's stages, below R9's own
+chain ``delaybuf_123_clk`` and ``delaybuf_124_clk``, which crosses the row
+of ``u_tile/u_tile_ram1`` once in both builds. ``delaynet_123_clk`` joins
+``delaybuf_123_clk`` (at y = 1005 um in R11, 1009 um in R9) to
+``delaybuf_124_clk`` (at y = 839 um in both), across the row at y = 865 to
+984 um. R9's router drew it at 0.085 pF (its sign-off extraction, the net
+being untouched by its trim), R11's at 0.340 pF. The routes of
+the nets that cross a tile row, and with them the skew, therefore change
+from one routing to the next, and R9's tree met the skew after its trim
+where R11's did not. The trim stops at 0.681 ns (with the late derate)
+because both nets span more than its 150 um: a copy of R11's first round
+with ``CLOCK_TRIM_SPAN`` at 600 um removed ``delaybuf_123_clk`` (0.182 ns
+off 84 registers) and one at 2,000 um ``delaybuf_124_clk`` (0.292 ns off
+84 registers).
