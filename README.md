@@ -142,6 +142,19 @@ R6's tree), so the tree is still balanced on placement estimates, and
 0.470 ns estimated stands against 0.675 ns extracted on R6's tree. Earlier
 attempts are recorded in run records 21 and 23.
 
+Release 1.1 draws 174.6 mW at typical on the workload, of which the clock
+network takes 36% and the flip-flops 33% (run record 28, with the breakdown
+by unit, clock origin and macro, and the hold buffers by endpoint). Its
+tree builder had put `sg13g2_buf_16` on every one of its 956 leaves. The
+current flow resizes the leaves that drive flip-flops alone to
+`sg13g2_buf_4` after the tree and removes the builder's dummy loads, which
+estimates 153.9 mW after global routing against R9's 174.3 mW. It is not
+released: in R11, its `make signoff`, the routed repair's trim could take
+the `clk` skew down to 0.681 ns with the late derate and no further (R9:
+0.536 ns), because the router drew a tree net across a tile row at four
+times R9's capacitance, and the skew target stands in `signoff/pending`. A first build with the builder's
+own small leaves was stopped for the same cause at 1.410 ns (R10).
+
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
 cell and the three 16 x 16 twiddle multipliers took about 14,000; the flat
