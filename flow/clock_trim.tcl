@@ -58,6 +58,12 @@ proc trim_registers {} {
     return $table
 }
 
+# Registers of a cone that the trim times, spares aside
+proc trim_timed {registers} {
+    return [lmap register $registers {
+        if {[dict exists $::trim_table $register]} { set register } else continue
+    }]
+}
 proc trim_window {table} {
     set values [dict values $table]
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
@@ -170,6 +176,7 @@ if {$trim_apply} {
             set in_net  [$input getNet]
             set out_net [$output getNet]
             lassign [trim_cone $out_net] registers macros
+            set registers [trim_timed $registers]
             if {$macros > 0 || [llength $registers] == 0} { continue }
             set loads {}
             foreach iterm [$out_net getITerms] {
@@ -195,6 +202,7 @@ if {$trim_apply} {
         set in_net  [$input getNet]
         set out_net [$output getNet]
         lassign [trim_cone $out_net] registers macros
+        set registers [trim_timed $registers]
         set delay [expr {[trim_iterm_arrival $output] - [trim_iterm_arrival $input]}]
         set loads {}
         foreach iterm [$out_net getITerms] {

@@ -407,4 +407,8 @@ where R11's did not. The trim stops at 0.681 ns (with the late derate)
 because both nets span more than its 150 um: a copy of R11's first round
 with ``CLOCK_TRIM_SPAN`` at 600 um removed ``delaybuf_123_clk`` (0.182 ns
 off 84 registers) and one at 2,000 um ``delaybuf_124_clk`` (0.292 ns off
-84 registers).
+84 registers), and both then stopped with an error of the trim ("key
+"spare_283_flop" not known in dictionary"): a spare flip-flop below a
+removed buffer, which the trim does not time, was looked up among the timed
+registers. ``flow/clock_trim.tcl`` now leaves spares out of a buffer's
+cone; with the 150 um span no removed buffer had a spare below it.
