@@ -411,4 +411,23 @@ off 84 registers) and one at 2,000 um ``delaybuf_124_clk`` (0.292 ns off
 "spare_283_flop" not known in dictionary"): a spare flip-flop below a
 removed buffer, which the trim does not time, was looked up among the timed
 registers. ``flow/clock_trim.tcl`` now leaves spares out of a buffer's
-cone; with the 150 um span no removed buffer had a spare below it.
+cone; with the 150 um span no removed buffer had a spare below it. With
+that change the two copies ran their first trim to the end, with the
+following summaries against R11's own.
+
+===================  ================  ==============================
+Trim span            Buffers removed   Skew by the old delays (ns)
+===================  ================  ==============================
+150 um (R11)         9                 0.928
+600 um               6                 0.746
+2,000 um             6                 0.665
+===================  ================  ==============================
+
+R11's second extraction read 0.681 ns where its trim had reckoned 0.928
+ns, since the nets of the removed buffers were routed again. The copies
+were stopped after the trim, so their own second extraction was not read.
+The trim alone does not take R11's tree to 0.55 ns, and where the router
+draws the crossings decides whether a tree meets the skew. What would
+make it predictable (a tree whose nets cross the tile rows only in the
+channels, or the clock routed and extracted ahead of the data nets) was
+not built.
