@@ -152,8 +152,9 @@ estimates 153.9 mW after global routing against R9's 174.3 mW. It is not
 released: in R11, its `make signoff`, the routed repair's trim could take
 the `clk` skew down to 0.681 ns with the late derate and no further (R9:
 0.536 ns), because the router drew a tree net across a tile row at four
-times R9's capacitance, and the skew target stands in `signoff/pending`. A first build with the builder's
-own small leaves was stopped for the same cause at 1.410 ns (R10).
+times R9's capacitance, and the skew target stands in `signoff/pending`.
+A first build with the builder's own small leaves was stopped for the same
+cause at 1.410 ns (R10).
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
