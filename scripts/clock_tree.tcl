@@ -33,12 +33,7 @@ if {![info exists ::env(PDK_ROOT)]} {
 
 source [file join [file dirname [info script]] views.tcl]
 
-define_corners {*}$corners
-foreach corner $corners {
-    foreach file [view_files $corner] {
-        run read_liberty -corner $corner $file
-    }
-}
+read_views $corners
 
 run read_db  $::env(CLOCK_ODB)
 run read_sdc $::env(CLOCK_SDC)

@@ -42,12 +42,7 @@ foreach name {HOLD_REPORT HOLD_TABLE} {
 
 source [file join $here views.tcl]
 
-define_corners {*}$corners
-foreach corner $corners {
-    foreach file [view_files $corner] {
-        run read_liberty -corner $corner $file
-    }
-}
+read_views $corners
 
 run read_db $::env(HOLD_ODB)
 run read_spef -corner slow $::env(SPEF_SLOW)

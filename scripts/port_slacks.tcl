@@ -33,12 +33,7 @@ foreach name {PORT_ODB PORT_SDC SPEF_SLOW SPEF_FAST} {
 
 source [file join [file dirname [info script]] views.tcl]
 
-define_corners {*}$corners
-foreach corner $corners {
-    foreach file [view_files $corner] {
-        run read_liberty -corner $corner $file
-    }
-}
+read_views $corners
 
 run read_db $::env(PORT_ODB)
 run read_spef -corner slow $::env(SPEF_SLOW)

@@ -38,3 +38,15 @@ proc view_files {corner} {
     }
     return $files
 }
+
+# Every view of each corner, each corner a scene of its own
+proc read_views {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [view_files $corner] {
+            if {[catch {read_liberty -corner $corner $file} message]} {
+                stop "read_liberty: $message"
+            }
+        }
+    }
+}
