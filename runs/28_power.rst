@@ -199,8 +199,8 @@ workload activity and placement parasitics; on R9's own tree that gives
 173.7 mW, and 174.3 mW on its final database with sign-off's extraction,
 against sign-off's 174.6 mW. Skew and insertion are those of
 ``scripts/clock_tree.tcl`` on placement estimates at the slow corner, which
-read 0.325 ns on R9's tree against 0.675 ns on its extracted wires before
-the routed trim. The trials are given in the following table.
+read 0.325 ns on R9's tree, whose first extraction gave 0.707 ns with
+the late derate before the routed trim. The trials are given in the following table.
 
 =========  ==============================================  ======  ======  =======  =====  =====  =========
 Trial      Tree builder and flow settings                  mW      Clock   Balance  Hold   Skew   Insertion
@@ -236,7 +236,8 @@ meet a few late gates.
 flip-flop arrives after the latest free flip-flop up past its driving
 buffer, while the net above keeps within the fanout limit and the gate's
 latest flip-flop stays after the mean free flip-flop. In g1 it moved 25
-gates by 26 buffers (that gate from 3.098 to 2.729 ns), removed 7 buffers
+gates by 26 buffers (``u_fft/u_stage5.u_delay_inverse/u_gate.u_gate_copy5``
+from 3.098 to 2.729 ns), removed 7 buffers
 left without a load, and leaf balancing then found no leaf to delay
 ("clock_balance: round 1, latest flip-flop 2.827 ns, 0 leaves below 2.377
 ns delayed"). g1's skew on estimates is 0.035 ns above R9's, all of it in
@@ -247,7 +248,7 @@ and missed setup at global route (section 5), so g1 was taken.
 5. Global route
 ===============
 
-g1 and g1h were carried through global routing and its repair
+g1, g1h and g3 were carried through global routing and its repair
 (``do-5_1_grt``, 6 threads). The results are given in the following
 table, power again by ``scripts/power_stage.tcl``.
 
