@@ -265,8 +265,8 @@ Setup and hold are the worst slacks that the repair after global routing
 reports, at its margins. g1's repair started from -0.970 ns (R9: -0.728 ns)
 and ended at R9's figure. Its hold repair found 827 endpoints (R9: 591),
 and the hold buffers grew from 3,819 after the tree to 4,655 (R9: 3,721 to
-4,317), so that g1 has 338 more hold buffers than R9 at this stage. g1h ended with 1,346 fewer but
-left ``u_tile/u_tile_ram4/wdata_q[35]`` at -0.075 ns of hold
+4,317), so that g1 has 338 more hold buffers than R9 at this stage. g1h
+ended with 1,346 fewer but left ``u_tile/u_tile_ram4/wdata_q[35]`` at -0.075 ns of hold
 (``RSZ-0064``, "Unable to repair all hold checks within margin") and setup
 at -0.009 ns.
 
@@ -298,7 +298,8 @@ the three nets were 0.361, 0.413 and 0.327 pF against 0.043, 0.102 and
 R9's tree crossed that row once at the same place. The routed trim could
 not help, since each of the three nets spans more than its 150 um, and
 removing one would have put registers below it before the earliest
-register (1.948 ns, behind a gate of the FFT's stage 5 delay lines). R10 was stopped in its routed repair.
+register (1.948 ns, behind a gate of the FFT's stage 5 delay lines).
+R10 was stopped in its routed repair.
 
 7. Leaves resized in place
 ==========================
@@ -381,7 +382,8 @@ l4c's tree, with ``make release`` to follow in the same checkout once it
 ends. Its tree database is byte for byte l4c's, and its global route's
 repair ended as l4c's (setup +0.104 ns, hold +0.088 ns at the repair's
 margins). Its routed repair's extractions gave the following (R9's first
-two rounds beneath).
+two rounds beneath). R11 was still in its routed repair when this record
+was written, and nothing after its third round was read.
 
 ::
 
@@ -391,6 +393,10 @@ two rounds beneath).
     R11  clock_trim: 9 buffers removed, skew 0.928 ns by their old delays
     R11  clock_trim: 9960 registers on clk, 2.014 to 2.694 ns, skew 0.681 ns in func_slow
     R11  clock_trim: 0 buffers removed, skew 0.681 ns by their old delays
+    R11  route_repair round 2 func_slow  setup   -0.243     -0.48 (6)  hold   0.163    0.00 (0)
+    R11  clock_trim: 0 buffers removed, skew 0.684 ns by their old delays
+    R11  route_repair round 3 func_slow  setup   -0.053     -0.05 (1)  hold   0.163    0.00 (0)
+    R11  clock_trim: 0 buffers removed, skew 0.683 ns by their old delays
     R9   clock_trim: 9960 registers on clk, 2.026 to 2.733 ns, skew 0.707 ns in func_slow
     R9   clock_trim: 9960 registers on clk, 2.026 to 2.559 ns, skew 0.533 ns in func_slow
 
@@ -404,7 +410,7 @@ of ``u_tile/u_tile_ram1`` once in both builds. ``delaynet_123_clk`` joins
 being untouched by its trim), R11's at 0.340 pF. The routes of
 the nets that cross a tile row, and with them the skew, therefore change
 from one routing to the next, and R9's tree met the skew after its trim
-where R11's did not. The trim stops at 0.681 ns (with the late derate)
+where R11's had not by its third round. The trim stops at 0.681 ns (with the late derate)
 because both nets span more than its 150 um: a copy of R11's first round
 with ``CLOCK_TRIM_SPAN`` at 600 um removed ``delaybuf_123_clk`` (0.182 ns
 off 84 registers) and one at 2,000 um ``delaybuf_124_clk`` (0.292 ns off
