@@ -60,6 +60,8 @@ R9     respin sign-off        f45e1f3        +0.041    0.00      +0.037     0   
 28     global route, g1       57f5e0c        -0.11     -0.95     -0.07      0         (none)  2.68
 R10    routed, extracted      57f5e0c        -1.220    -64.97    -0.059     0         (none)  2.68
 28     global route, l4c      62b9893        -0.01     -0.01     -0.14      0         (none)  2.68
+R11    routed, extracted      ed7c1de        -2.067    -70.57    -0.057     0         (none)  2.68
+R11    routed repair, 3       ed7c1de        -0.053    -0.05     +0.037     0         (none)  2.68
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -111,3 +113,6 @@ given on the command line (set), and carried some of the trials through
 global routing (run record 28). Run R10, ``make signoff`` in a clean
 checkout of 57f5e0c, was stopped in its routed repair after its first
 extraction had read 1.410 ns of skew; its row gives that extraction.
+Run R11, ``make signoff`` and then ``make release`` in a clean checkout of
+ed7c1de, was in its routed repair when its rows were written; they give
+its first extraction and its third round.
