@@ -3,14 +3,18 @@
 # ==============================================================================
 # The tree builder takes sg13g2_buf_16 for every cell of the tree. Most
 # leaves drive up to eight flip-flop clock pins on a short net, which a
-# smaller buffer drives at a fraction of the internal power. Each leaf that
-# drives flip-flops alone takes the smallest cell of CLOCK_TREE_LEAF_CELLS
-# that delays them by no more than CLOCK_TREE_LEAF_DELAY over its own cell,
-# at the slow corner on placement estimates, so that heavy leaves do not
-# fall behind and call for leaf balancing everywhere else. The leaves are resized where they stand,
-# so that the tree keeps the topology and the branch wires that it was
-# balanced with. Asked to build with a smaller leaf, the builder made another
-# tree, whose delay chains crossed a tile row twice (run 28).
+# smaller buffer drives at a fraction of the internal power. Each buffer of
+# the tree that drives flip-flops alone takes the smallest cell of
+# CLOCK_TREE_LEAF_CELLS that delays them by no more than
+# CLOCK_TREE_LEAF_DELAY over its own cell, at the slow corner on placement
+# estimates, so that heavy leaves do not fall behind and call for leaf
+# balancing everywhere else. These are the leaves of the main tree
+# (clkbuf_leaf_*) and the last level of each clock gate's own tree
+# (clkbuf_<level>_<index>__f_<gate output>), 891 buffers of sg13g2_buf_16 in
+# release 1.1's tree beside its 956 main leaves. The buffers are resized
+# where they stand, so that the tree keeps the topology and the branch wires
+# that it was balanced with. Asked to build with a smaller leaf, the builder
+# made another tree, whose delay chains crossed a tile row twice (run 28).
 #
 # The builder's dummy loads, which even out the loads of sibling branches,
 # are removed, since the leaf balancing after the tree sees the arrivals
@@ -75,13 +79,25 @@ proc leaf_latest {net} {
 
 # All open leaves take the next smaller cell at once, and those that stay
 # within the budget keep it. Leaves over it with every cell keep their own.
+# So does a leaf whose input or own net crosses a tile row
+# (flow/clock_rows.tcl), since such a net is routed round the row at up to
+# four times its estimate. In run R11, clkbuf_leaf_256_clk_regs, an
+# sg13g2_buf_4 behind such a net, got a 0.475 ns edge and took 0.38 ns;
+# R9's sg13g2_buf_16 there got 0.133 ns on a shorter route and took 0.17 ns.
+set macros [clock_rows_macros $block]
 set open [dict create]
+set crossing 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL"} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {[clock_rows_crosses $macros $net] || ($input ne "NULL" && [clock_rows_crosses $macros $input])} {
+        incr crossing
         continue
     }
     set start [leaf_latest $net]
@@ -110,4 +126,4 @@ dict for {name entry} $open {
     dict incr sizes [$original getName]
 }
 estimate_parasitics -placement
-puts "clock_leaf_size: $removed dummy loads removed, register leaves $sizes"
+puts "clock_leaf_size: $removed dummy loads removed, $crossing leaves behind a row crossing kept, register leaves $sizes"

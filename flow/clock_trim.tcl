@@ -49,11 +49,15 @@ proc trim_iterm_arrival {iterm} {
 proc trim_registers {} {
     sta::find_timing_cmd 0
     set table [dict create]
+    set ::trim_pins [dict create]
     foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} { continue }
         set value [trim_arrival $pin]
-        if {$value ne ""} { dict set table [$inst getName] $value }
+        if {$value ne ""} {
+            dict set table [$inst getName] $value
+            dict set ::trim_pins [$inst getName] $pin
+        }
     }
     return $table
 }
@@ -142,6 +146,51 @@ proc trim_half_perimeter {iterms} {
                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::trim_dbu)}]
 }
 
+# A leaf that clock_leaf_size.tcl made smaller than the builder's cell takes
+# that cell back when a register below it is late and no delay buffer above
+# can go: on a long routed input net its slow edge costs the small cell more
+# delay than the estimates showed. The swap stays only if the leaf's latest
+# register comes in by more than 5 ps and none falls before the earliest.
+# Returns 1 when it stays.
+proc trim_upsize {register} {
+    set leaf [lindex [trim_path $register] 0]
+    if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} {
+        return 0
+    }
+    set original [[$leaf getMaster] getName]
+    if {$original eq $::trim_upsize_cell} {
+        return 0
+    }
+    set output [trim_output $leaf]
+    lassign [trim_cone [$output getNet]] registers macros
+    set registers [trim_timed $registers]
+    if {[llength $registers] == 0} {
+        return 0
+    }
+    set before [lmap name $registers { dict get $::trim_table $name }]
+    set master [[ord::get_db] findMaster $::trim_upsize_cell]
+    if {$master eq "NULL"} {
+        utl::error FLW 143 "clock_trim: no cell $::trim_upsize_cell"
+    }
+    set previous [$leaf getMaster]
+    $leaf swapMaster $master
+    sta::find_timing_cmd 0
+    set after [lmap name $registers { trim_arrival [dict get $::trim_pins $name] }]
+    if {"" in $after || [tcl::mathfunc::max {*}$before] - [tcl::mathfunc::max {*}$after] <= 0.005 ||
+        [tcl::mathfunc::min {*}$after] < $::trim_low} {
+        $leaf swapMaster $previous
+        sta::find_timing_cmd 0
+        return 0
+    }
+    foreach name $registers value $after {
+        dict set ::trim_table $name $value
+    }
+    lappend ::trim_upsized [list [$leaf getName] $original [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::max {*}$after]}] [llength $registers]]
+    puts [format "clock_trim: %s from %s to %s, %.3f ns off the latest of %d registers" [$leaf getName] $original \
+              $::trim_upsize_cell [lindex $::trim_upsized end 2] [llength $registers]]
+    return 1
+}
+
 # ------------------------------------------------------------------------------
 # Trim
 # ------------------------------------------------------------------------------
@@ -153,7 +202,9 @@ set trim_summary [format "clock_trim: %d registers on clk, %.3f to %.3f ns, skew
 puts $trim_summary
 
 set trim_removed {}
+set trim_upsized {}
 set trim_stuck   {}
+set trim_upsize_cell [expr {[info exists ::env(CLOCK_TRIM_LEAF_CELL)] ? $::env(CLOCK_TRIM_LEAF_CELL) : "sg13g2_buf_16"}]
 if {$trim_apply} {
     set trim_target [expr {$trim_low + $trim_skew}]
     while {[llength $trim_removed] < $trim_limit} {
@@ -191,7 +242,9 @@ if {$trim_apply} {
             break
         }
         if {$chosen eq "NULL"} {
-            lappend trim_stuck $latest
+            if {![trim_upsize $latest]} {
+                lappend trim_stuck $latest
+            }
             continue
         }
 
@@ -227,6 +280,7 @@ if {$trim_apply} {
         puts [format "clock_trim: %s at %.3f ns has no delay buffer to lose" $name [dict get $trim_table $name]]
     }
     lassign [trim_window $trim_table] low high
-    set trim_summary [format "clock_trim: %d buffers removed, skew %.3f ns by their old delays" [llength $trim_removed] [expr {$high - $low}]]
+    set trim_summary [format "clock_trim: %d buffers removed, %d leaves resized, skew %.3f ns by their old delays" \
+                          [llength $trim_removed] [llength $trim_upsized] [expr {$high - $low}]]
     puts $trim_summary
 }

@@ -131,10 +131,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export CLOCK_MAX_FANOUT       = 8
 
 # The tree builder's 956 leaves of sg13g2_buf_16 drew 22 mW of release 1.1's
-# 175 mW, and its dummy loads 3 mW. After the tree each leaf takes the
-# smallest of these cells that delays its flip-flops by no more than 0.06 ns
-# over sg13g2_buf_16, and the dummy loads go (flow/clock_leaf_size.tcl, run
-# 28). sg13g2_buf_4 has a quarter of the internal energy of sg13g2_buf_16.
+# 175 mW, and its dummy loads 3 mW. After the tree each buffer that drives
+# only flip-flops (the main tree's leaves and the last level below each
+# clock gate) takes the smallest of these cells that delays its flip-flops
+# by no more than 0.06 ns over sg13g2_buf_16, and the dummy loads go
+# (flow/clock_leaf_size.tcl, run 28). Buffers on either side of a net that
+# crosses a tile row keep their cell (flow/clock_rows.tcl). sg13g2_buf_4 has
+# a quarter of the internal energy of sg13g2_buf_16.
 export CLOCK_TREE_LEAF_CELLS  = sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_TREE_LEAF_DELAY  = 0.06
 

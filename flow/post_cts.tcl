@@ -2,6 +2,7 @@
 # post_cts.tcl  port budgets on the built tree, then timing repair
 # ==============================================================================
 
+source [file join [file dirname [info script]] clock_rows.tcl]
 source [file join [file dirname [info script]] clock_leaf_size.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]

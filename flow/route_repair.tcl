@@ -29,9 +29,37 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
     set best     $input
     for {set round 0} {$round <= $rounds} {incr round} {
         file delete $status
-        exec env ROUTE_REPAIR_ROUND=$round ROUTE_REPAIR_PREVIOUS=$previous ROUTE_REPAIR_INPUT=$input \
-            $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] \
-            >@ stdout 2>@ stderr
+        set failed [catch {
+            exec env ROUTE_REPAIR_ROUND=$round ROUTE_REPAIR_PREVIOUS=$previous ROUTE_REPAIR_INPUT=$input \
+                $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] \
+                >@ stdout 2>@ stderr
+        } message]
+        # In run R11 the fourth round's session stopped on a segmentation
+        # fault inside repair_timing's rebuffering (Rebuffer::rebufferPin).
+        # A round whose session ends without its status runs once more
+        # without rebuffering. Should that fail too, the stage ends on the
+        # round's input, which the round had timed as better than the one
+        # before.
+        if {$failed || ![file exists $status]} {
+            puts "route_repair: round $round ended without a status ($message); once more without rebuffering"
+            set report [open $::env(REPORTS_DIR)/$stage.rpt a]
+            puts $report "route_repair round $round: session ended without a status ($message), run again without rebuffering"
+            close $report
+            file delete $status
+            set failed [catch {
+                exec env ROUTE_REPAIR_ROUND=$round ROUTE_REPAIR_PREVIOUS=$previous ROUTE_REPAIR_INPUT=$input \
+                    ROUTE_REPAIR_SAFE=1 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                    [info script] >@ stdout 2>@ stderr
+            } message]
+            if {$failed || ![file exists $status]} {
+                puts "route_repair: round $round failed again ($message)"
+                set report [open $::env(REPORTS_DIR)/$stage.rpt a]
+                puts $report "route_repair round $round: session ended without a status again ($message), the stage ends on its input"
+                close $report
+                set best $input
+                break
+            }
+        }
         set file [open $status]
         set state [string trim [read $file]]
         close $file
@@ -290,6 +318,11 @@ if {[info exists ::env(CLOCK_TRIM_SKEW)]} {
         lassign $entry name net delay count
         puts $report [format "route_repair round %d clock_trim: %s removed, %.3f ns off %d registers" $round $name $delay $count]
     }
+    foreach entry $trim_upsized {
+        lassign $entry name original gain count
+        puts $report [format "route_repair round %d clock_trim: %s from %s to %s, %.3f ns off the latest of %d registers" \
+                          $round $name $original $trim_upsize_cell $gain $count]
+    }
     puts $report "route_repair round $round $trim_summary"
     close $report
 }
@@ -450,7 +483,8 @@ foreach line $lines {
 }
 puts "route_repair round [expr {$round + 1}]: [llength $partial] nets with partial parasitics routed again"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT)
+set safe_arguments [expr {[info exists ::env(ROUTE_REPAIR_SAFE)] ? {-skip_buffering} : {}}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT) {*}$safe_arguments
 repair_timing -hold -hold_margin $hold_margin
 set repaired [snapshot]
 
