@@ -79,11 +79,13 @@ proc leaf_latest {net} {
 
 # All open leaves take the next smaller cell at once, and those that stay
 # within the budget keep it. Leaves over it with every cell keep their own.
-# So does a leaf whose input or own net crosses a tile row
-# (flow/clock_rows.tcl), since such a net is routed round the row at up to
-# four times its estimate. In run R11, clkbuf_leaf_256_clk_regs, an
+# So does a buffer whose input or own net crosses a tile row
+# (flow/clock_rows.tcl), since such a net is routed round the row through
+# whichever channel the router takes, which the estimates do not see (R10's
+# three crossing nets of one chain: 0.327 to 0.413 pF extracted against
+# 0.043 to 0.142 pF estimated). In run R11, clkbuf_leaf_256_clk_regs, an
 # sg13g2_buf_4 behind such a net, got a 0.475 ns edge and took 0.38 ns;
-# R9's sg13g2_buf_16 there got 0.133 ns on a shorter route and took 0.17 ns.
+# R9's sg13g2_buf_16 there got 0.133 ns on another route and took 0.17 ns.
 set macros [clock_rows_macros $block]
 set open [dict create]
 set crossing 0

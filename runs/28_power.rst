@@ -438,3 +438,87 @@ draws the crossings decides whether a tree meets the skew. What would
 make it predictable (a tree whose nets cross the tile rows only in the
 channels, or the clock routed and extracted ahead of the data nets) was
 not built.
+
+11. R11's late registers and the third build
+============================================
+
+R11 stopped in the session of its fourth routed repair round: the repair
+after its third extraction ended on a segmentation fault inside
+``repair_timing``'s rebuffering (``Rebuffer::rebufferPin`` calling
+``GlobalRouter::getPinGridPositions``), and ``make signoff`` failed with it,
+so that ``make release`` in the same script failed as well. Its last
+extraction (the third round's, on ``route_repair_round2.odb``) was read again
+with the slow corner's views and the flow's ``route_repair_slow.spef``, and
+the same was done for R9's database of the same round. The latest
+registers fall into two groups.
+
+- Behind ``delaybuf_124_clk`` (2.696 ns, u_refill stage 3 and the
+  detector's stages). ``delaybuf_124_clk`` stands at y = 839 um, south of
+  ``u_tile/u_tile_ram1`` (y = 865 to 984 um), while its driver
+  ``delaybuf_123_clk`` and two of its four loads (``clkbuf_leaf_26_clk``
+  and ``clkbuf_leaf_13_clk``) stand north of it, so that these two loads
+  are reached across the row and back. R9 routed ``delaynet_123_clk``
+  through the channel between ``u_tile_ram0`` and ``u_tile_ram1`` (x = 827
+  to 1016 um, 0.111 pF at this round), R11 through the one between
+  ``u_tile_ram1`` and ``u_ola`` (x = 1004 to 1641 um, 0.241 pF).
+- The registers of ``u_tile/u_tile_ram5`` (2.687 ns), north of the rows of
+  ``u_tile_ram2`` and ``u_tile_ram5``, clocked by leaves that the branch
+  buffers south of those rows drive. R11's ``clknet_8_85__leaf_clk_regs``
+  went through the channel at x = 795 to 916 um (1,318 um of Metal5, 0.387
+  pF), and its ``sg13g2_buf_4`` leaf ``clkbuf_leaf_256_clk_regs`` got a
+  0.475 ns edge and took 0.381 ns. R9 drew the same net up the core's west
+  edge (x = 6 to 164 um, 0.201 pF), where its ``sg13g2_buf_16`` leaf got
+  0.133 ns and took 0.169 ns. Its neighbour ``clknet_8_87__leaf_clk_regs``
+  went the other way round in each build.
+
+Which channel a crossing net takes changes from one routing to the next,
+and placement estimates see neither. The third build therefore changes
+three things at the tree stage and two in the routed repair:
+
+- ``flow/clock_rows.tcl`` (first in ``post_cts.tcl``) finds each buffer of
+  the tree that stands on the other side of an SRAM from its driver. Where
+  all its loads are on the driver's side it moves there; where only some
+  are, a copy of it beside the driver takes those, so that only the net
+  from the driver to the buffer crosses. On R9's tree it copied four
+  buffers: ``clkbuf_4_13__f_clk``, ``clkbuf_3_2_0_clk_regs``,
+  ``clkbuf_4_15_0_clk_regs`` and ``delaybuf_124_clk`` (2 of its 4 loads).
+- ``flow/clock_leaf_size.tcl`` leaves the builder's ``sg13g2_buf_16`` on
+  every leaf whose input or own net crosses a row (200 buffers), since the
+  edge that it gets there depends on the channel that the router takes
+  (0.475 ns at ``clkbuf_leaf_256_clk_regs`` in R11, 0.133 ns in R9).
+- The same script now resizes every buffer of the tree that drives
+  flip-flops alone, not only the main tree's ``clkbuf_leaf_*``: the last
+  level of each clock gate's own tree too, of which R9 had 1,444
+  ``sg13g2_buf_16`` at 15.6 mW.
+- In the routed repair, ``flow/clock_trim.tcl`` gives a resized leaf its
+  ``sg13g2_buf_16`` back when a register below it is late and no delay
+  buffer above it can go, and keeps the swap only if the leaf's latest
+  register comes in by more than 5 ps without any register falling before
+  the earliest. On R11's third extraction it gave back six leaves (0.018
+  to 0.193 ns each, ``clkbuf_leaf_256_clk_regs`` 0.089 ns); the skew by the
+  old delays stayed 0.683 ns there, since the latest registers are those
+  behind ``delaybuf_124_clk``, which the copy above takes out of the row.
+- ``flow/route_repair.tcl`` runs a round whose session ends without its
+  status once more without rebuffering (``repair_timing -skip_buffering``),
+  and should that fail too, ends the stage on the round's input.
+
+The trials from R9's placed database, as in section 4 (8 threads), are
+given in the following table.
+
+=====  =================================================  ======  ======  =======  ======  ======  =========
+Trial  Tree                                               mW      Clock   Balance  Hold    Skew    Insertion
+=====  =================================================  ======  ======  =======  ======  ======  =========
+R9     as released                                        173.74  3712    787      3721    0.325   1.572
+l4c    second build (R11)                                 153.37  3480    553      3610    0.327   1.572
+t3a    l4c, leaves beside a crossing kept (108)           155.02  3479    552      3618    0.327   1.572
+t3b    t3a and clock_rows.tcl                             155.37  3593    664      3618    0.321   1.566
+t3c    t3b, every buffer that drives flip-flops alone     147.97  3795    865      3648    0.307   1.563
+=====  =================================================  ======  ======  =======  ======  ======  =========
+
+In t3c, 1,955 buffers took ``sg13g2_buf_4`` and 13 ``sg13g2_buf_8``, and
+200 next to a crossing kept ``sg13g2_buf_16``. The clock gates' own trees
+went from 15.61 mW to 7.41 mW, the main tree's leaves from 22.31 mW to
+10.46 mW, and the leaf balance buffers (865, against R9's 787) draw 4.97
+mW. Its latest flip-flop is R9's (``u_detect/step_m3[2]``), and the
+repair added 3,648 hold buffers. The build is f67d270; run R12 is
+``make signoff`` and then ``make release`` in a clean checkout of it.
