@@ -547,14 +547,27 @@ behind a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
 
 The clock network draws the largest share of the block's power, so its cells
 are sized to their loads. The branch buffers are ``sg13g2_buf_16``, since
-they drive wires of up to 400 um. A leaf that drives up to eight flip-flop
-clock pins (2.8 fF each) on a short net is resized after the tree to
-``sg13g2_buf_4``, at a quarter of the internal power, where that delays its
-flip-flops by no more than 0.06 ns; the leaves that drive clock gates or
-macros keep ``sg13g2_buf_16``, since a slower edge at a clock gate delays
-every register behind it. The tree builder's dummy loads, which even out
-the loads of sibling branches, are removed, since the leaf balancing after
-the tree sees the arrivals that they were there to even out.
+they drive wires of up to 400 um. A buffer that drives up to eight
+flip-flop clock pins (2.8 fF each) on a short net, whether a leaf of the
+main tree or the last level of a clock gate's own tree, is resized after
+the tree to ``sg13g2_buf_4``, at a quarter of the internal power, where that
+delays its flip-flops by no more than 0.06 ns; the leaves that drive clock
+gates or macros keep ``sg13g2_buf_16``, since a slower edge at a clock gate
+delays every register behind it. The tree builder's dummy loads, which even
+out the loads of sibling branches, are removed, since the leaf balancing
+after the tree sees the arrivals that they were there to even out.
+
+Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs along them, so
+a clock net with pins south and north of an SRAM is routed round it,
+through a channel between SRAMs or along the core edge, and which way it
+goes changes from one routing to the next (run record 28, section 11). The
+tree is kept off such crossings where it can be: a buffer that stands
+across an SRAM from its driver moves to the driver's side when all its
+loads are there, and otherwise gets a copy there for the loads on that
+side. A buffer whose input or own net still crosses keeps
+``sg13g2_buf_16``, since its edge there cannot be estimated, and after
+routing a resized leaf above a late register gets ``sg13g2_buf_16`` back
+where that pulls the register in.
 
 The tree builder leaves some flip-flops on the nets of its last branch
 level, between the branch buffers and the leaf buffers (146 on the tree of
