@@ -33,9 +33,12 @@ proc arrival {pin kind} {
 }
 
 set inserted 0
+set crossing 0
+set balance_macros [expr {[info procs clock_rows_crosses] ne "" ? [clock_rows_macros $block] : ""}]
 for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
     # Flip-flop clock pins of clk by their leaf net
     set leaves [dict create]
+    set db_nets [dict create]
     set latest -1e9
     foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -50,8 +53,10 @@ for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
             continue
         }
         set latest [expr {max($latest, $late)}]
-        set net [get_full_name [get_nets -of_objects $pin]]
+        set sta_net [get_nets -of_objects $pin]
+        set net [get_full_name $sta_net]
         dict lappend leaves $net [list [get_full_name $pin] $late $early]
+        dict set db_nets $net [sta::sta_to_db_net $sta_net]
     }
     set floor [expr {$latest - $spread}]
 
@@ -64,6 +69,15 @@ for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
             set leaf_earliest [expr {min($leaf_earliest, [lindex $sink 2])}]
         }
         if {$leaf_earliest >= $floor || $leaf_latest + $::env(CLOCK_BALANCE_STEP) > $latest} {
+            continue
+        }
+        # A leaf net that crosses a tile row keeps its driver: an
+        # sg13g2_buf_2 on the detour that the router takes round the row
+        # gave run R12's u_tile_ram1 flip-flops a 0.88 ns edge and 0.67 ns of
+        # delay on the extraction, where the estimates had them early
+        # (flow/clock_rows.tcl)
+        if {$balance_macros ne "" && [clock_rows_crosses $balance_macros [dict get $db_nets $net]]} {
+            incr crossing
             continue
         }
         # Only the flip-flop pins move behind the buffer, so that a clock
@@ -81,4 +95,4 @@ for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
     }
     estimate_parasitics -placement
 }
-puts "clock_balance: $inserted buffers inserted"
+puts "clock_balance: $inserted buffers inserted, $crossing times a leaf net that crosses a tile row left as it was"
