@@ -522,3 +522,64 @@ went from 15.61 mW to 7.41 mW, the main tree's leaves from 22.31 mW to
 mW. Its latest flip-flop is R9's (``u_detect/step_m3[2]``), and the
 repair added 3,648 hold buffers. The build is f67d270; run R12 is
 ``make signoff`` and then ``make release`` in a clean checkout of it.
+
+12. Run R12
+===========
+
+R12 is ``make signoff`` in a clean checkout of f67d270. Its tree database
+is byte for byte t3c's, and so is its global route (t3c's was carried on
+with 4 threads, R12's with 8; their detailed routes are byte for byte the
+same too). The global route's repair ended at setup +0.101 ns and hold
++0.081 ns at its margins, with no overflow; the stage's report reads -0.18
+ns of setup (l4c -0.01 ns) and +0.01 ns of hold. ``scripts/power_stage.tcl``
+read 148.4 mW at this stage (l4c 153.9 mW, R9 174.3 mW), with 4,157 hold
+buffers. The routed repair gave the following.
+
+::
+
+    R12  route_repair round 0 func_slow  setup   -2.026    -53.94 (170)  hold   0.029    0.00 (0)  slew 38  cap 14
+    R12  route_repair round 0 func_fast  setup    2.941      0.00 (0)  hold  -0.011   -0.02 (2)  slew 0  cap 0
+    R12  clock_trim: 9960 registers on clk, 2.029 to 2.770 ns, skew 0.741 ns in func_slow
+    R12  clock_trim: 6 buffers removed, 0 leaves resized, skew 0.741 ns by their old delays
+    R12  route_repair round 1 func_slow  setup   -0.508     -0.68 (3)  hold   0.138    0.00 (0)  slew 0  cap 1
+    R12  route_repair round 1 func_fast  setup    2.947      0.00 (0)  hold   0.024    0.00 (0)  slew 0  cap 0
+    R12  clock_trim: 9960 registers on clk, 2.031 to 2.566 ns, skew 0.535 ns in func_slow
+    R12  route_repair round 2 func_slow  setup   -0.898    -20.11 (55)  hold   0.139    0.00 (0)  slew 0  cap 0
+    R12  clock_trim: 9960 registers on clk, 2.030 to 2.565 ns, skew 0.534 ns in func_slow
+    R12  route_repair round 2: no improvement, ending on the round before
+
+On the first extraction the latest registers were eight flip-flops of
+``u_tile/u_tile_ram1`` at 2.770 ns behind ``clock_balance_70638786``, an
+``sg13g2_buf_2`` that the leaf balancing had put in front of the loads of
+``clkbuf_leaf_197_clk_regs``. One of those loads is ``spare_411_flop``,
+south of the ram1 row while the rest stand north of it, so that the
+balance buffer drove a crossing net: 0.255 pF of wire by the channel at x
+= 1,635 um, a 0.88 ns edge at the flip-flops and 0.67 ns through the
+buffer. The trim could not remove it, since its net spans more than 150 um.
+The net was routed again in the first round's incremental routing, through
+the channel at x = 833 um (670 um of wire against 1,437 um), and the skew
+came to 0.535 ns on the second extraction. Since a balance buffer on a
+crossing net depends on which channel the router takes, leaf balancing now
+leaves a leaf net that crosses a row as it was (220c7df; on R9's placement
+it left 3 nets, 861 balance buffers against t3c's 865, 147.96 mW, the same
+skew estimate).
+
+Setup is what ended R12. The second round's repair (31 cells changed, 542
+nets routed again) took setup from -0.508 ns on 3 endpoints to -0.898 ns on
+55, all on paths from ``u_tile/read_half`` to ``u_refill`` through its
+fanout tree. On the round's extraction the worst of them runs through
+``fanout43367``, an ``sg13g2_buf_1`` that the round's ``repair_design`` had
+added (with ``fanout43365`` behind it; neither is in the round's input),
+driving nine loads on 0.288 pF of routed wire
+with a 1.81 ns edge (1.335 ns through it). Since the figures were worse,
+the stage ended on the first round's database with setup at -0.508 ns, so
+that R12 cannot sign off; it was stopped before its sign-off. On its final
+database with the flow's extraction ``scripts/power_stage.tcl`` reads 148.5
+mW (R9's activity; 4,161 hold buffers, 3,798 cells on the clock network).
+
+Run R13 is ``make signoff`` and then ``make release`` in a clean checkout of
+220c7df. A trial of the routed repair on a copy of R12's routed database
+(rr12) bars ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from the routed repair's
+design and setup repair (``ROUTE_REPAIR_DONT_USE``), so that a buffer that
+it adds keeps its net's edge within the limits on more wire than the
+estimate shows; R13 does not have that change.
