@@ -62,6 +62,10 @@ R10    routed, extracted      57f5e0c        -1.220    -64.97    -0.059     0   
 28     global route, l4c      62b9893        -0.01     -0.01     -0.14      0         (none)  2.68
 R11    routed, extracted      ed7c1de        -2.067    -70.57    -0.057     0         (none)  2.68
 R11    routed repair, 3       ed7c1de        -0.053    -0.05     +0.037     0         (none)  2.68
+28     tree, t3a to t4        f67d270 ~      (none)    (none)    (none)     (none)    (none)  (none)
+28     global route, t3c      f67d270        -0.18     -0.25     +0.01      0         (none)  2.65
+R12    routed, extracted      f67d270        -2.026    -53.94    -0.011     0         (none)  2.65
+R12    routed repair, end     f67d270        -0.508    -0.68     +0.024     0         (none)  2.65
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -114,5 +118,11 @@ global routing (run record 28). Run R10, ``make signoff`` in a clean
 checkout of 57f5e0c, was stopped in its routed repair after its first
 extraction had read 1.410 ns of skew; its row gives that extraction.
 Run R11, ``make signoff`` and then ``make release`` in a clean checkout of
-ed7c1de, was in its routed repair when its rows were written; they give
-its first extraction and its third round.
+ed7c1de, gives its first extraction and its third round; its fourth round
+stopped on a segmentation fault in ``repair_timing``, which failed both
+commands. The trials t3a to t4 built the tree stage alone from R9's placed
+database, t3a and t3b in working copies before f67d270 (~), t3c at f67d270
+and t4 at 220c7df; t3c was carried through global routing (run record 28,
+sections 11 and 12). Run R12, ``make signoff`` in a clean checkout of
+f67d270, ended its routed repair on its first round and was stopped before
+its sign-off; the area of its rows is that of its global route.
