@@ -583,3 +583,50 @@ Run R13 is ``make signoff`` and then ``make release`` in a clean checkout of
 design and setup repair (``ROUTE_REPAIR_DONT_USE``), so that a buffer that
 it adds keeps its net's edge within the limits on more wire than the
 estimate shows; R13 does not have that change.
+
+13. Run R13
+===========
+
+R13 is ``make signoff`` and then ``make release`` in a clean checkout of
+220c7df. Its tree database is byte for byte t4's. Its routed repair gave
+the following (``5_4_route_repair.rpt``, the functional mode).
+
+::
+
+    R13  route_repair round 0 func_slow  setup   -1.664    -82.09 (289)  hold   0.019    0.00 (0)  slew 26  cap 15
+    R13  route_repair round 0 func_fast  setup    2.937      0.00 (0)  hold  -0.043   -0.06 (3)  slew 0  cap 1
+    R13  clock_trim: 9960 registers on clk, 2.040 to 2.673 ns, skew 0.632 ns in func_slow
+    R13  clock_trim: 7 buffers removed, 4 leaves resized, skew 0.608 ns by their old delays
+    R13  route_repair round 1 func_slow  setup   -1.282    -73.78 (96)  hold   0.143    0.00 (0)
+    R13  clock_trim: 9960 registers on clk, 2.037 to 2.669 ns, skew 0.632 ns in func_slow
+    R13  clock_trim: 1 buffers removed, 6 leaves resized, skew 0.632 ns by their old delays
+    R13  route_repair round 2 func_slow  setup   -0.891    -16.95 (59)  hold   0.143    0.00 (0)
+    R13  route_repair round 3 func_slow  setup   -0.088     -0.17 (4)  hold   0.142    0.00 (0)
+    R13  route_repair round 4 func_slow  setup    0.052      0.00 (0)  hold   0.142    0.00 (0)  slew 0  cap 0
+    R13  route_repair round 4 func_fast  setup    2.943      0.00 (0)  hold   0.031    0.00 (0)  slew 0  cap 0
+    R13  clock_trim: 9960 registers on clk, 2.029 to 2.663 ns, skew 0.634 ns in func_slow
+
+Setup closed in the fourth round: the second round's extraction showed the
+same path from ``u_tile/read_half`` through ``fanout43367`` (an
+``sg13g2_buf_1`` on 0.292 pF with a 1.84 ns edge) that had ended R12, and
+since its figures were better than the first round's, the stage went on
+and repaired it. The skew did not come down: the trim took out seven
+balance and delay buffers and gave ten leaves of the clock gates' trees
+their ``sg13g2_buf_16`` back, and then found no buffer to remove above the
+latest registers, the read data registers of ``u_tile/u_tile_ram5``
+(``rdata[32]`` to ``rdata[37]``, 2.649 ns on the first extraction). Those
+registers stand north of the rows of ``u_tile_ram2`` and ``u_tile_ram5``,
+and the nets from the branch buffers south of the rows to their leaves
+are the crossings of section 11. On the first extraction 10 registers
+arrived after 2.605 ns and 100 after 2.485 ns, while 412 registers on 92
+leaf nets arrived more than 0.58 ns before the latest: the spread is in a
+thin upper tail that no buffer removal reaches.
+
+The trial rr13 runs the routed repair from R13's routed database with two
+settings that R13 does not have: ``CLOCK_LEAF_SPREAD_ROUTED`` at 0.58 ns,
+which puts one leaf balance buffer in front of each leaf net whose
+flip-flops arrive more than 0.58 ns before the latest on the first
+extraction, and ``ROUTE_REPAIR_DONT_USE``. On the first extraction it
+delayed the 92 leaf nets (``clock_balance: round 1, latest flip-flop 2.673
+ns, 92 leaves below 2.093 ns delayed``), after which the trim read 0.579 ns
+and removed two more buffers (0.555 ns by their old delays).
