@@ -145,16 +145,22 @@ attempts are recorded in run records 21 and 23.
 Release 1.1 draws 174.6 mW at typical on the workload, of which the clock
 network takes 36% and the flip-flops 33% (run record 28, with the breakdown
 by unit, clock origin and macro, and the hold buffers by endpoint). Its
-tree builder had put `sg13g2_buf_16` on every one of its 956 leaves. The
-current flow resizes the leaves that drive flip-flops alone to
-`sg13g2_buf_4` after the tree and removes the builder's dummy loads, which
-estimates 153.9 mW after global routing against R9's 174.3 mW. It is not
-released: in R11, its `make signoff`, the routed repair's trim could take
-the `clk` skew down to 0.681 ns with the late derate and no further (R9:
-0.536 ns), because the router drew a tree net across a tile row at four
-times R9's capacitance, and the skew target stands in `signoff/pending`.
-A first build with the builder's own small leaves was stopped for the same
-cause at 1.410 ns (R10).
+tree builder had put `sg13g2_buf_16` on every buffer of the tree. The
+current flow resizes every tree buffer that drives flip-flops alone, the
+last level below each clock gate included, to `sg13g2_buf_4` after the
+tree, removes the builder's dummy loads, and keeps the tree off the tile-row
+crossings where it can (`flow/clock_rows.tcl`). Its tree estimates 148.0 mW
+against R9's 173.7 mW, and R12's final database 148.5 mW with the flow's
+extraction. It is not released. R12 ended its routed repair with setup at
+-0.508 ns, and R13, `make signoff` at 220c7df, ended it with setup +0.052 ns
+and hold +0.031 ns but a `clk` skew of 0.634 ns with the late derate: the
+registers of `u_tile/u_tile_ram5`, north of two tile rows, are clocked
+across them, and which channel the router takes for those nets decides
+their arrival. The skew target stands in `signoff/pending`. Earlier builds
+were stopped for the same cause at 1.410 ns (R10) and 0.681 ns (R11).
+A trial of the routed repair on a copy of R13's routed database, with the
+earliest leaves delayed on the first extraction, is recorded in run record
+28; the flow does not have that setting.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
