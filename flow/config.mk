@@ -171,10 +171,16 @@ export CLOCK_BALANCE_STEP     = 0.15
 export CLOCK_TRIM_SKEW        = 0.55
 export CLOCK_TRIM_SPAN        = 150
 
-# The routed repair stage can balance the leaves again on the extracted
-# clock wires (CLOCK_LEAF_SPREAD_ROUTED). It is left off: at 0.5 ns it
+# The routed repair stage balances the leaves again on the first extraction
+# (CLOCK_LEAF_SPREAD_ROUTED): a leaf net whose flip-flops arrive more than
+# this before the latest gets one buffer in front of them. At 0.5 ns it
 # delayed 1,333 leaf nets of R2 and 2,130 of R3, nearly the whole tree, and
-# the repair then worked against estimated clock wires (run 17).
+# the repair then worked against estimated clock wires (run 17). R13's
+# spread lay in a thin upper tail behind tile-row crossings that the trim
+# could not reach (0.634 ns at the end); at 0.58 ns, on a copy of R13's
+# routed database (trial rr13), it delayed 92 leaf nets and the second
+# extraction read 0.565 ns against R13's 0.632 ns (run record 28).
+export CLOCK_LEAF_SPREAD_ROUTED = 0.58
 
 # The detailed router detours nets that cross a tile row, since Metal1 to
 # Metal4 are blocked over the macros and Metal5 runs along them. Repair
@@ -208,6 +214,13 @@ export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 # clock trim, R6's base still missed setup by 1.09 ns after two rounds
 # (run record 25), so five are allowed.
 export ROUTE_REPAIR_ROUNDS  = 5
+
+# New buffers of the routed repair carry placement estimates until the next
+# extraction, so that design and setup repair there take no buffer weaker
+# than sg13g2_buf_4 (flow/route_repair.tcl). Trial rr13 ran with it; alone,
+# on R12's routed database (rr12), its first round ended at -0.611 ns on 44
+# endpoints against R12's -0.508 ns on 3 (run record 28).
+export ROUTE_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 
 # Metal fill on Metal1 to TopMetal1 (flow/fill.json, given in flow.mk). The
 # top level owns TopMetal2.

@@ -482,9 +482,23 @@ foreach line $lines {
     }
 }
 puts "route_repair round [expr {$round + 1}]: [llength $partial] nets with partial parasitics routed again"
+# A buffer that repair adds drives a net that carries a placement estimate
+# until the next extraction. In run R12, repair_design in the second round
+# put an sg13g2_buf_1 on nine loads of the read_half fanout tree; routed, its net took 0.288 pF and a 1.81 ns edge, and setup went
+# from -0.508 ns on 3 endpoints to -0.898 ns on 55, which ended the stage on
+# the round before. The cells of ROUTE_REPAIR_DONT_USE are therefore barred
+# from design and setup repair here, and allowed again for hold repair.
+set weak_cells [expr {[info exists ::env(ROUTE_REPAIR_DONT_USE)] ? $::env(ROUTE_REPAIR_DONT_USE) : {}}]
+if {[llength $weak_cells] > 0} {
+    set_dont_use $weak_cells
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set safe_arguments [expr {[info exists ::env(ROUTE_REPAIR_SAFE)] ? {-skip_buffering} : {}}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT) {*}$safe_arguments
+if {[llength $weak_cells] > 0} {
+    unset_dont_use $weak_cells
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 repair_timing -hold -hold_margin $hold_margin
 set repaired [snapshot]
 
