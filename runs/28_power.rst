@@ -630,3 +630,14 @@ extraction, and ``ROUTE_REPAIR_DONT_USE``. On the first extraction it
 delayed the 92 leaf nets (``clock_balance: round 1, latest flip-flop 2.673
 ns, 92 leaves below 2.093 ns delayed``), after which the trim read 0.579 ns
 and removed two more buffers (0.555 ns by their old delays).
+
+On its second extraction rr13 read setup -0.753 ns on 82 endpoints (R13
+-1.282 ns on 96) and skew 0.565 ns (``clock_trim: 9960 registers on clk,
+2.086 to 2.651 ns``) against R13's 0.632 ns, and its trim removed three
+more buffers and gave one leaf back its cell (0.552 ns by their old
+delays). The trial rr12 ran the routed repair from R12's routed database
+with ``ROUTE_REPAIR_DONT_USE`` alone: its second extraction read setup
+-0.611 ns on 44 endpoints against R12's -0.508 ns on 3, and it was stopped
+there, so that it shows no gain from that setting by itself. Both settings
+are in the flow since 80b4bb7, as in rr13; no clean-checkout build has
+them yet.

@@ -158,9 +158,10 @@ registers of `u_tile/u_tile_ram5`, north of two tile rows, are clocked
 across them, and which channel the router takes for those nets decides
 their arrival. The skew target stands in `signoff/pending`. Earlier builds
 were stopped for the same cause at 1.410 ns (R10) and 0.681 ns (R11).
-A trial of the routed repair on a copy of R13's routed database, with the
-earliest leaves delayed on the first extraction, is recorded in run record
-28; the flow does not have that setting.
+On a copy of R13's routed database, delaying the earliest leaves on the
+first extraction took the skew to 0.565 ns on the second (trial rr13, run
+record 28). The flow has that setting since 80b4bb7, which no clean
+checkout has built yet.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
