@@ -70,6 +70,9 @@ set report [open $reports/$stage.rpt w]
 puts $report "clock_pins: [llength $over] flip-flop clock pins over [expr {$limit * 1e3}] ps at typical"
 
 set dbu     [$block getDbUnitsPerMicron]
+set ::clock_rows_procs_only 1
+source [file join [file dirname [info script]] clock_rows.tcl]
+set macros  [clock_rows_macros $block]
 set touched {}
 set added   0
 foreach entry $over {
@@ -78,10 +81,29 @@ foreach entry $over {
     set net    [$iterm getNet]
     set driver NULL
     foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+            set driver_iterm $other
+        }
     }
     if {$driver eq "NULL"} { continue }
-    set box [$driver getBBox]
+    # Beside the leaf's driver, unless a tile row lies between the driver
+    # and the flip-flop: there the buffer goes beside the flip-flop, so that
+    # the wire round the row carries the driver's edge to the buffer and
+    # the buffer's own net is short. In run R13 five spare flip-flops across
+    # a row from their leaf got buffers beside the driver, and on sign-off's
+    # extraction spare_381_flop then had 317.7 ps where it had had 178.7 ps.
+    set place $driver
+    set driver_point [clock_rows_point $driver_iterm]
+    set load_point [clock_rows_point $iterm]
+    foreach macro $macros {
+        set side [clock_rows_side $macro $driver_point]
+        if {$side != 0 && [clock_rows_side $macro $load_point] == -$side} {
+            set place $inst
+            break
+        }
+    }
+    set box [$place getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     dict set touched [$net getName] 1
@@ -89,7 +111,8 @@ foreach entry $over {
     insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_LEAF_CELL) -location [list $x $y] \
         -buffer_name clock_pin_$added -net_name clock_pin_net_$added
     dict set touched [[$iterm getNet] getName] 1
-    puts $report [format "  %s  %.1f ps on %s, driven by %s" [$inst getName] [expr {$slew * 1e3}] [$net getName] [$driver getName]]
+    puts $report [format "  %s  %.1f ps on %s, driven by %s, buffer beside %s" [$inst getName] [expr {$slew * 1e3}] \
+                      [$net getName] [$driver getName] [expr {$place eq $driver ? "the driver" : "the flip-flop"}]]
 }
 puts $report "clock_pins: $added leaf buffers"
 close $report

@@ -231,5 +231,9 @@ proc clock_rows_move {block} {
     return $changed
 }
 
-set ::clock_rows_changed [clock_rows_move [ord::get_db_block]]
-puts "clock_rows: [llength $::clock_rows_changed] tree buffers moved or copied to the side of the rows they serve"
+# Sourced with ::clock_rows_procs_only set, the file only defines its
+# procedures (flow/clock_pins.tcl)
+if {![info exists ::clock_rows_procs_only]} {
+    set ::clock_rows_changed [clock_rows_move [ord::get_db_block]]
+    puts "clock_rows: [llength $::clock_rows_changed] tree buffers moved or copied to the side of the rows they serve"
+}

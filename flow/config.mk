@@ -222,6 +222,12 @@ export ROUTE_REPAIR_ROUNDS  = 5
 # endpoints against R12's -0.508 ns on 3 (run record 28).
 export ROUTE_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 
+# Macro output nets over this load (pF) at slow count as failing in the
+# routed repair and get a buffer beside the pin: the SRAM views allow
+# 0.064 pF, and sign-off read 64.82 fF on a pin that R13's routed repair
+# had left under the limit (flow/route_repair.tcl, run record 28)
+export ROUTE_REPAIR_MACRO_CAP = 0.060
+
 # Metal fill on Metal1 to TopMetal1 (flow/fill.json, given in flow.mk). The
 # top level owns TopMetal2.
 export USE_FILL             = 1

@@ -218,6 +218,33 @@ proc count_endpoints {scene side} {
     return $count
 }
 
+# Macro output nets loaded beyond ROUTE_REPAIR_MACRO_CAP (pF) at the slow
+# corner. The SRAM views allow 0.064 pF on their outputs, and sign-off's
+# extraction reads a little more than the flow's: R13 ended its routed repair
+# with no capacitance miss, and sign-off then read 64.82 fF on
+# u_detect/u_stat_ram3/u_macro/A_DOUT[27]. A macro output cannot be resized,
+# so such a net counts as failing and gets a buffer beside the macro pin.
+proc near_macro_nets {scene} {
+    set nets {}
+    if {![info exists ::env(ROUTE_REPAIR_MACRO_CAP)]} {
+        return $nets
+    }
+    set limit [expr {$::env(ROUTE_REPAIR_MACRO_CAP) * 1e-12}]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set name [string map {[ \\[ ] \\]} [$inst getName]]
+        foreach pin [get_pins -quiet $name/*] {
+            if {[get_property $pin direction] ne "output"} { continue }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} { continue }
+            if {[$net capacitance [sta::find_scene $scene] max] > $limit} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
 # One line a scene. The failing endpoints and pins and the summed negative
 # slack over all scenes decide whether a round helped.
 set failing  0
@@ -236,7 +263,15 @@ foreach scene [get_scenes] {
                   $round $scene $setup_wns $setup_tns $ends $hold_wns $hold_tns $hold_ends $slew $cap]
     puts $line
     puts $report $line
-    incr failing [expr {$ends + $hold_ends + $slew + $cap}]
+    set near 0
+    if {[string match *_slow $scene]} {
+        set near [llength [near_macro_nets $scene]]
+        if {$near > 0} {
+            puts $report [format "route_repair round %d %-10s %d macro output nets over %s pF" \
+                              $round $scene $near $::env(ROUTE_REPAIR_MACRO_CAP)]
+        }
+    }
+    incr failing [expr {$ends + $hold_ends + $slew + $cap + $near}]
     set negative [expr {$negative + $setup_tns + $hold_tns}]
 }
 
@@ -416,6 +451,9 @@ proc fix_wire_length {net} {
 set fix_nets {}
 foreach scene [get_scenes] {
     if {![string match *_slow $scene]} { continue }
+    foreach net [near_macro_nets $scene] {
+        dict set fix_nets [sta::sta_to_db_net $net] [list macro_capacitance $net]
+    }
     foreach kind {max_slew max_capacitance} {
         sta::redirect_string_begin
         report_check_types -scenes $scene -$kind -violators -max_count 1000000 -no_line_splits
