@@ -641,3 +641,42 @@ with ``ROUTE_REPAIR_DONT_USE`` alone: its second extraction read setup
 there, so that it shows no gain from that setting by itself. Both settings
 are in the flow since 80b4bb7, as in rr13; no clean-checkout build has
 them yet.
+
+14. R13's sign-off
+==================
+
+R13's ``make signoff`` judged both revisions on its base. Of the base's
+items, every one that had ended when this record was written passed except
+two, and the respin on the same base missed the same two (its ``frozen``
+item passed, 6 of 6):
+
+- ``electrical``: ``capacitance/func/slow_1p08V_125C``, 1 pin over,
+  ``u_detect/u_stat_ram3/u_macro/A_DOUT[27]`` at 64.82 fF (at most 64).
+  The routed repair's last round had counted no capacitance miss; on its
+  own extraction of that round's database the net reads 0.0648 pF
+  (``get_nets`` capacitance at slow, pins included).
+- ``clocks``: ``slew/func/typ_1p20V_25C``, 317.7 ps at
+  ``spare_381_flop/CLK`` (at most 150), 4 of 10,463 pins over. The clock
+  pin stage had found five spare flip-flops over the limit, each across a
+  tile row from its leaf's driver (``clknet_8_94__leaf_clk_regs``,
+  ``clknet_8_95__leaf_clk_regs``, ``clknet_leaf_554_clk_regs``), and had
+  put each one's own buffer beside that driver, so that the buffer drove
+  the wire round the row: ``spare_381_flop`` had 178.7 ps before and 317.7
+  ps after.
+
+Among the items that passed: ``power`` 148.9 mW on the workload at typical
+(R9: 174.6 mW), ``slack`` with setup +0.052 ns at slow and hold +0.031 ns at
+fast in the functional mode, ``ir`` 0.164% on both supplies, ``lvs``,
+``routing``, ``gatesim`` and ``mutants``. The ``clk`` skew is not an item of
+``signoff``; the flow's own figure is the routed repair's 0.634 ns with the
+late derate (section 13).
+
+d8d689d answers both misses, and no clean checkout has built it yet. The
+clock pin stage now puts the buffer beside the flip-flop wherever a tile
+row lies between the flip-flop and its leaf's driver (on R13's routed
+database that is the case for all five spares and for none of the other
+pins checked). The routed repair counts each macro output net over
+``ROUTE_REPAIR_MACRO_CAP`` (0.060 pF) at slow as failing and buffers it
+beside the pin; on R13's fourth-round extraction it finds two such nets,
+``u_detect/u_stat_ram3/dout[27]`` (0.0648 pF) and
+``u_tile/u_tile_ram0/dout[26]`` (0.0611 pF).
