@@ -674,8 +674,8 @@ late derate (section 13).
 d8d689d answers both misses, and no clean checkout has built it yet. The
 clock pin stage now puts the buffer beside the flip-flop wherever a tile
 row lies between the flip-flop and its leaf's driver (on R13's routed
-database that is the case for all five spares and for none of the other
-pins checked). The routed repair counts each macro output net over
+database that is the case for all five spares, and not for
+``u_tile/u_tile_ram1/wdata_q[14]``, the one other pin checked). The routed repair counts each macro output net over
 ``ROUTE_REPAIR_MACRO_CAP`` (0.060 pF) at slow as failing and buffers it
 beside the pin; on R13's fourth-round extraction it finds two such nets,
 ``u_detect/u_stat_ram3/dout[27]`` (0.0648 pF) and

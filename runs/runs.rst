@@ -66,6 +66,8 @@ R11    routed repair, 3       ed7c1de        -0.053    -0.05     +0.037     0   
 28     global route, t3c      f67d270        -0.18     -0.25     +0.01      0         (none)  2.65
 R12    routed, extracted      f67d270        -2.026    -53.94    -0.011     0         (none)  2.65
 R12    routed repair, end     f67d270        -0.508    -0.68     +0.024     0         (none)  2.65
+R13    routed, extracted      220c7df        -1.664    -82.09    -0.043     0         (none)  2.65
+R13    sign-off               220c7df        +0.052    0.00      +0.031     0         (none)  2.65
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -125,4 +127,9 @@ database, t3a and t3b in working copies before f67d270 (~), t3c at f67d270
 and t4 at 220c7df; t3c was carried through global routing (run record 28,
 sections 11 and 12). Run R12, ``make signoff`` in a clean checkout of
 f67d270, ended its routed repair on its first round and was stopped before
-its sign-off; the area of its rows is that of its global route.
+its sign-off; the area of its rows is that of its global route. Run R13,
+``make signoff`` and then ``make release`` in a clean checkout of 220c7df,
+missed two items of its sign-off on both revisions (run record 28, section
+14); its DRC was still running when its rows were written, and the area of
+its rows is that of R12's global route, whose placement and tree it shares
+but for one leaf balance buffer.
