@@ -130,6 +130,4 @@ f67d270, ended its routed repair on its first round and was stopped before
 its sign-off; the area of its rows is that of its global route. Run R13,
 ``make signoff`` and then ``make release`` in a clean checkout of 220c7df,
 missed two items of its sign-off on both revisions (run record 28, section
-14); its DRC was still running when its rows were written, and the area of
-its rows is that of R12's global route, whose placement and tree it shares
-but for one leaf balance buffer.
+14); its DRC was still running when its rows were written.
