@@ -152,8 +152,13 @@ tree, removes the builder's dummy loads, and keeps the tree off the tile-row
 crossings where it can (`flow/clock_rows.tcl`). Its tree estimates 148.0 mW
 against R9's 173.7 mW, and R12's final database 148.5 mW with the flow's
 extraction. It is not released. R12 ended its routed repair with setup at
--0.508 ns, and R13, `make signoff` at 220c7df, ended it with setup +0.052 ns
-and hold +0.031 ns but a `clk` skew of 0.634 ns with the late derate: the
+-0.508 ns. R13, `make signoff` at 220c7df, met setup (+0.052 ns) and hold
+(+0.031 ns) at sign-off and drew 148.9 mW there, but missed two items on
+both revisions: one SRAM output at 64.82 fF against 64, and four spare
+flip-flop clock pins over 150 ps at typical (317.7 ps), whose own leaf
+buffers the clock pin stage had put on the far side of a tile row;
+d8d689d answers both and has not been built from a clean checkout. Its
+`clk` skew was 0.634 ns with the late derate after the routed repair: the
 registers of `u_tile/u_tile_ram5`, north of two tile rows, are clocked
 across them, and which channel the router takes for those nets decides
 their arrival. The skew target stands in `signoff/pending`. Earlier builds
