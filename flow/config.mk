@@ -210,9 +210,10 @@ export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_f
 
 # Repair on the routed wires (flow/route_repair.tcl): rounds of extraction,
 # repair and incremental routing, 10 to 25 minutes each on 8 threads. The
-# stage ends early when nothing is left or a round made it worse. With the
-# clock trim, R6's base still missed setup by 1.09 ns after two rounds
-# (run record 25), so five are allowed.
+# stage ends early when nothing is left, and otherwise after the last round
+# on the best database that a round timed. With the clock trim, R6's base
+# still missed setup by 1.09 ns after two rounds (run record 25), and R13
+# met it in its fourth (run record 28), so five are allowed.
 export ROUTE_REPAIR_ROUNDS  = 5
 
 # New buffers of the routed repair carry placement estimates until the next

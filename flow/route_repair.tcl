@@ -19,14 +19,20 @@ set status  [file join $objects route_repair.status]
 # with antenna repair in the same session, repair_design stops on EST-0104
 # (inconsistent parasitics state). A round times its input database, and
 # then either repairs it and reroutes the changes into a database of its
-# own, or, when nothing is left, the last round is reached or the figures are
-# worse than the round before, the stage ends on the best database: the
-# fillers go back in and the stage's database is written.
+# own, or, when nothing is left or the last round is reached, the stage ends
+# on the best database that a round timed (fewest failing endpoints and
+# pins, then the least negative slack): the fillers go back in and the
+# stage's database is written. A round whose figures are worse than the
+# round before still repairs: R12 and the trial rr13 ended on such a round
+# with setup missed (-0.508 and -0.753 ns), while R13, whose second round
+# was better by a little, went on and met setup two rounds later (run
+# record 28).
 if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
     file delete $reports/$stage.rpt
     set previous {}
     set input    $results/5_3_fillcell.odb
-    set best     $input
+    set best     {}
+    set best_figures {}
     for {set round 0} {$round <= $rounds} {incr round} {
         file delete $status
         set failed [catch {
@@ -38,8 +44,8 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
         # fault inside repair_timing's rebuffering (Rebuffer::rebufferPin).
         # A round whose session ends without its status runs once more
         # without rebuffering. Should that fail too, the stage ends on the
-        # round's input, which the round had timed as better than the one
-        # before.
+        # best database timed so far, or on the round's input if there is
+        # none.
         if {$failed || ![file exists $status]} {
             puts "route_repair: round $round ended without a status ($message); once more without rebuffering"
             set report [open $::env(REPORTS_DIR)/$stage.rpt a]
@@ -54,9 +60,11 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
             if {$failed || ![file exists $status]} {
                 puts "route_repair: round $round failed again ($message)"
                 set report [open $::env(REPORTS_DIR)/$stage.rpt a]
-                puts $report "route_repair round $round: session ended without a status again ($message), the stage ends on its input"
+                puts $report "route_repair round $round: session ended without a status again ($message), the stage ends on the best database"
                 close $report
-                set best $input
+                if {$best eq ""} {
+                    set best $input
+                }
                 break
             }
         }
@@ -66,15 +74,25 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
         if {$state eq "done"} {
             exit
         }
-        if {$state eq "worse"} {
+        # "failing negative", or "last failing negative" from the last round
+        set last [expr {[lindex $state 0] eq "last"}]
+        set figures [expr {$last ? [lrange $state 1 2] : $state}]
+        lassign $figures failing negative
+        if {$best eq "" || $failing < [lindex $best_figures 0] ||
+            ($failing == [lindex $best_figures 0] && $negative > [lindex $best_figures 1])} {
+            set best         $input
+            set best_figures $figures
+        }
+        if {$last} {
             break
         }
-        set best     $input
-        set previous $state
+        set previous $figures
         set input    [file join $objects route_repair_round$round.odb]
     }
-    # The last round's figures were worse: the stage ends on its input
-    puts "route_repair: ending on [file tail $best]"
+    puts "route_repair: ending on [file tail $best] ($best_figures)"
+    set report [open $::env(REPORTS_DIR)/$stage.rpt a]
+    puts $report "route_repair: the stage ends on [file tail $best], failing and negative slack $best_figures"
+    close $report
     file delete $status
     exec env ROUTE_REPAIR_ROUND=finish ROUTE_REPAIR_INPUT=$best \
         $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] \
@@ -284,19 +302,20 @@ if {[info exists ::env(CLOCK_TRIM_SKEW)]} {
 }
 close $report
 
-set improved [expr {$previous eq "" || $failing < [lindex $previous 0] || $negative > [lindex $previous 1]}]
-
 # ------------------------------------------------------------------------------
 # Stage result
 # ------------------------------------------------------------------------------
 
-if {!$improved} {
-    puts "route_repair round $round: no improvement, ending on the round before"
-    exec echo worse > $status
+if {$previous ne "" && $failing >= [lindex $previous 0] && $negative <= [lindex $previous 1]} {
+    puts "route_repair round $round: no better than the round before, repaired again"
+}
+if {$failing == 0} {
+    finish_stage
     exit
 }
-if {$failing == 0 || $round == $rounds} {
-    finish_stage
+if {$round == $rounds} {
+    # The caller ends the stage on the best database timed
+    exec echo last $failing $negative > $status
     exit
 }
 
