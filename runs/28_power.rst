@@ -680,3 +680,11 @@ database that is the case for all five spares, and not for
 beside the pin; on R13's fourth-round extraction it finds two such nets,
 ``u_detect/u_stat_ram3/dout[27]`` (0.0648 pF) and
 ``u_tile/u_tile_ram0/dout[26]`` (0.0611 pF).
+
+rr13's third extraction read setup -1.094 ns on 89 endpoints (its second:
+-0.753 ns on 82), so that the stage, as it then stood, ended on the
+first round's database with setup missed, as R12's had. Since 453ef2f such
+a round repairs again and the stage ends after its last round on the best
+database that a round timed; a stub session standing in for OpenROAD
+checked that order on four sequences of round figures (R12's, rr13's and
+R13's, and one with a crashed round), and no build has run it yet.
