@@ -688,3 +688,12 @@ a round repairs again and the stage ends after its last round on the best
 database that a round timed; a stub session standing in for OpenROAD
 checked that order on four sequences of round figures (R12's, rr13's and
 R13's, and one with a crashed round), and no build has run it yet.
+
+The clock pin stage of d8d689d was run on a copy of R13's routed-repair
+database (trial cp13, 4 threads): it gave the same five spares their own
+buffers, each beside the flip-flop, and routed them. On the flow's own
+extraction of its result at nominal, with the typical views and the
+functional constraints, no flip-flop clock pin is over 150 ps; the five
+spares read 20 to 25 ps, and the worst pin is
+``u_fft/u_stage4.u_delay_inverse/line[15]`` at 147.3 ps, which sign-off
+passed in R13. Sign-off itself was not run on cp13.
