@@ -695,5 +695,6 @@ buffers, each beside the flip-flop, and routed them. On the flow's own
 extraction of its result at nominal, with the typical views and the
 functional constraints, no flip-flop clock pin is over 150 ps; the five
 spares read 20 to 25 ps, and the worst pin is
-``u_fft/u_stage4.u_delay_inverse/line[15]`` at 147.3 ps, which sign-off
-passed in R13. Sign-off itself was not run on cp13.
+``u_fft/u_stage4.u_delay_inverse/line[15]`` at 147.3 ps, close to the
+limit. Which four pins R13's sign-off found over, beyond the worst
+(``spare_381_flop``), was not read, and sign-off was not run on cp13.
