@@ -645,10 +645,11 @@ them yet.
 14. R13's sign-off
 ==================
 
-R13's ``make signoff`` judged both revisions on its base. Of the base's
-items, every one that had ended when this record was written passed except
-two, and the respin on the same base missed the same two (its ``frozen``
-item passed, 6 of 6):
+R13's ``make signoff`` judged both revisions on its base. The base's
+verdict is ``SIGNOFF FAIL oneida_rfi (not signed off): 27 passed; failed:
+clocks, electrical``, DRC included (862 KLayout rules). The respin on the
+same base missed the same two items (its ``frozen`` item passed, 6 of 6;
+its DRC had not ended when this record was written):
 
 - ``electrical``: ``capacitance/func/slow_1p08V_125C``, 1 pin over,
   ``u_detect/u_stat_ram3/u_macro/A_DOUT[27]`` at 64.82 fF (at most 64).

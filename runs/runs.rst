@@ -67,7 +67,7 @@ R11    routed repair, 3       ed7c1de        -0.053    -0.05     +0.037     0   
 R12    routed, extracted      f67d270        -2.026    -53.94    -0.011     0         (none)  2.65
 R12    routed repair, end     f67d270        -0.508    -0.68     +0.024     0         (none)  2.65
 R13    routed, extracted      220c7df        -1.664    -82.09    -0.043     0         (none)  2.65
-R13    sign-off               220c7df        +0.052    0.00      +0.031     0         (none)  2.65
+R13    sign-off               220c7df        +0.052    0.00      +0.031     0         0       2.65
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -130,4 +130,4 @@ f67d270, ended its routed repair on its first round and was stopped before
 its sign-off; the area of its rows is that of its global route. Run R13,
 ``make signoff`` and then ``make release`` in a clean checkout of 220c7df,
 missed two items of its sign-off on both revisions (run record 28, section
-14); its DRC was still running when its rows were written.
+14).
