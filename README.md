@@ -157,11 +157,15 @@ extraction. It is not released. R12 ended its routed repair with setup at
 both revisions: one SRAM output at 64.82 fF against 64, and four spare
 flip-flop clock pins over 150 ps at typical (317.7 ps), whose own leaf
 buffers the clock pin stage had put on the far side of a tile row;
-d8d689d answers both and has not been built from a clean checkout. Its
-`clk` skew was 0.634 ns with the late derate after the routed repair: the
-registers of `u_tile/u_tile_ram5`, north of two tile rows, are clocked
-across them, and which channel the router takes for those nets decides
-their arrival. The skew target stands in `signoff/pending`. Earlier builds
+d8d689d answers both and has not been built from a clean checkout. On
+sign-off's extraction R13's `clk` skew is 0.528 ns at slow and 0.279 ns at
+fast, with insertion 2.483 and 1.132 ns (`scripts/clock_tree.tcl`, no
+derate, the measure of the release table); the routed repair's own figure
+with the late derate was 0.634 ns, since the registers of
+`u_tile/u_tile_ram5`, north of two tile rows, are clocked across them and
+the channel that the router takes for those nets decides their arrival.
+Its respin kept both changes within 30 spare cells (5 and 21) with the
+base layers XOR clean. Earlier builds
 were stopped for the same cause at 1.410 ns (R10) and 0.681 ns (R11).
 On a copy of R13's routed database, delaying the earliest leaves on the
 first extraction took the skew to 0.565 ns on the second (trial rr13, run
