@@ -699,3 +699,35 @@ spares read 20 to 25 ps, and the worst pin is
 ``u_fft/u_stage4.u_delay_inverse/line[15]`` at 147.3 ps, close to the
 limit. Which four pins R13's sign-off found over, beyond the worst
 (``spare_381_flop``), was not read, and sign-off was not run on cp13.
+
+The rest of R13's ``make signoff`` (``build/checks``): the respin's
+verdict is ``SIGNOFF FAIL oneida_rfi_respin (not signed off): 28 passed;
+failed: clocks, electrical``; ``respin_gates`` gave change A 5 and change B
+21 spare cells (PASS, at most 30); ``layer_xor`` passed on the 7 base layers
+and datatypes; ``spare_reach`` passed (2,180 spare cells, 2.74%, none beyond
+80 um); utilization at the floorplan was 52.98%. ``scripts/clock_tree.tcl``
+on the final database with sign-off's parasitics and no derate gave the
+following, the measure of the release table (R9: 0.511 and 0.278 ns).
+
+::
+
+    corner   min (ns)  mean (ns)   max (ns)      skew
+    slow        1.932      2.121      2.483     0.528
+    fast        0.842      0.921      1.132     0.279
+    clock_tree: PASS insertion at most 3.0 ns, flip-flop skew at most 0.6 ns and macro lead at most 0.4 ns in both corners
+
+The skew therefore meets the 0.6 ns target on R13, and the ``clock_tree``
+row left ``signoff/pending``; the 0.634 ns of section 13 is the routed
+repair's own view with the late derate, which its trim works to. Two tile
+SRAMs still lag the mean register arrival at slow: ``u_tile_ram2`` by
+0.053 ns and ``u_tile_ram5`` by 0.007 ns (fast: 0.072 and 0.038 ns), which
+the check does not judge. R13's ``make release`` was started by its script
+after the failed ``make signoff``; its result was not read.
+
+A session of the routed repair of 453ef2f was run on a copy of R13's
+fourth-round database as its last round (trial rt13): it read 2 macro
+output nets over 0.060 pF on each slow scene, wrote the status ``last 4
+0.0`` and stopped without repairing. Run again as a middle round, it put an
+``sg13g2_buf_8`` beside ``u_detect/u_stat_ram3/u_macro`` on ``dout[27]`` and
+beside ``u_tile/u_tile_ram0/u_macro`` on ``dout[26]`` (4 cells changed, 551
+nets routed again); its routing had not ended when this record was written.
