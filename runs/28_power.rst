@@ -722,7 +722,7 @@ repair's own view with the late derate, which its trim works to. Two tile
 SRAMs still lag the mean register arrival at slow: ``u_tile_ram2`` by
 0.053 ns and ``u_tile_ram5`` by 0.007 ns (fast: 0.072 and 0.038 ns), which
 the check does not judge. R13's ``make release`` was started by its script
-after the failed ``make signoff``; its result was not read.
+after the failed ``make signoff`` and stopped before it ended.
 
 A session of the routed repair of 453ef2f was run on a copy of R13's
 fourth-round database as its last round (trial rt13): it read 2 macro
