@@ -730,4 +730,9 @@ output nets over 0.060 pF on each slow scene, wrote the status ``last 4
 0.0`` and stopped without repairing. Run again as a middle round, it put an
 ``sg13g2_buf_8`` beside ``u_detect/u_stat_ram3/u_macro`` on ``dout[27]`` and
 beside ``u_tile/u_tile_ram0/u_macro`` on ``dout[26]`` (4 cells changed, 551
-nets routed again); its routing had not ended when this record was written.
+nets routed again). Timed again as a last round on the result, it read
+setup +0.052 ns and hold +0.031 ns as before, but still one macro output
+net over 0.060 pF on each slow scene (status ``last 2 0.0``); which of the
+two nets it is was not read. Should a net stay over the threshold after its
+buffer, every round counts it as failing, and the stage runs all its
+rounds before it ends on the best database.
