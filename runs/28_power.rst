@@ -732,7 +732,8 @@ output nets over 0.060 pF on each slow scene, wrote the status ``last 4
 beside ``u_tile/u_tile_ram0/u_macro`` on ``dout[26]`` (4 cells changed, 551
 nets routed again). Timed again as a last round on the result, it read
 setup +0.052 ns and hold +0.031 ns as before, but still one macro output
-net over 0.060 pF on each slow scene (status ``last 2 0.0``); which of the
-two nets it is was not read. Should a net stay over the threshold after its
-buffer, every round counts it as failing, and the stage runs all its
-rounds before it ends on the best database.
+net over 0.060 pF on each slow scene (status ``last 2 0.0``): a third one,
+``u_detect/u_stat_ram3/dout[28]`` at 0.0646 pF, among the 551 nets routed
+again, while both buffered nets were under the threshold. A following
+round would buffer it too; as long as some net is over the threshold,
+every round counts it as failing and the stage goes on to its last round.
