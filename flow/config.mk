@@ -182,6 +182,16 @@ export CLOCK_TRIM_SPAN        = 150
 # extraction read 0.565 ns against R13's 0.632 ns (run record 28).
 export CLOCK_LEAF_SPREAD_ROUTED = 0.58
 
+# On the extracted tree, a macro clock pin with less lead than
+# MACRO_CLOCK_LAG_MIN over the mean flip-flop arrival in either corner moves
+# up its buffer chain while its lead stays within MACRO_CLOCK_LEAD_ROUTED
+# (flow/macro_lag.tcl), and a pin that lags the mean counts as failing in the
+# routed repair. Both are taken with the late derate of the functional
+# mode. R13's u_tile/u_tile_ram2 lagged by 0.053 ns at slow and 0.072 ns
+# at fast; 0.30 ns leaves 0.1 ns of the 0.4 ns limit for the rerouted net.
+export MACRO_CLOCK_LAG_MIN      = 0.05
+export MACRO_CLOCK_LEAD_ROUTED  = 0.30
+
 # The detailed router detours nets that cross a tile row, since Metal1 to
 # Metal4 are blocked over the macros and Metal5 runs along them. Repair
 # keeps margins for the longer wires that it cannot see yet. The hold margin

@@ -52,7 +52,7 @@ route-repair: route
 	cmp -s $(FLOW_RESULTS)/5_5_clock_pins.sdc $(FLOW_RESULTS)/5_route.sdc || \
 	    cp $(FLOW_RESULTS)/5_5_clock_pins.sdc $(FLOW_RESULTS)/5_route.sdc
 
-$(REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl flow/clock_trim.tcl
+$(REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl flow/clock_trim.tcl flow/macro_lag.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
 
 $(CLOCK_PINS): $(REPAIRED) flow/clock_pins.tcl

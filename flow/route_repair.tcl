@@ -293,6 +293,15 @@ foreach scene [get_scenes] {
     set negative [expr {$negative + $setup_tns + $hold_tns}]
 }
 
+# Macro clock pins that lag the mean flip-flop arrival of clk in either
+# corner count as failing (flow/macro_lag.tcl)
+if {[info exists ::env(MACRO_CLOCK_LAG_MIN)]} {
+    set lag_apply 0
+    source [file join [file dirname [info script]] macro_lag.tcl]
+    puts $report "route_repair round $round $lag_summary"
+    incr failing $lag_count
+}
+
 # The clk skew on the extracted tree, which the clock trim below works on
 if {[info exists ::env(CLOCK_TRIM_SKEW)]} {
     set trim_scene func_[lindex $::env(CORNERS) 0]
@@ -359,6 +368,21 @@ if {[info exists ::env(CLOCK_LEAF_SPREAD_ROUTED)] && $round == 0} {
     set ::clock_balance_estimate  0
     set ::clock_balance_prefix    clock_balance_routed${round}
     source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
+# Macro clock pins with less than MACRO_CLOCK_LAG_MIN of lead move up their
+# buffer chains, ahead of the trim and of hold repair, which then sees the
+# earlier macro clock at the macro's inputs
+if {[info exists ::env(MACRO_CLOCK_LAG_MIN)]} {
+    set lag_apply 1
+    source [file join [file dirname [info script]] macro_lag.tcl]
+    set report [open $reports/$stage.rpt a]
+    foreach move $lag_moves {
+        lassign $move name steps start leads
+        puts $report [format "route_repair round %d macro_lag: %s up %d buffers, lead %s to %s ns" $round $name $steps \
+                          [join [lmap value $start { format %.3f $value }] /] [join [lmap value $leads { format %.3f $value }] /]]
+    }
+    close $report
 }
 
 # Registers that the extracted tree clocks late lose delay buffers above them

@@ -164,8 +164,8 @@ puts [format "clock_tree: %d register clock pins and %d macro clock pins on clk"
 
 # Insertion is the latest late arrival at any sink. Skew is taken over the
 # flip-flop clock pins, spares aside: their latest late arrival less their
-# earliest early arrival. Macro clock pins may lead the mean flip-flop arrival by up to
-# 0.4 ns and must not lag the latest flip-flop.
+# earliest early arrival. Macro clock pins may lead the mean flip-flop
+# arrival by 0 to 0.4 ns: a macro clock pin after that mean lags.
 set macro_lead_limit 0.4
 puts ""
 puts [format "%-6s  %9s  %9s  %9s  %8s  %s" corner "min (ns)" "mean (ns)" "max (ns)" "skew" "latest and earliest flip-flop"]
@@ -223,8 +223,8 @@ foreach name [lsort $macro_pins] {
         if {$lead > $macro_lead_limit} {
             lappend failures [format "%s leads the mean flip-flop by %.3f ns in the %s corner, more than %.1f ns" $name $lead $corner $macro_lead_limit]
         }
-        if {$late > [dict get $register_high $corner]} {
-            lappend failures [format "%s lags the latest flip-flop in the %s corner" $name $corner]
+        if {$lead < 0} {
+            lappend failures [format "%s lags the mean flip-flop by %.3f ns in the %s corner" $name [expr {-$lead}] $corner]
         }
     }
     puts $line
@@ -265,4 +265,4 @@ if {[llength $failures] > 0} {
     puts "clock_tree: FAIL [join $failures {; }]"
     exit 1
 }
-puts "clock_tree: PASS insertion at most $insertion_limit ns, flip-flop skew at most $skew_limit ns and macro lead at most $macro_lead_limit ns in both corners"
+puts "clock_tree: PASS insertion at most $insertion_limit ns, flip-flop skew at most $skew_limit ns and macro lead 0 to $macro_lead_limit ns in both corners"
