@@ -616,6 +616,16 @@ so after the tree each macro clock pin is moved up its chain of single-load
 buffers for as long as its arrival stays inside the window, and the freed
 buffers are removed.
 
+The clock nets of the tile SRAMs along the west core edge run round the tile
+rows, and extracted they come out later than estimated: on R13's sign-off
+parasitics ``u_tile_ram2`` lagged the mean flip-flop by 0.053 ns at slow and
+0.072 ns at fast (run record 28). Each round of the routed repair therefore
+times the macro clock pins on the extracted tree in the functional mode at
+both corners. A pin with less than 0.05 ns of lead in either corner moves up
+its chain of buffers, one buffer at a time, while its lead stays within
+0.30 ns in both, and a pin that lags the mean counts as failing, so that the
+repair goes on.
+
 The SRAM read is the binding path. Clock to ``DOUT`` is about 5.4 ns at the
 slow corner. With 5% derate, 0.2 ns uncertainty and a capture flip-flop at
 most 0.6 ns earlier than the macro's clock, about 0.9 ns remain for the wire

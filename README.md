@@ -63,7 +63,7 @@ from the own scripts.
 | Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
 | `clk` insertion delay | 3.0 ns | 2.497 ns slow, 1.128 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
 | `clk` skew (flip-flops) | 0.6 ns | 0.511 ns slow, 0.278 ns fast | yes | `scripts/clock_tree.tcl` |
-| Macro clock lead | 0.4 ns, no lag | 0.366 ns at most; two tile SRAMs up to 0.079 ns after the mean, before the latest flip-flop | yes | `scripts/clock_tree.tcl` |
+| Macro clock lead | 0 to 0.4 ns ahead of the mean flip-flop | 0.366 ns at most; two tile SRAMs up to 0.079 ns after the mean (a lag, which `scripts/clock_tree.tcl` of R9 did not judge) | no | `scripts/clock_tree.tcl` |
 | Clock pin slew, typical | 150 ps | 147.6 ps at worst | yes | `signoff` clocks |
 | Port register skew | 2% / 300 ps | 176 ps at slow | yes | `signoff` clocks |
 | Slew, capacitance, fanout | Liberty, SDC | none over | yes | `signoff` electrical |
