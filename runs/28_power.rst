@@ -737,3 +737,55 @@ net over 0.060 pF on each slow scene (status ``last 2 0.0``): a third one,
 again, while both buffered nets were under the threshold. A following
 round would buffer it too; as long as some net is over the threshold,
 every round counts it as failing and the stage goes on to its last round.
+
+15. Tile SRAM clock lag
+=======================
+
+The specification lets a macro clock pin lead the mean flip-flop arrival of
+``clk`` by 0 to 0.4 ns. ``scripts/clock_tree.tcl`` failed a macro clock pin
+that led by more than 0.4 ns, or arrived after the latest flip-flop, so that a
+pin between the mean and the latest flip-flop passed: R9's two tile SRAMs
+(up to 0.079 ns after the mean) and R13's (section 14). Since 0f6e6a9 a macro
+clock pin after the mean fails the check. Run on R13's final database with
+sign-off's parasitics, the changed check gives:
+
+::
+
+    clock_tree: FAIL u_tile/u_tile_ram2/u_macro/A_CLK lags the mean flip-flop by 0.053 ns in the slow corner;
+    u_tile/u_tile_ram2/u_macro/A_CLK lags the mean flip-flop by 0.072 ns in the fast corner;
+    u_tile/u_tile_ram5/u_macro/A_CLK lags the mean flip-flop by 0.007 ns in the slow corner;
+    u_tile/u_tile_ram5/u_macro/A_CLK lags the mean flip-flop by 0.038 ns in the fast corner
+
+Both SRAMs stand on the west core edge (x = 10 um) and hang on
+``delaynet_134_clk``, whose driver ``delaybuf_134_clk`` stands at (614,
+1474) um behind a chain of four more single-load delay buffers
+(``delaybuf_130_clk`` to ``delaybuf_133_clk``), which the tree builder put
+there to balance them. The macro clock stage had placed both 0.15 to 0.18
+ns ahead of the mean on placement estimates (R14's tree log: ``u_tile_ram2``
+from 2.814 to 2.395 ns against a mean of 2.541 ns); the wire to the core
+edge, the leaf resizing and the leaf balancing then took that lead away.
+
+``flow/macro_lag.tcl`` is a step of each routed repair round, ahead of the
+clock trim: on the extracted arrivals with the late derate, in the
+functional mode at both corners, a macro clock pin with under 0.05 ns of
+lead moves up its buffer chain one buffer at a time, each step counted as
+that buffer's delay, while its lead stays within 0.30 ns in both corners and
+the net above keeps within the fanout limit of 8; a pin that lags the mean
+counts as failing in the round's figures. In a session with the routed
+repair's timing view, on R13's last-round database
+(``route_repair_round3.odb``) and that round's extraction, it gave:
+
+::
+
+    macro_lag: 2 macro clock pins lag the mean flip-flop, least lead -0.075 ns (func_slow/func_fast), 0 pins moved, 0 buffers removed
+    macro_lag: u_tile/u_tile_ram2/u_macro/A_CLK up 2 buffers, lead -0.055/-0.075 to 0.204/0.026 ns
+    macro_lag: u_tile/u_tile_ram3/u_macro/A_CLK up 1 buffers, lead 0.097/0.008 to 0.244/0.060 ns
+    macro_lag: u_tile/u_tile_ram5/u_macro/A_CLK up 2 buffers, lead -0.006/-0.040 to 0.252/0.062 ns
+    macro_lag: 0 macro clock pins lag the mean flip-flop, least lead 0.054 ns (func_slow/func_fast), 0 pins moved, 0 buffers removed
+
+Timed again with placement estimates for the changed nets, the leads were
+0.270/0.076 ns for ``u_tile_ram2`` and ``u_tile_ram5`` and 0.328/0.123 ns for
+``u_tile_ram3`` (slow/fast, late derate). That session neither routed nor
+repaired hold; the earlier macro clocks need more hold delay at the three
+SRAMs' inputs, which the round's hold repair adds. No routed build has the
+step yet.
