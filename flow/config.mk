@@ -230,8 +230,13 @@ export ROUTE_REPAIR_ROUNDS  = 5
 # extraction, so that design and setup repair there take no buffer weaker
 # than sg13g2_buf_4 (flow/route_repair.tcl). Trial rr13 ran with it; alone,
 # on R12's routed database (rr12), its first round ended at -0.611 ns on 44
-# endpoints against R12's -0.508 ns on 3 (run record 28).
-export ROUTE_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+# endpoints against R12's -0.508 ns on 3 (run record 28). With those two
+# barred, design repair took the kit's delay cells as its smallest buffers:
+# R14's first round put 36 sg13g2_dlygate4sd3_1 on fanout nets, one of them
+# driving 0.291 pF of u_tile/read_half's tree with a 1.84 ns edge (setup
+# -1.274 ns on the next extraction). They are barred too, and allowed again
+# for hold repair.
+export ROUTE_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # Macro output nets over this load (pF) at slow count as failing in the
 # routed repair and get a buffer beside the pin: the SRAM views allow
