@@ -68,6 +68,9 @@ R12    routed, extracted      f67d270        -2.026    -53.94    -0.011     0   
 R12    routed repair, end     f67d270        -0.508    -0.68     +0.024     0         (none)  2.65
 R13    routed, extracted      220c7df        -1.664    -82.09    -0.043     0         (none)  2.65
 R13    sign-off               220c7df        +0.052    0.00      +0.031     0         0       2.65
+R14    routed, extracted      11a3291        -1.664    -82.09    -0.043     0         (none)  2.65
+R14    sign-off               11a3291        +0.011    0.00      +0.034     0         0       2.65
+R15    routed repair, end     0f6e6a9        -0.054    -0.14     +0.034     0         (none)  2.65
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -130,4 +133,8 @@ f67d270, ended its routed repair on its first round and was stopped before
 its sign-off; the area of its rows is that of its global route. Run R13,
 ``make signoff`` and then ``make release`` in a clean checkout of 220c7df,
 missed two items of its sign-off on both revisions (run record 28, section
-14).
+14). Run R14, ``make signoff`` and then ``make release`` in a clean checkout
+of 11a3291, is release 1.2. Run R15, a clean checkout of 0f6e6a9 started
+50 minutes after R14 beside it, was stopped after its final stage, its
+routed repair having ended with setup missed (run record 28, sections 16
+and 17).

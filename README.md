@@ -9,7 +9,7 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R7, whose base release 1.1 (run R9) repeats byte for byte, drawn by make pictures](runs/layout_routed.png)
+![Routed oneida_rfi, run R14 (release 1.2), drawn by make pictures](runs/layout_routed.png)
 
 The placed cells by unit with the bands and channels, and the clock tree
 coloured by the arrival of `clk` at each driver, are drawn from the same run
@@ -27,6 +27,24 @@ clock buffers being the buffers of the clock network below the ports).
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW | 4,346 | 3,713 |
 | 1.1 | `f45e1f3` | R9 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW | 4,346 | 3,711 |
+| 1.2 | `11a3291` | R14 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.521 / 0.293 ns | +0.011 ns | +0.034 ns | 2.534 / 1.148 ns | 148.9 mW | 4,158 | 3,882 |
+
+Release 1.2 is run R14: one `make signoff` in a clean checkout of
+`11a3291` with the locked limits beside it, then `make release` in the
+same checkout as soon as it had ended, and nothing else run there (run
+record 28, sections 16 and 17). It gave `SIGNOFF PASS oneida_rfi: 29
+passed` and `SIGNOFF PASS oneida_rfi_respin: 30 passed`, and the release
+bars `SIGNOFF PASS oneida_rfi: 30 passed` and `SIGNOFF PASS
+oneida_rfi_respin: 31 passed`, with every own check of that commit
+passing: changes A and B take 5 and 21 spare cells, frozen 6 of 6, and the
+layer XOR of the respin against the base is clean. It draws 148.9 mW at
+typical on the workload, 14.7% below release 1.1, with the same ports,
+registers, throughput, latency and output samples (the locked bench). It
+misses one target that release 1.1 missed as well: two tile SRAM clock
+pins arrive after the mean flip-flop (`u_tile_ram2` by 0.030 ns at slow
+and 0.060 ns at fast, `u_tile_ram5` by 0.021 ns at fast), which the own
+check of `11a3291` did not judge and the check of later commits fails
+(`signoff/pending`).
 
 Release 1.1 is run R9: one `make signoff` in a clean checkout of `f45e1f3`
 with the locked limits beside it, then `make release` in the same
@@ -50,68 +68,71 @@ records 22 and 24) and stays buildable from its commit.
 ## Targets and results
 
 The following table sets every target of the specification against the
-figures of run R9, whose base is byte for byte R7's. The base figures
-come from its recorded `signoff` run in both modes at three corners, and
-from the own scripts.
+figures of run R14 (release 1.2). The figures come from its recorded
+`signoff` run in both modes at three corners, and from the own scripts on
+its final database with sign-off's extraction.
 
-| Target | Limit | Base (R9) | Met | Source |
+| Target | Limit | Release 1.2 (R14) | Met | Source |
 |---|---|---|---|---|
-| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.042 ns | yes | `signoff` slack |
-| Recovery and removal | 0 ns | +0.326 ns (slow) | yes | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.037 ns (fast) | yes | `signoff` slack |
+| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.011 ns (a recovery check; data paths +0.013 ns) | yes | `signoff` slack |
+| Recovery and removal | 0 ns | recovery +0.011 ns (slow), removal +0.432 ns (fast) | yes | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.034 ns (fast) | yes | `signoff` slack |
 | Throughput | 4.0 cycles a sample | 3.989 | yes | bench `workload` |
 | Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
-| `clk` insertion delay | 3.0 ns | 2.497 ns slow, 1.128 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
-| `clk` skew (flip-flops) | 0.6 ns | 0.511 ns slow, 0.278 ns fast | yes | `scripts/clock_tree.tcl` |
-| Macro clock lead | 0 to 0.4 ns ahead of the mean flip-flop | 0.366 ns at most; two tile SRAMs up to 0.079 ns after the mean (a lag, which `scripts/clock_tree.tcl` of R9 did not judge) | no | `scripts/clock_tree.tcl` |
-| Clock pin slew, typical | 150 ps | 147.6 ps at worst | yes | `signoff` clocks |
-| Port register skew | 2% / 300 ps | 176 ps at slow | yes | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty, SDC | none over | yes | `signoff` electrical |
+| `clk` insertion delay | 3.0 ns | 2.534 ns slow, 1.148 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
+| `clk` skew (flip-flops) | 0.6 ns | 0.521 ns slow, 0.293 ns fast | yes | `scripts/clock_tree.tcl` |
+| Macro clock lead | 0 to 0.4 ns ahead of the mean flip-flop | 0.384 ns at most; `u_tile_ram2` 0.030 ns (slow) and 0.060 ns (fast) after the mean, `u_tile_ram5` 0.021 ns (fast) after it | no | `scripts/clock_tree.tcl` of 0f6e6a9 on R14's database |
+| Clock pin slew, typical | 150 ps | 142.9 ps at worst | yes | `signoff` clocks |
+| Port register skew | 2% / 300 ps | 151 ps at slow | yes | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty, SDC | none over (worst SRAM output 59.79 fF of 64) | yes | `signoff` electrical |
 | Port buffers | every port | every port | yes | `signoff` electrical |
 | Parasitics | every net extracted | every net | yes | `signoff` parasitics |
 | Routing | no violation, open or short | clean | yes | `signoff` routing |
 | Antennas | ratio 200 | none over | yes | `signoff` antenna |
-| Static IR drop | 3% a rail | VDD 0.20%, VSS 0.21% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
+| Static IR drop | 3% a rail | VDD 0.16%, VSS 0.17% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
 | DRC | clean | no marker (GDS with base and metal fill) | yes | `signoff` drc |
 | LVS | clean | clean (macros as black boxes) | yes | `signoff` lvs |
 | Grid | pins on their nets, straps | pass | yes | `signoff` grid |
 | Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
-| Spare cells | 2.5%, 80 um reach | 2.70% of 80,755 instances; 74.2 um at worst | yes | `scripts/spare_reach.tcl` |
+| Spare cells | 2.5%, 80 um reach | 2.74% of 79,699 instances; 71.4 um at worst | yes | `scripts/spare_reach.tcl` |
 | Scan | full scan, every chain | 9 chains shift clean (1,556 cycles) | yes | `scripts/scan_shift.sh` |
 | TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
 | Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
 | Size | about 32,000 cells (estimate) | 57,438 cells, buffers and ties aside | see status | `signoff` size |
-| Power | (figure) | 174.6 mW, typical, workload | (none) | `signoff` power |
-| Hold and clock buffers | (figure) | 4,346 hold buffers, 3,711 clock buffers (R6: 4,346 and 3,713) | (none) | final database |
+| Power | at most 157 mW (10% below release 1.1) | 148.9 mW, typical, workload (release 1.1: 174.6 mW) | yes | `signoff` power |
+| Hold and clock buffers | (figure) | 4,158 hold buffers, 3,882 clock buffers (release 1.1: 4,346 and 3,711) | (none) | final database, `make report-power` |
 | Bench, coverage, mutants | pass | runs pass; 99.7% lines, 98.9% branches; 30 of 30 and 19 of 20 mutants | yes | `signoff` |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
 
-`signoff`'s own skew figure over all clock pins is 0.568 ns. The skew of
+`signoff`'s own skew figure over all clock pins is 0.556 ns. The skew of
 the target is taken over the flip-flops, unused spare flip-flops aside, by
-`scripts/clock_tree.tcl`. The latest of every sink is a spare flip-flop
-(`spare_337_flop`, 2.497 ns), which sets the insertion figure.
+`scripts/clock_tree.tcl`. The latest of every sink at slow is a spare
+flip-flop (`spare_337_flop`, 2.534 ns), which sets the insertion figure.
+Release 1.1's tile SRAMs also lagged the mean (up to 0.079 ns); its check,
+like that of `11a3291`, failed a macro clock pin only after the latest
+flip-flop.
 
 The bench of release 1.0 let two mutants survive, bit 6 of the saturation
 constant of the negation in the FFT's seventh rotation and bit 1 of the
 scheduler's label read pointer. Case `fullscale` in run `saturation` now
 catches the first. The second changes no output (design review, section 6),
 which is reasoned from the RTL and was not proved, since `signoff`'s proof
-of that mutant reached its limit undecided. R9's recorded runs gave 30 of
-30 and 19 of 20 mutants for each revision.
+of that mutant reached its limit undecided. R9's and R14's recorded runs
+gave 30 of 30 and 19 of 20 mutants for each revision.
 
 The metal-only respin (changes A and B, `eco/`) is built by its ECO script
 on the routed base and judged by its own configuration
 (`signoff/oneida_rfi_respin.toml`), which is now run from the project root
-as the base's is, so that its lock check applies. On R9's base it signs off, with change A on 5
-spare gates and change B on 21, frozen 6 of 6 and a clean layer XOR (run
-record 27).
+as the base's is, so that its lock check applies. On R9's base (run record
+27) and on R14's (run record 28) it signs off, with change A on 5 spare
+gates and change B on 21, frozen 6 of 6 and a clean layer XOR.
 
 ## Status
 
 R4 is the first build in which setup, hold, slew, capacitance and
 parasitics are all met at sign-off, R6 the first with `SIGNOFF PASS`, and
-R7 the first whose base meets every timing and clock target, and R9 the
+R7 the first whose base meets setup, hold, skew and clock pin slew, and R9 the
 first release whose revisions both sign off from one commit.
 The floorplan was redesigned from the data flow after run R1, and a repair stage works on the routed wires
 (`flow/route_repair.tcl`). Each round extracts the routed database, times it
@@ -145,32 +166,35 @@ attempts are recorded in run records 21 and 23.
 Release 1.1 draws 174.6 mW at typical on the workload, of which the clock
 network takes 36% and the flip-flops 33% (run record 28, with the breakdown
 by unit, clock origin and macro, and the hold buffers by endpoint). Its
-tree builder had put `sg13g2_buf_16` on every buffer of the tree. The
-current flow resizes every tree buffer that drives flip-flops alone, the
+tree builder had put `sg13g2_buf_16` on every buffer of the tree. The flow
+of release 1.2 resizes every tree buffer that drives flip-flops alone, the
 last level below each clock gate included, to `sg13g2_buf_4` after the
-tree, removes the builder's dummy loads, and keeps the tree off the tile-row
-crossings where it can (`flow/clock_rows.tcl`). Its tree estimates 148.0 mW
-against R9's 173.7 mW, and R12's final database 148.5 mW with the flow's
-extraction. It is not released. R12 ended its routed repair with setup at
--0.508 ns. R13, `make signoff` at 220c7df, met setup (+0.052 ns) and hold
-(+0.031 ns) at sign-off and drew 148.9 mW there, but missed two items on
-both revisions: one SRAM output at 64.82 fF against 64, and four spare
-flip-flop clock pins over 150 ps at typical (317.7 ps), whose own leaf
-buffers the clock pin stage had put on the far side of a tile row;
-d8d689d answers both and has not been built from a clean checkout. On
-sign-off's extraction R13's `clk` skew is 0.528 ns at slow and 0.279 ns at
-fast, with insertion 2.483 and 1.132 ns (`scripts/clock_tree.tcl`, no
-derate, the measure of the release table); the routed repair's own figure
-with the late derate was 0.634 ns, since the registers of
-`u_tile/u_tile_ram5`, north of two tile rows, are clocked across them and
-the channel that the router takes for those nets decides their arrival.
-Its respin kept both changes within 30 spare cells (5 and 21) with the
-base layers XOR clean. Earlier builds
-were stopped for the same cause at 1.410 ns (R10) and 0.681 ns (R11).
-On a copy of R13's routed database, delaying the earliest leaves on the
-first extraction took the skew to 0.565 ns on the second (trial rr13, run
-record 28). The flow has that setting since 80b4bb7, which no clean
-checkout has built yet.
+tree, removes the builder's dummy loads, and keeps the tree off the
+tile-row crossings where it can (`flow/clock_rows.tcl`). Release 1.2 (R14)
+draws 148.9 mW: the clock network 40.0 mW against 62.4 mW (and 3.0 mW of
+dummy loads, now gone), with the flip-flops, macros and logic as before.
+Its routed repair balances the leaves once more on the first extraction,
+bars buffers weaker than `sg13g2_buf_4` from design and setup repair,
+buffers SRAM outputs whose load comes within 4 fF of the views' 64 fF, and
+repairs again after a worse round; its clock pin stage puts a spare
+flip-flop's own leaf buffer beside the flip-flop where a tile row lies
+between it and its leaf's driver. Earlier builds of this flow were stopped
+or missed sign-off: R10 to R12 on skew or setup, R13 on one SRAM output
+(64.82 fF) and four spare clock pins (run record 28).
+
+Two changes after release 1.2 are not in a signed-off build. Since
+0f6e6a9 the routed repair moves a macro clock pin with less than 0.05 ns
+of lead up its buffer chain and counts a lagging pin as failing
+(`flow/macro_lag.tcl`), and `scripts/clock_tree.tcl` fails a macro clock
+pin after the mean flip-flop. Run R15, a clean checkout of 0f6e6a9 beside
+R14, met the lead window on the flow's extraction (least lead 0.014 ns,
+`u_tile_ram2` at fast; skew 0.518 ns) but ended its routed repair with
+setup at -0.054 ns on five endpoints, behind two `sg13g2_dlygate4sd3_1`
+that design repair had taken as fanout buffers once `sg13g2_buf_1` and
+`sg13g2_buf_2` were barred; R14's repair had done the same (36 such cells
+after its first round) and met setup in its fourth round. Since 4d580b5
+the delay cells are barred from design and setup repair too. R15 was
+stopped before its sign-off, and no build has 4d580b5 yet.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
