@@ -31,8 +31,10 @@ clock buffers being the buffers of the clock network below the ports).
 
 Release 1.2 is run R14: one `make signoff` in a clean checkout of
 `11a3291` with the locked limits beside it, then `make release` in the
-same checkout as soon as it had ended, and nothing else run there (run
-record 28, sections 16 and 17). It gave `SIGNOFF PASS oneida_rfi: 29
+same checkout as soon as it had ended (run record 28, sections 16 and
+17). While `make release` ran, `make report-power` was run in that
+checkout with its logs outside it, reading the sign-off run's files, and
+`make pictures` ran there after it had ended; nothing else was run there. It gave `SIGNOFF PASS oneida_rfi: 29
 passed` and `SIGNOFF PASS oneida_rfi_respin: 30 passed`, and the release
 bars `SIGNOFF PASS oneida_rfi: 30 passed` and `SIGNOFF PASS
 oneida_rfi_respin: 31 passed`, with every own check of that commit
