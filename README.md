@@ -196,7 +196,11 @@ that design repair had taken as fanout buffers once `sg13g2_buf_1` and
 `sg13g2_buf_2` were barred; R14's repair had done the same (36 such cells
 after its first round) and met setup in its fourth round. Since 4d580b5
 the delay cells are barred from design and setup repair too. R15 was
-stopped before its sign-off, and no build has 4d580b5 yet.
+stopped before its sign-off. The routed repair of 4d580b5, run on a copy
+of R14's routed database (trial rr14, run record 28), left nothing failing
+on its third extraction: setup +0.012 ns, hold +0.034 ns, no macro clock
+pin after the mean (least lead 0.018 ns), skew 0.544 ns with the late
+derate. No clean checkout of 4d580b5 has been built or signed off.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
