@@ -71,6 +71,8 @@ R13    sign-off               220c7df        +0.052    0.00      +0.031     0   
 R14    routed, extracted      11a3291        -1.664    -82.09    -0.043     0         (none)  2.65
 R14    sign-off               11a3291        +0.011    0.00      +0.034     0         0       2.65
 R15    routed repair, end     0f6e6a9        -0.054    -0.14     +0.034     0         (none)  2.65
+R16    routed repair, end     82d955e        +0.012    0.00      +0.034     0         (none)  2.65
+R16    sign-off               82d955e        +0.012    0.00      +0.034     0         0       2.65
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -137,4 +139,6 @@ missed two items of its sign-off on both revisions (run record 28, section
 of 11a3291, is release 1.2. Run R15, a clean checkout of 0f6e6a9 started
 50 minutes after R14 beside it, was stopped after its final stage, its
 routed repair having ended with setup missed (run record 28, sections 16
-and 17).
+and 17). Run R16, ``make signoff`` and then ``make release`` in a clean
+checkout of 82d955e, is release 1.3 (run record 28, section 19); its
+databases up to the routed one are byte for byte R14's.

@@ -9,7 +9,7 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R14 (release 1.2), drawn by make pictures](runs/layout_routed.png)
+![Routed oneida_rfi, run R16 (release 1.3), drawn by make pictures](runs/layout_routed.png)
 
 The placed cells by unit with the bands and channels, and the clock tree
 coloured by the arrival of `clk` at each driver, are drawn from the same run
@@ -28,6 +28,27 @@ clock buffers being the buffers of the clock network below the ports).
 | 1.0 | `e61fd1e` | R6 | `SIGNOFF PASS`, 28 passed (release bars 29) | `SIGNOFF PASS`, 29 (30) | 0.675 / 0.338 ns (missed) | +0.055 ns | +0.038 ns | 2.604 / 1.189 ns | 174.7 mW | 4,346 | 3,713 |
 | 1.1 | `f45e1f3` | R9 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW | 4,346 | 3,711 |
 | 1.2 | `11a3291` | R14 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.521 / 0.293 ns | +0.011 ns | +0.034 ns | 2.534 / 1.148 ns | 148.9 mW | 4,158 | 3,882 |
+| 1.3 | `82d955e` | R16 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.516 / 0.284 ns | +0.012 ns | +0.034 ns | 2.509 / 1.139 ns | 148.9 mW | 4,156 | 3,885 |
+
+Release 1.3 is run R16: one `make signoff` in a clean checkout of
+`82d955e` with the locked limits beside it (18:21 to 21:14), then `make
+release` in the same checkout as soon as it had ended (21:14 to 21:29; run
+record 28, section 19). After it had ended, `make report-power` (logs
+outside the checkout) and `make pictures PICTURE_RUN=R16` were run there;
+nothing else was. It gave `SIGNOFF PASS oneida_rfi: 29 passed` and
+`SIGNOFF PASS oneida_rfi_respin: 30 passed`, and the release bars
+`SIGNOFF PASS oneida_rfi: 30 passed` and `SIGNOFF PASS oneida_rfi_respin:
+31 passed`, with every own check of that commit passing: changes A and B
+take 5 and 21 spare cells, frozen 6 of 6, the layer XOR of the respin
+against the base is clean, and `scripts/clock_tree.tcl`, which fails a
+macro clock pin after the mean flip-flop, passes with the least lead
+0.015 ns (`u_tile_ram2`, fast). It meets every target of the
+specification and draws 148.9 mW at typical on the workload, 14.7% below
+release 1.1, with the same ports, registers, throughput, latency and
+output samples (the locked bench). Its flow differs from release 1.2's
+only in the routed repair (`flow/macro_lag.tcl`, and the kit's delay
+cells barred from design and setup repair); its databases up to the
+routed one are byte for byte release 1.2's.
 
 Release 1.2 is run R14: one `make signoff` in a clean checkout of
 `11a3291` with the locked limits beside it, then `make release` in the
@@ -70,49 +91,51 @@ records 22 and 24) and stays buildable from its commit.
 ## Targets and results
 
 The following table sets every target of the specification against the
-figures of run R14 (release 1.2). The figures come from its recorded
+figures of run R16 (release 1.3). The figures come from its recorded
 `signoff` run in both modes at three corners, and from the own scripts on
 its final database with sign-off's extraction.
 
-| Target | Limit | Release 1.2 (R14) | Met | Source |
+| Target | Limit | Release 1.3 (R16) | Met | Source |
 |---|---|---|---|---|
-| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.011 ns (a recovery check; data paths +0.013 ns) | yes | `signoff` slack |
-| Recovery and removal | 0 ns | recovery +0.011 ns (slow), removal +0.432 ns (fast) | yes | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.034 ns (fast) | yes | `signoff` slack |
+| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.012 ns (`u_sched/label_read[0]` to `u_detect/step_m0[6]`) | yes | `signoff` slack |
+| Recovery and removal | 0 ns | recovery +0.334 ns (slow), removal +0.431 ns (fast) | yes | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.034 ns (fast; shift mode +0.034 ns) | yes | `signoff` slack |
 | Throughput | 4.0 cycles a sample | 3.989 | yes | bench `workload` |
 | Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
-| `clk` insertion delay | 3.0 ns | 2.534 ns slow, 1.148 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
-| `clk` skew (flip-flops) | 0.6 ns | 0.521 ns slow, 0.293 ns fast | yes | `scripts/clock_tree.tcl` |
-| Macro clock lead | 0 to 0.4 ns ahead of the mean flip-flop | 0.384 ns at most; `u_tile_ram2` 0.030 ns (slow) and 0.060 ns (fast) after the mean, `u_tile_ram5` 0.021 ns (fast) after it | no | `scripts/clock_tree.tcl` of 0f6e6a9 on R14's database |
-| Clock pin slew, typical | 150 ps | 142.9 ps at worst | yes | `signoff` clocks |
-| Port register skew | 2% / 300 ps | 151 ps at slow | yes | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty, SDC | none over (worst SRAM output 59.79 fF of 64) | yes | `signoff` electrical |
+| `clk` insertion delay | 3.0 ns | 2.509 ns slow, 1.139 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
+| `clk` skew (flip-flops) | 0.6 ns | 0.516 ns slow, 0.284 ns fast | yes | `scripts/clock_tree.tcl` |
+| Macro clock lead | 0 to 0.4 ns ahead of the mean flip-flop | 0.379 ns at most (`u_input/u_frame_ram`, slow), 0.015 ns at least (`u_tile_ram2`, fast); no pin after the mean | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
+| Clock pin slew, typical | 150 ps | 146.3 ps at worst | yes | `signoff` clocks |
+| Port register skew | 2% / 300 ps | 144 ps at slow | yes | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty, SDC | none over (worst SRAM output 59.75 fF of 64) | yes | `signoff` electrical |
 | Port buffers | every port | every port | yes | `signoff` electrical |
 | Parasitics | every net extracted | every net | yes | `signoff` parasitics |
 | Routing | no violation, open or short | clean | yes | `signoff` routing |
 | Antennas | ratio 200 | none over | yes | `signoff` antenna |
-| Static IR drop | 3% a rail | VDD 0.16%, VSS 0.17% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
+| Static IR drop | 3% a rail | VDD 0.16%, VSS 0.18% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
 | DRC | clean | no marker (GDS with base and metal fill) | yes | `signoff` drc |
 | LVS | clean | clean (macros as black boxes) | yes | `signoff` lvs |
 | Grid | pins on their nets, straps | pass | yes | `signoff` grid |
 | Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
-| Spare cells | 2.5%, 80 um reach | 2.74% of 79,699 instances; 71.4 um at worst | yes | `scripts/spare_reach.tcl` |
+| Spare cells | 2.5%, 80 um reach | 2.74% of 79,582 instances; 71.4 um at worst | yes | `scripts/spare_reach.tcl` |
 | Scan | full scan, every chain | 9 chains shift clean (1,556 cycles) | yes | `scripts/scan_shift.sh` |
 | TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
 | Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
 | Size | about 32,000 cells (estimate) | 57,438 cells, buffers and ties aside | see status | `signoff` size |
 | Power | at most 157 mW (10% below release 1.1) | 148.9 mW, typical, workload (release 1.1: 174.6 mW) | yes | `signoff` power |
-| Hold and clock buffers | (figure) | 4,158 hold buffers, 3,882 clock buffers (release 1.1: 4,346 and 3,711) | (none) | final database, `make report-power` |
+| Hold and clock buffers | (figure) | 4,156 hold buffers, 3,885 clock buffers (release 1.1: 4,346 and 3,711) | (none) | final database, `make report-power` |
 | Bench, coverage, mutants | pass | runs pass; 99.7% lines, 98.9% branches; 30 of 30 and 19 of 20 mutants | yes | `signoff` |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
 
-`signoff`'s own skew figure over all clock pins is 0.556 ns. The skew of
-the target is taken over the flip-flops, unused spare flip-flops aside, by
-`scripts/clock_tree.tcl`. The latest of every sink at slow is a spare
-flip-flop (`spare_337_flop`, 2.534 ns), which sets the insertion figure.
-Release 1.1's tile SRAMs also lagged the mean (up to 0.079 ns); its check,
-like that of `11a3291`, failed a macro clock pin only after the latest
+`signoff`'s own skew figure over all clock pins is 0.526 ns (R16). The
+skew of the target is taken over the flip-flops, unused spare flip-flops
+aside, by `scripts/clock_tree.tcl`. The latest of every sink at slow is a
+spare flip-flop (`spare_337_flop`, 2.509 ns), which sets the insertion
+figure. The least macro clock lead, 15 ps, and the setup margin, 12 ps,
+are thin. The tile SRAMs of releases 1.1 and 1.2 lagged the mean (up to
+0.079 and 0.060 ns), which their checks did not judge: those of
+`f45e1f3` and `11a3291` failed a macro clock pin only after the latest
 flip-flop.
 
 The bench of release 1.0 let two mutants survive, bit 6 of the saturation
@@ -120,14 +143,14 @@ constant of the negation in the FFT's seventh rotation and bit 1 of the
 scheduler's label read pointer. Case `fullscale` in run `saturation` now
 catches the first. The second changes no output (design review, section 6),
 which is reasoned from the RTL and was not proved, since `signoff`'s proof
-of that mutant reached its limit undecided. R9's and R14's recorded runs
-gave 30 of 30 and 19 of 20 mutants for each revision.
+of that mutant reached its limit undecided. R9's, R14's and R16's recorded
+runs gave 30 of 30 and 19 of 20 mutants for each revision.
 
 The metal-only respin (changes A and B, `eco/`) is built by its ECO script
 on the routed base and judged by its own configuration
 (`signoff/oneida_rfi_respin.toml`), which is now run from the project root
 as the base's is, so that its lock check applies. On R9's base (run record
-27) and on R14's (run record 28) it signs off, with change A on 5 spare
+27), on R14's and on R16's (run record 28) it signs off, with change A on 5 spare
 gates and change B on 21, frozen 6 of 6 and a clean layer XOR.
 
 ## Status
@@ -184,23 +207,32 @@ between it and its leaf's driver. Earlier builds of this flow were stopped
 or missed sign-off: R10 to R12 on skew or setup, R13 on one SRAM output
 (64.82 fF) and four spare clock pins (run record 28).
 
-Two changes after release 1.2 are not in a signed-off build. Since
-0f6e6a9 the routed repair moves a macro clock pin with less than 0.05 ns
-of lead up its buffer chain and counts a lagging pin as failing
-(`flow/macro_lag.tcl`), and `scripts/clock_tree.tcl` fails a macro clock
-pin after the mean flip-flop. Run R15, a clean checkout of 0f6e6a9 beside
-R14, met the lead window on the flow's extraction (least lead 0.014 ns,
-`u_tile_ram2` at fast; skew 0.518 ns) but ended its routed repair with
-setup at -0.054 ns on five endpoints, behind two `sg13g2_dlygate4sd3_1`
-that design repair had taken as fanout buffers once `sg13g2_buf_1` and
-`sg13g2_buf_2` were barred; R14's repair had done the same (36 such cells
-after its first round) and met setup in its fourth round. Since 4d580b5
-the delay cells are barred from design and setup repair too. R15 was
-stopped before its sign-off. The routed repair of 4d580b5, run on a copy
-of R14's routed database (trial rr14, run record 28), left nothing failing
-on its third extraction: setup +0.012 ns, hold +0.034 ns, no macro clock
-pin after the mean (least lead 0.018 ns), skew 0.544 ns with the late
-derate. No clean checkout of 4d580b5 has been built or signed off.
+Release 1.2 missed the macro clock lag target, and release 1.3 carries
+two changes of the routed repair that meet it. Since 0f6e6a9 the routed
+repair moves a macro clock pin with less than 0.05 ns of lead up its
+buffer chain and counts a lagging pin as failing (`flow/macro_lag.tcl`),
+and `scripts/clock_tree.tcl` fails a macro clock pin after the mean
+flip-flop. Run R15, a clean checkout of 0f6e6a9, met the lead window on
+the flow's extraction but ended its routed repair with setup at -0.054 ns
+on five endpoints, behind two `sg13g2_dlygate4sd3_1` that design repair
+had taken as fanout buffers once `sg13g2_buf_1` and `sg13g2_buf_2` were
+barred; R14's repair had done the same (36 such cells after its first
+round) and met setup in its fourth round. Since 4d580b5 the delay cells
+are barred from design and setup repair too. In R16, a clean checkout of
+`82d955e` (release 1.3), the routed repair left nothing failing on its
+third extraction, and sign-off's extraction gives setup +0.012 ns, hold
++0.034 ns, skew 0.516 ns and no macro clock pin after the mean (run
+record 28, sections 18 and 19).
+
+Weaknesses of release 1.3, each recorded in run record 28, section 19: the
+least macro clock lead (15 ps, `u_tile_ram2` at fast) and the setup margin
+(12 ps) are thin; and a stricter copy of the kit's antenna deck, which
+counts no diode for a driver that only a higher metal joins, marks one
+net of R16's GDS (`u_detect/u_stat_ram3/_000_`, the `A_MEN` input of that
+SRAM) at a cumulative ratio of 215 on Metal3 against 200, where
+`signoff`'s antenna check and the detailed router's own antenna check
+(no pin violation after the clock pin stage) pass it. The same
+net reads the same in R14's GDS. No diode has been added for it.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
