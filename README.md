@@ -67,7 +67,8 @@ misses one target that release 1.1 missed as well: two tile SRAM clock
 pins arrive after the mean flip-flop (`u_tile_ram2` by 0.030 ns at slow
 and 0.060 ns at fast, `u_tile_ram5` by 0.021 ns at fast), which the own
 check of `11a3291` did not judge and the check of later commits fails
-(`signoff/pending`).
+(an open item of `signoff/pending` from `0f6e6a9` until release 1.3 met
+the target).
 
 Release 1.1 is run R9: one `make signoff` in a clean checkout of `f45e1f3`
 with the locked limits beside it, then `make release` in the same
