@@ -175,3 +175,38 @@ forward result leaves the engine on phase 1, 21 cycles after the push on phase
 0 that releases it (5.1 and ``rfi_fft``). Detect therefore never sees the other
 entry. The proof of the mutant check does not decide this in its time, so the
 control draw stays at 19 of 20 against a bar of 14.
+
+7. Clock gates in the SRAM wrappers
+===================================
+
+Release 1.4 clocks the address, write data and read data registers of the
+single-port SRAM wrappers behind clock gates (6). The change was read
+against the specification for hazards at the resets, in scan shift, at
+changes of mode, in the timing of the gate enables and at the macro pins.
+For that reading the old and new wrappers were run side by side in Icarus
+with the kit's models for 200,000 cycles on each of six seeds, with up to
+1,322 asynchronous resets a seed and traffic that reads back its own writes,
+and no macro pin differed in an enabled cycle. Every run of the bench gave
+the same output trace on both designs. That simulation is not part of the
+repository. The results are given in the following table.
+
+=====  ========  =============================================  ==============================================  ==========================================
+Id     Severity  Failing case                                   Fix                                             Covered by
+=====  ========  =============================================  ==============================================  ==========================================
+DR26   minor     No output shows whether a wrapper gate gates:  None in the RTL. A gate held open changes no    Sign-off ``mutants`` (a mutant that
+                 with all three enables tied high, every run    output, so the saving is measured as power,     changes no output is replaced by proof),
+                 of the bench passes with the same trace.       not tested.                                     sign-off ``power`` of release 1.4
+DR27   moderate  The change alters the RTL of the released     Both revisions are rebuilt from the changed     ``make signoff`` of release 1.4, own
+                 base, so the routed base of release 1.3 and    RTL; the respin patches apply to it unchanged.  ``clock_tree`` and ``respin_gates``
+                 its respin no longer match it, and the new
+                 gates bring clock subtrees of their own.
+=====  ========  =============================================  ==============================================  ==========================================
+
+No fault was shown at the resets, in scan shift or at the macro pins. The
+gates hold their latch while the clock is high, so an asynchronous reset
+cannot glitch them, and the macro sees ``A_MEN`` low and the reset address
+during reset as before. In shift the test enable opens every new gate, and
+a capture cycle uses the functional enable, which equals the old load
+enable. The deepest new enable is that of the framing memory's address
+gate, 13 cells from a ``u_input`` register, with 3.87 ns of slack on ideal
+clocks against 4.15 ns for the worst old path into that wrapper.

@@ -398,6 +398,7 @@ module rfi_detect (
     rfi_sram_1p_256x32 u_stat_ram0 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (stat_ren[0]),
         .wen   (stat_wen[0]),
         .addr  (stat_addr),
@@ -408,6 +409,7 @@ module rfi_detect (
     rfi_sram_1p_256x32 u_stat_ram1 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (stat_ren[1]),
         .wen   (stat_wen[1]),
         .addr  (stat_addr),
@@ -418,6 +420,7 @@ module rfi_detect (
     rfi_sram_1p_256x32 u_stat_ram2 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (stat_ren[2]),
         .wen   (stat_wen[2]),
         .addr  (stat_addr),
@@ -428,6 +431,7 @@ module rfi_detect (
     rfi_sram_1p_256x32 u_stat_ram3 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (stat_ren[3]),
         .wen   (stat_wen[3]),
         .addr  (stat_addr),

@@ -352,6 +352,7 @@ module rfi_input (
     rfi_sram_1p_256x32 u_frame_ram (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (issue & ~flush),
         .wen   (write_now),
         .addr  (write_now ? write_address : read_address),

@@ -8,6 +8,7 @@
 module rfi_sram_1p_256x64 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        ren,
     input  wire        wen,
     input  wire [7:0]  addr,
@@ -27,23 +28,62 @@ module rfi_sram_1p_256x64 (
         if (!rst_n) begin
             ren_q     <= 1'b0;
             wen_q     <= 1'b0;
-            addr_q    <= 8'd0;
-            wdata_q   <= 64'd0;
             read_done <= 1'b0;
         end else begin
             ren_q     <= ren;
             wen_q     <= wen;
-            addr_q    <= addr;
-            wdata_q   <= wdata;
             read_done <= ren_q;
         end
     end
 
+    // Clocks of the wide registers
+    // The address and write data matter to the macro only while it is
+    // enabled, so their registers are clocked only for an access and a
+    // write. The macro sees the same pins in every enabled cycle.
+    wire access_clk;
+    wire write_clk;
+    wire read_clk;
+
+    rfi_clock_gate u_access_gate (
+        .clk     (clk),
+        .enable  (ren | wen),
+        .scan_en (scan_en),
+        .gclk    (access_clk)
+    );
+
+    rfi_clock_gate u_write_gate (
+        .clk     (clk),
+        .enable  (wen),
+        .scan_en (scan_en),
+        .gclk    (write_clk)
+    );
+
+    rfi_clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (read_done),
+        .scan_en (scan_en),
+        .gclk    (read_clk)
+    );
+
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n)
+            addr_q <= 8'd0;
+        else
+            addr_q <= addr;
+    end
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n)
+            wdata_q <= 64'd0;
+        else
+            wdata_q <= wdata;
+    end
+
     // Output capture
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n)
             rdata <= 64'd0;
-        else if (read_done)
+        else
             rdata <= dout;
     end
 

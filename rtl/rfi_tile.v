@@ -121,6 +121,7 @@ module rfi_tile (
     rfi_sram_1p_256x64 u_tile_ram0 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (ram_ren[0]),
         .wen   (ram_wen[0]),
         .addr  (ram_addr),
@@ -131,6 +132,7 @@ module rfi_tile (
     rfi_sram_1p_256x64 u_tile_ram1 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (ram_ren[1]),
         .wen   (ram_wen[1]),
         .addr  (ram_addr),
@@ -141,6 +143,7 @@ module rfi_tile (
     rfi_sram_1p_256x64 u_tile_ram2 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (ram_ren[2]),
         .wen   (ram_wen[2]),
         .addr  (ram_addr),
@@ -151,6 +154,7 @@ module rfi_tile (
     rfi_sram_1p_256x64 u_tile_ram3 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (ram_ren[3]),
         .wen   (ram_wen[3]),
         .addr  (ram_addr),
@@ -161,6 +165,7 @@ module rfi_tile (
     rfi_sram_1p_256x64 u_tile_ram4 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (ram_ren[4]),
         .wen   (ram_wen[4]),
         .addr  (ram_addr),
@@ -171,6 +176,7 @@ module rfi_tile (
     rfi_sram_1p_256x64 u_tile_ram5 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (ram_ren[5]),
         .wen   (ram_wen[5]),
         .addr  (ram_addr),
@@ -181,6 +187,7 @@ module rfi_tile (
     rfi_sram_1p_256x64 u_tile_ram6 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (ram_ren[6]),
         .wen   (ram_wen[6]),
         .addr  (ram_addr),
@@ -191,6 +198,7 @@ module rfi_tile (
     rfi_sram_1p_256x64 u_tile_ram7 (
         .clk   (clk),
         .rst_n (rst_n),
+        .scan_en (scan_en),
         .ren   (ram_ren[7]),
         .wen   (ram_wen[7]),
         .addr  (ram_addr),
