@@ -333,6 +333,17 @@ overlap-add  RM_IHPSG13_2P_256x32 x 1        two 128-word halves in ping-pong
 ``A_DLY`` and ``B_DLY`` are tied to 1, BIST inputs are tied inactive and bit
 masks are all ones.
 
+In the single-port wrappers the registers at the macro pins are clocked
+only when they can matter to the macro. The address register loads in a
+cycle with a read or write request, the write data register in a cycle with
+a write request, and the read data register in the cycle after the macro
+read, each behind a clock gate of its own whose test enable is
+``scan_en``. The enable registers (``ren_q``, ``wen_q``) and ``read_done``
+are clocked in every cycle. The macro therefore sees the same address and
+write data as with registers loaded in every cycle in each cycle in which
+it is enabled, and holds its inputs while idle. The two-port wrappers of
+the FFT, which are enabled in nearly every cycle, stay ungated.
+
 7. Registers
 ============
 
@@ -530,6 +541,18 @@ cells can go wherever their nets need them.
 edge below OLA. The register port, clocks, resets and scan pins are on the
 south edge between FRAMER and the FFT delay macros, the clocks in the middle.
 
+9.7 Antennas
+------------
+
+Signals are routed on Metal2 to Metal5. The router judges every SRAM input
+by the one gate area of the macro view (0.20 um2), while the kit's layout
+deck judges the gates as drawn, and the enable inputs reach the smallest of
+them. Every macro enable (``A_MEN``, ``B_MEN``) therefore has an antenna
+diode (``sg13g2_antennanp``) near its pin. After the router's antenna repair
+at global routing, every pin at which a ratio still comes within 10% of its
+limit gets a diode as well, so that detailed routing starts with that
+margin.
+
 10. Clocking
 ============
 
@@ -546,14 +569,21 @@ statistics macros, 3.2 mm of wire from the pin, set the longest branch.
 behind a clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``.
 
 The clock network draws the largest share of the block's power, so its cells
-are sized to their loads. The branch buffers are ``sg13g2_buf_16``, since
-they drive wires of up to 400 um. A buffer that drives up to eight
+are sized to their loads. The tree builder puts ``sg13g2_buf_16`` on every
+buffer. Above the leaves, each root, delay chain buffer and branch buffer
+then takes the smallest of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` under which
+no register below the net that drives it moves by more than 0.04 ns at the
+slow corner, judged against the arrivals before this step so that the moves
+below a buffer and its own stay within 0.04 ns together. Buffers of long
+branch wires keep ``sg13g2_buf_16`` by that rule. A buffer that drives up to eight
 flip-flop clock pins (2.8 fF each) on a short net, whether a leaf of the
 main tree or the last level of a clock gate's own tree, is resized after
 the tree to ``sg13g2_buf_4``, at a quarter of the internal power, where that
 delays its flip-flops by no more than 0.06 ns; the leaves that drive clock
 gates or macros keep ``sg13g2_buf_16``, since a slower edge at a clock gate
-delays every register behind it. The tree builder's dummy loads, which even
+delays every register behind it. A leaf of up to three flip-flops then
+hands them to a larger sibling leaf within 60 um whose flip-flops arrive
+within 0.05 ns of theirs, and its buffer is removed. The tree builder's dummy loads, which even
 out the loads of sibling branches, are removed, since the leaf balancing
 after the tree sees the arrivals that they were there to even out.
 
@@ -661,9 +691,20 @@ on each rail.
 ===================
 
 Every flip-flop is a scan flip-flop. The ``clk`` domain forms 8 chains of
-about 1,290 flip-flops, stitched by location, and the ``reg_clk`` domain one
-chain of all its 67 flip-flops (run R1). No chain ends on the first stage of a synchronizer. In
-``test_mode`` the reset synchronizers are bypassed.
+about 1,300 flip-flops, stitched by location after global placement, and
+the ``reg_clk`` domain one chain of all its 67 flip-flops (run R1). No
+chain ends on the first stage of a synchronizer. In ``test_mode`` the reset
+synchronizers are bypassed.
+
+A shift path into a flip-flop clocked later than the launching one needs a
+hold buffer, and about half of the paths of a chain stitched by location
+are such paths. On the built tree each chain therefore keeps its flip-flops
+and both ends and is taken again leaf by leaf. The flip-flops of one leaf
+follow each other, nearest first, and the next leaf is the latest of the
+next three leaves of the order by location that arrives no more than
+0.02 ns after the last one, or else the latest of the three. A chain stays
+in its own region, and the shift paths run within one leaf or from a later
+leaf to an earlier one except at the start of each run of leaves.
 
 Spare cells make up 2.5% of the placed instances, in clusters of a scan
 flip-flop, a NAND2, a NOR2, an inverter and a MUX2. At about 76,000 instances

@@ -141,6 +141,23 @@ export CLOCK_MAX_FANOUT       = 8
 export CLOCK_TREE_LEAF_CELLS  = sg13g2_buf_4 sg13g2_buf_8
 export CLOCK_TREE_LEAF_DELAY  = 0.06
 
+# Above the leaves, every sg13g2_buf_16 of the tree (roots, delay chains
+# and branch levels) takes the smallest of these cells under which no
+# register below its input net moves by more than CLOCK_TRUNK_DELAY at the
+# slow corner on placement estimates (flow/clock_trunk_size.tcl). On the
+# tree of release 1.3, tried alone, 488 of its 686 such buffers took a
+# smaller cell at 0.04 ns.
+export CLOCK_TRUNK_CELLS      = sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_TRUNK_DELAY      = 0.04
+
+# A leaf of up to CLOCK_FILL_PINS flip-flops hands them to a larger sibling
+# leaf within CLOCK_FILL_RADIUS um whose flip-flops arrive within
+# CLOCK_FILL_DELAY ns of theirs, and its buffer goes
+# (flow/clock_leaf_fill.tcl)
+export CLOCK_FILL_PINS        = 3
+export CLOCK_FILL_RADIUS      = 60
+export CLOCK_FILL_DELAY       = 0.05
+
 # Macro clock pins may lead the mean register arrival by this much (the
 # specification allows 0.4 ns), which saves hold buffers at the SRAM inputs.
 # Set on placement estimates: in run R2 a lead of 0.34 ns became 0.42 to
@@ -152,6 +169,17 @@ export MACRO_CLOCK_LEAD       = 0.22
 # flip-flop get one buffer in front of those flip-flops (0.6 ns skew limit)
 export CLOCK_LEAF_SPREAD      = 0.45
 export CLOCK_BALANCE_CELL     = sg13g2_buf_2
+
+# On the built tree each scan chain is taken again leaf by leaf, from later
+# to earlier leaves (flow/scan_order.tcl). The walk chooses among the next
+# SCAN_ORDER_WINDOW leaves of the old order, and a shift path into a
+# flip-flop clocked more than SCAN_ORDER_TOLERANCE after its launching one
+# counts as late. On the tree of release 1.3 the order by location had
+# 2,084 late links (1,758 hold buffers on scan data pins in the end); a
+# window of three leaves left 250 for 134 mm more scan wire (2.3% of
+# 5.8 m), two 371 for 118 mm.
+export SCAN_ORDER_WINDOW      = 3
+export SCAN_ORDER_TOLERANCE   = 0.02
 
 # After the routed repair, a flip-flop clock pin whose slew at typical is over
 # the limit of 150 ps on the extracted wires gets a leaf buffer of
@@ -213,6 +241,13 @@ export PROJECT_SDC            = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 # Routing and fill
 # ------------------------------------------------------------------------------
+
+# After the stock repair of the global route stage, every macro enable pin
+# takes a diode, and so does every pin that the repair left within this
+# many percent of a ratio limit (flow/antenna_diodes.tcl)
+export ANTENNA_DIODE_CELL   = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 10
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_diodes.tcl
 
 # Filler cells go in after detailed routing, since the router's antenna
 # repair needs free sites for its diodes. No decap cells.

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] clock_rows.tcl]
 source [file join [file dirname [info script]] clock_leaf_size.tcl]
 source [file join [file dirname [info script]] clock_fanout.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] clock_trunk_size.tcl]
+source [file join [file dirname [info script]] clock_leaf_fill.tcl]
 
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now. Read the constraints again so that they take it, then
@@ -16,6 +18,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] macro_clock.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # Setup first, then hold, then setup again for what the hold buffers took.
 # Done in one pass, the hold buffers of the macro inputs undid the setup

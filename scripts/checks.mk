@@ -32,7 +32,7 @@ PORT_SDC           ?= constraints/func.sdc
 
 .PHONY: project-checks check-clock-tree check-scan-shift check-spares \
         check-topmetal2 check-layer-xor check-utilization \
-        report-net-lengths report-port-slacks report-hold-census report-power pictures
+        report-net-lengths report-port-slacks report-hold-census report-macro-slacks report-power pictures
 
 # Each target keeps its log, and its last line is PASS or FAIL
 project-checks: check-clock-tree check-scan-shift check-spares check-topmetal2 check-layer-xor check-utilization
@@ -97,6 +97,13 @@ report-hold-census:
 	        HOLD_REPORT=$(CHECK_LOGS)/hold_census_$$mode.rpt HOLD_TABLE=$(CHECK_LOGS)/hold_census_$$mode.tsv \
 	        $(CHECK_OPENROAD) scripts/hold_census.tcl 2>&1 | tee $(CHECK_LOGS)/hold_census_$$mode.log || exit 1; \
 	done
+
+# Write and read setup slack and input hold slack of every SRAM port
+report-macro-slacks:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; MACRO_ODB=$(CLOCK_ODB) MACRO_SDC=constraints/func.sdc SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	    MACRO_REPORT=$(CHECK_LOGS)/macro_slacks.rpt \
+	    $(CHECK_OPENROAD) scripts/macro_slacks.tcl 2>&1 | tee $(CHECK_LOGS)/macro_slacks.log
 
 # Workload power by class, unit and clock origin, from the sign-off run's
 # extraction and activity
