@@ -146,21 +146,31 @@ proc trim_half_perimeter {iterms} {
                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::trim_dbu)}]
 }
 
-# A leaf that clock_leaf_size.tcl made smaller than the builder's cell takes
+# A tree buffer that the flow made smaller than the builder's cell takes
 # that cell back when a register below it is late and no delay buffer above
 # can go: on a long routed input net its slow edge costs the small cell more
-# delay than the estimates showed. The swap stays only if the leaf's latest
+# delay than the estimates showed. The nearest such buffer above the
+# register is taken, the leaf first and then the levels above it up to the
+# first cell that is not a tree buffer, since the trees below the SRAM
+# wrappers' clock gates were sized on estimates in two levels of
+# sg13g2_buf_4 (run record 29). The swap stays only if the buffer's latest
 # register comes in by more than 5 ps and none falls before the earliest.
 # Returns 1 when it stays.
 proc trim_upsize {register} {
-    set leaf [lindex [trim_path $register] 0]
-    if {$leaf eq "" || ![string match clkbuf_* [$leaf getName]]} {
+    set leaf ""
+    foreach cell [trim_path $register] {
+        if {![string match clkbuf_* [$cell getName]]} {
+            break
+        }
+        if {[[$cell getMaster] getName] ne $::trim_upsize_cell} {
+            set leaf $cell
+            break
+        }
+    }
+    if {$leaf eq ""} {
         return 0
     }
     set original [[$leaf getMaster] getName]
-    if {$original eq $::trim_upsize_cell} {
-        return 0
-    }
     set output [trim_output $leaf]
     lassign [trim_cone [$output getNet]] registers macros
     set registers [trim_timed $registers]
