@@ -73,6 +73,13 @@ R14    sign-off               11a3291        +0.011    0.00      +0.034     0   
 R15    routed repair, end     0f6e6a9        -0.054    -0.14     +0.034     0         (none)  2.65
 R16    routed repair, end     82d955e        +0.012    0.00      +0.034     0         (none)  2.65
 R16    sign-off               82d955e        +0.012    0.00      +0.034     0         0       2.65
+n1     global route           016ba48 ~      -0.65     -16.98    (none)     0         (none)  2.63
+n2     global route           016ba48 ~      +0.01     0.00      (none)     0         (none)  2.58
+n3     global route           016ba48 ~      -0.15     -0.25     (none)     0         (none)  2.58
+R17    global route           016ba48        -0.15     -0.25     (none)     0         (none)  2.58
+R17    routed, round 3        016ba48        -0.182    -0.20     +0.033     0         (none)  2.58
+R18    routed repair, end     cacbfb2        -0.404    -0.70     +0.033     0         (none)  2.58
+R18    sign-off               cacbfb2        -0.404    -0.69     -0.033     0         (none)  2.58
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -141,4 +148,16 @@ of 11a3291, is release 1.2. Run R15, a clean checkout of 0f6e6a9 started
 routed repair having ended with setup missed (run record 28, sections 16
 and 17). Run R16, ``make signoff`` and then ``make release`` in a clean
 checkout of 82d955e, is release 1.3 (run record 28, section 19); its
-databases up to the routed one are byte for byte R14's.
+databases up to the routed one are byte for byte R14's. The trials n1 to n3
+built the tree stage and global routing of the flow of 016ba48 in working
+copies (~), n1 from R16's placed database and n2 and n3 from the placement
+of 016ba48, which is byte for byte R17's; n3's tree and global route
+databases are byte for byte R17's (run record 29, section 3). Run R17,
+``make signoff`` in a clean checkout of 016ba48, was stopped in the fourth
+round of its routed repair, its skew stuck at 0.635 ns with the late
+derate (run record 29, section 5). Run R18, ``make signoff`` at cacbfb2
+in R17's checkout, rebuilt the routed repair and every later stage, the
+stages before it standing as R17 had built them; its routed repair ended
+on its second round's database after a fault in the fourth, and its
+sign-off missed setup, hold on one path and one pin's capacitance (run
+record 29, sections 5 and 7).

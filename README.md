@@ -235,6 +235,41 @@ SRAM) at a cumulative ratio of 215 on Metal3 against 200, where
 (no pin violation after the clock pin stage) pass it. The same
 net reads the same in R14's GDS. No diode has been added for it.
 
+Since release 1.3 the design and its flow have changed towards a release
+that is not signed off yet (run record 29). The single-port SRAM wrappers
+clock their address, write data and read data registers behind clock gates
+(specification, section 6). On the built tree the scan chains are taken
+again leaf by leaf, from later to earlier leaves, the tree's roots, delay
+chains and branches take the smallest cell that moves no register by more
+than 0.04 ns, and leaves of up to three flip-flops are merged into a
+sibling. After global routing every macro enable, and every pin that the
+router's repair left within 10% of an antenna ratio limit, gets a diode,
+and the routed clock trim takes a smaller buffer of a clock gate's tree
+back to `sg13g2_buf_16` where a register below it is late. At the tree
+stage this gave 2,185 hold buffers against release 1.3's 3,651, 246 of them
+on scan data pins against 1,458, and at global routing 2,331 against 4,150.
+Run R17, a clean checkout of `016ba48`, was stopped in its routed repair
+with the flip-flop skew stuck at 0.635 ns (late derate), behind the new
+wrapper gates' trees. Run R18, the same checkout moved to `cacbfb2` (the
+trim change, which only the routed repair reads), met the skew on the flow's
+extraction (0.601 ns with the late derate in its third round), but its
+routed repair stopped twice on a segmentation fault in `repair_timing` in
+the fourth round and ended on the second round's database at -0.404 ns of
+setup (`u_input/valid_line[2]` to `u_input/u_scale/sum[12]`).
+R18's sign-off of the base measured 127.5 mW at typical on the workload
+(release 1.3: 148.9 mW), with 2,335 hold buffers (294 on scan data pins),
+`clk` skew 0.594 ns at slow and 0.282 ns at fast, insertion 2.728 and
+1.145 ns, a least macro clock lead of 0.044 ns, clock pin slew 120 ps at
+worst, and no net marked by the stricter antenna deck. It missed setup
+(-0.404 ns on four endpoints), hold on one shift path between two spare
+flip-flops (-0.033 ns at slow, after the clock pin stage had given the
+capturing spare a leaf buffer of its own) and the capacitance of one
+flip-flop output (300.6 fF against 300 fF), which `signoff/pending` lists
+for the current head. The targets table above stays on release 1.3. The
+routed repair's fault, the ordering of the clock pin stage after the
+repair's last timing, and the other open items are listed in run record 29,
+section 8.
+
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
 cell and the three 16 x 16 twiddle multipliers took about 14,000; the flat
@@ -285,4 +320,4 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 | `make release` | the release bars of `signoff` on both revisions side by side, against the record of `make signoff` |
 | `make views` | hand-off views of both revisions into `build/views` |
 | `make pictures PICTURE_RUN=R6` | placed, routed and clock tree pictures of the build into `runs/` |
-| `make report-power`, `make report-hold-census` | the workload power of the final database by cell class, unit, clock origin and macro, from the sign-off run's extraction and activity, and its hold buffers by endpoint in each mode |
+| `make report-power`, `make report-hold-census`, `make report-macro-slacks` | the workload power of the final database by cell class, unit, clock origin and macro, from the sign-off run's extraction and activity, its hold buffers by endpoint in each mode, and the write, read and input hold slack of every SRAM port |
