@@ -286,8 +286,9 @@ is not in one move. No session of the earlier rounds stopped, and the
 cause was not found. The change was not kept. The clock pin stage, the final stage and both
 sign-offs ran on the second round's database.
 
-The base's sign-off on R18 (``make signoff``, from 02:13) gave the
-following failing items, the rest of its groups passing:
+The base's sign-off on R18 (``make signoff``, from 02:13) gave ``SIGNOFF
+FAIL oneida_rfi (not signed off): 27 passed; failed: slack, electrical``,
+DRC (2,537 s) and LVS among the passed groups. Its failing items:
 
 ::
 

@@ -79,7 +79,7 @@ n3     global route           016ba48 ~      -0.15     -0.25     (none)     0   
 R17    global route           016ba48        -0.15     -0.25     (none)     0         (none)  2.58
 R17    routed, round 3        016ba48        -0.182    -0.20     +0.033     0         (none)  2.58
 R18    routed repair, end     cacbfb2        -0.404    -0.70     +0.033     0         (none)  2.58
-R18    sign-off               cacbfb2        -0.404    -0.69     -0.033     0         (none)  2.58
+R18    sign-off               cacbfb2        -0.404    -0.69     -0.033     0         0       2.58
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the

@@ -251,12 +251,14 @@ on scan data pins against 1,458, and at global routing 2,331 against 4,150.
 Run R17, a clean checkout of `016ba48`, was stopped in its routed repair
 with the flip-flop skew stuck at 0.635 ns (late derate), behind the new
 wrapper gates' trees. Run R18, the same checkout moved to `cacbfb2` (the
-trim change, which only the routed repair reads), met the skew on the flow's
-extraction (0.601 ns with the late derate in its third round), but its
-routed repair stopped twice on a segmentation fault in `repair_timing` in
-the fourth round and ended on the second round's database at -0.404 ns of
-setup (`u_input/valid_line[2]` to `u_input/u_scale/sum[12]`).
-R18's sign-off of the base measured 127.5 mW at typical on the workload
+trim change, which only the routed repair reads), brought the skew to 0.601
+ns with the late derate on its third extraction (0.594 ns on sign-off's
+extraction, against 0.6 ns), but its routed repair stopped twice on a
+segmentation fault in `repair_timing` in its fourth session and ended on
+the second round's database at -0.404 ns of setup (`u_input/valid_line[2]`
+to `u_input/u_scale/sum[12]`). R18's sign-off of the base gave `SIGNOFF
+FAIL` (27 groups passed, DRC and LVS among them; slack and electrical
+failed). It measured 127.5 mW at typical on the workload
 (release 1.3: 148.9 mW), with 2,335 hold buffers (294 on scan data pins),
 `clk` skew 0.594 ns at slow and 0.282 ns at fast, insertion 2.728 and
 1.145 ns, a least macro clock lead of 0.044 ns, clock pin slew 120 ps at
