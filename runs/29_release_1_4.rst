@@ -439,3 +439,9 @@ release. What is open:
 - Not built: the macro clock window from slack (section 6), and gates on
   the two-port wrappers, whose macros are enabled in 36% to 89% of the
   cycles.
+- The mutant draw of R18 holds a second control survivor beside
+  ``u_sched.label_read[1]``: ``u_tile.wr_valid`` stuck at 1 in
+  ``wr_valid & ~wr_bin[0]`` (``rtl/rfi_tile.v`` line 46), in the enable of
+  the clock gate ``u_tile.u_pack_gate``. Its proof was not decided, and no
+  test catches it yet; the mutant check passes at 18 of 20 (bar 14), 30 of
+  30 over all modules.

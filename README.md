@@ -270,7 +270,10 @@ flip-flop output (300.6 fF against 300 fF), which `signoff/pending` lists
 for the current head. The targets table above stays on release 1.3. The
 routed repair's fault, the ordering of the clock pin stage after the
 repair's last timing, and the other open items are listed in run record 29,
-section 8.
+section 8. Among them, the mutant draw of the changed RTL holds a second
+control survivor, `u_tile.wr_valid` stuck at 1 in the enable of the clock
+gate `u_tile.u_pack_gate` (18 of 20 caught, bar 14), which no test catches
+yet.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
