@@ -308,6 +308,19 @@ the capturing ``spare_293_flop`` is one of them (``clock_pin_1038076``), so
 its clock came later after the repair's last timing, which had read hold at
 +0.033 ns.
 
+The respin's sign-off gave ``SIGNOFF FAIL oneida_rfi_respin (not signed
+off): 28 passed; failed: slack, electrical``, with frozen 6 of 6 and DRC
+(2,619 s) among the passed groups and the base's failing items to within
+a picosecond and 0.1 fF (setup -0.40436 ns, hold -0.03315 ns, 300.7 fF).
+The own checks of ``make signoff`` all passed: ``respin_gates`` (change A
+on 5 spare cells, change B on 23, at most 30), ``layer_xor`` clean on the
+7 base layers and datatypes, ``clock_tree``, ``scan_shift`` (9 chains,
+1,556 cycles), ``spare_reach`` (2,180 spare cells, 2.90% of 75,081
+instances, 69.7 um at worst), ``no_topmetal2`` and utilization 52.67%.
+``make signoff`` ended at 03:32 with its failing verdicts, and ``make
+release``, which ran after it by the run's script, was stopped, since the
+release bars cannot pass with items failing.
+
 7. Results against the targets
 ==============================
 

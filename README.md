@@ -258,7 +258,9 @@ segmentation fault in `repair_timing` in its fourth session and ended on
 the second round's database at -0.404 ns of setup (`u_input/valid_line[2]`
 to `u_input/u_scale/sum[12]`). R18's sign-off of the base gave `SIGNOFF
 FAIL` (27 groups passed, DRC and LVS among them; slack and electrical
-failed). It measured 127.5 mW at typical on the workload
+failed), and the respin's gave the same with frozen 6 of 6, change A on 5
+spare cells and change B on 23; every own check of that commit passed, the
+layer XOR among them. The base measured 127.5 mW at typical on the workload
 (release 1.3: 148.9 mW), with 2,335 hold buffers (294 on scan data pins),
 `clk` skew 0.594 ns at slow and 0.282 ns at fast, insertion 2.728 and
 1.145 ns, a least macro clock lead of 0.044 ns, clock pin slew 120 ps at
