@@ -179,8 +179,8 @@ control draw stays at 19 of 20 against a bar of 14.
 7. Clock gates in the SRAM wrappers
 ===================================
 
-Release 1.4 clocks the address, write data and read data registers of the
-single-port SRAM wrappers behind clock gates (6). The change was read
+The design after release 1.3 clocks the address, write data and read data
+registers of the single-port SRAM wrappers behind clock gates (6). The change was read
 against the specification for hazards at the resets, in scan shift, at
 changes of mode, in the timing of the gate enables and at the macro pins.
 For that reading the old and new wrappers were run side by side in Icarus
@@ -195,10 +195,10 @@ Id     Severity  Failing case                                   Fix             
 =====  ========  =============================================  ==============================================  ==========================================
 DR26   minor     No output shows whether a wrapper gate gates:  None in the RTL. A gate held open changes no    Sign-off ``mutants`` (a mutant that
                  with all three enables tied high, every run    output, so the saving is measured as power,     changes no output is replaced by proof),
-                 of the bench passes with the same trace.       not tested.                                     sign-off ``power`` of release 1.4
-DR27   moderate  The change alters the RTL of the released     Both revisions are rebuilt from the changed     ``make signoff`` of release 1.4, own
-                 base, so the routed base of release 1.3 and    RTL; the respin patches apply to it unchanged.  ``clock_tree`` and ``respin_gates``
-                 its respin no longer match it, and the new
+                 of the bench passes with the same trace.       not tested.                                     sign-off ``power`` (127.5 mW in run R18)
+DR27   moderate  The change alters the RTL of the released      Both revisions are rebuilt from the changed     ``make signoff`` of both revisions, own
+                 base, so the routed base of release 1.3 and    RTL; the respin patches apply to it             ``clock_tree`` and ``respin_gates`` (run
+                 its respin no longer match it, and the new     unchanged.                                      R18)
                  gates bring clock subtrees of their own.
 =====  ========  =============================================  ==============================================  ==========================================
 

@@ -14,7 +14,8 @@ pins and 2,061 on SRAM inputs (``make report-hold-census`` on R16, run after
 its release), clocked 1,099 tile wrapper flip-flops on the free
 clock, kept the tree builder's ``sg13g2_buf_16`` on its roots, delay chains
 and upper branches, and had one macro enable net over the stricter reading
-of the antenna rule (run record 28, section 19). Five changes were made.
+of the antenna rule (run record 28, section 19). Six changes were made,
+the last after run R17 (section 5).
 
 ==============================  ==================================================  ===============================
 Change                          What it does                                        Where
@@ -31,6 +32,8 @@ leaf fill                       leaves of up to three flip-flops merged into a  
                                 larger sibling within 60 um and 0.05 ns
 antenna diodes                  a diode at every macro enable and at every pin      ``flow/antenna_diodes.tcl``
                                 within 10% of a ratio limit after global routing
+routed trim                     a late register's nearest smaller tree buffer       ``flow/clock_trim.tcl``
+                                takes ``sg13g2_buf_16`` back, up a gate's tree
 ==============================  ==================================================  ===============================
 
 The macro clock window was not set from slack, for the reason given in
@@ -192,24 +195,6 @@ before their diodes, since the router takes the macro view's 0.20 um2 gate
 area for every SRAM input (R16's ``A_MEN`` of ``u_stat_ram3``: 24.9 by the
 router, 215 by the stricter deck).
 
-6. Macro clock windows
-======================
-
-The macro clock lead was to be set from each macro's read and write slack.
-On R16's final database with sign-off's extraction (``make
-report-macro-slacks``), every SRAM's write paths had 3.79 to 5.22 ns of
-setup slack and its read paths 0.23 to 1.23 ns, so that a larger lead
-would cost no macro its write setup and would gain read setup everywhere.
-Slack therefore sets no macro's lead below the window: what binds is the
-window of 0 to 0.4 ns on the extracted tree. The flow sets the leads on
-placement estimates (0.22 ns at most) and R16's extracted leads came out
-0.05 ns under to 0.16 ns over their estimates (``u_input/u_frame_ram``
-from 0.221 to 0.379 ns at slow), so the target on estimates cannot rise
-without risking the 0.4 ns limit, and at the fast corner, where SRAM input
-hold binds, a lead is about 0.45 of its slow value. The window was left at
-0.22 ns on estimates. Each macro's lead, slacks and input hold buffers
-before and after are given in section 5.
-
 5. Runs R17 and R18
 ===================
 
@@ -320,6 +305,24 @@ instances, 69.7 um at worst), ``no_topmetal2`` and utilization 52.67%.
 ``make signoff`` ended at 03:32 with its failing verdicts, and ``make
 release``, which ran after it by the run's script, was stopped, since the
 release bars cannot pass with items failing.
+
+6. Macro clock windows
+======================
+
+The macro clock lead was to be set from each macro's read and write slack.
+On R16's final database with sign-off's extraction (``make
+report-macro-slacks``), every SRAM's write paths had 3.79 to 5.22 ns of
+setup slack and its read paths 0.23 to 1.23 ns, so that a larger lead
+would cost no macro its write setup and would gain read setup everywhere.
+Slack therefore sets no macro's lead below the window: what binds is the
+window of 0 to 0.4 ns on the extracted tree. The flow sets the leads on
+placement estimates (0.22 ns at most) and R16's extracted leads came out
+0.05 ns under to 0.16 ns over their estimates (``u_input/u_frame_ram``
+from 0.221 to 0.379 ns at slow), so the target on estimates cannot rise
+without risking the 0.4 ns limit, and at the fast corner, where SRAM input
+hold binds, a lead is about 0.45 of its slow value. The window was left at
+0.22 ns on estimates. Each macro's lead, slacks and input hold buffers
+before and after are given in section 5.
 
 7. Results against the targets
 ==============================
