@@ -105,7 +105,10 @@ activity of their own either. Skew is the trim's figure (all ``clk``
 flip-flops, spares aside, slow corner with the late derate). Setup is the
 worst slack after the repair at global routing, with the number of failing
 endpoints. Hold cells are the delay cells of hold repair, counted by the
-endpoint that their chain reaches.
+endpoint that their chain reaches. The hold repair's own summary at the
+tree stage counts fewer (``RSZ-0032``, "Inserted 867 hold buffers" in n3,
+where the database holds 2,185 delay cells); the counts here are the
+database's.
 
 The clock network of R16 and n3 at the tree stage, by origin (mW, same
 estimate):
