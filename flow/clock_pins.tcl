@@ -69,6 +69,11 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 set report [open $reports/$stage.rpt w]
 puts $report "clock_pins: [llength $over] flip-flop clock pins over [expr {$limit * 1e3}] ps at typical"
 
+# Route guides from read_db are cleared before the buffers go in, as in the
+# routed repair (flow/route_repair.tcl gives the fault); the global route
+# below makes new ones
+grt::clear_route_guides
+
 set dbu     [$block getDbUnitsPerMicron]
 set ::clock_rows_procs_only 1
 source [file join [file dirname [info script]] clock_rows.tcl]

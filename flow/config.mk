@@ -279,6 +279,16 @@ export ROUTE_REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg
 # had left under the limit (flow/route_repair.tcl, run record 28)
 export ROUTE_REPAIR_MACRO_CAP = 0.060
 
+# Other nets whose driver is loaded beyond this fraction of its limit at slow
+# count as failing in the routed repair and get a buffer beside the driver:
+# sign-off read 300.59 fF against 300 fF on u_detect/step_m3[7] Q after R18's
+# routed repair had found no miss (flow/route_repair.tcl)
+export ROUTE_REPAIR_CAP_NEAR = 0.95
+
+# Rounds of the routed repair after the clock pin stage (flow/flow.mk). It
+# ends at once when that stage left nothing failing.
+export CLOCK_PIN_REPAIR_ROUNDS = 2
+
 # Metal fill on Metal1 to TopMetal1 (flow/fill.json, given in flow.mk). The
 # top level owns TopMetal2.
 export USE_FILL             = 1

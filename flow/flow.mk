@@ -42,21 +42,31 @@ REPAIRED := $(FLOW_RESULTS)/5_4_route_repair.odb
 # The copies go by content, so that the later stages are not run again for
 # a repaired database that did not change.
 # After the repair, flip-flops far from their leaf buffer get a leaf buffer
-# of their own (flow/clock_pins.tcl), and that database goes on.
+# of their own (flow/clock_pins.tcl). The new buffers delay those flip-flops'
+# clocks after the repair's last timing: in run R18 a shift path into one
+# such spare then missed hold by 0.033 ns at sign-off. The routed repair
+# therefore runs once more on that database, as 5_6_clock_pin_repair, with
+# the clock tree left as it is, and its database goes on.
 CLOCK_PINS := $(FLOW_RESULTS)/5_5_clock_pins.odb
+CLOCK_PIN_REPAIRED := $(FLOW_RESULTS)/5_6_clock_pin_repair.odb
 
 route-repair: route
 	$(MAKE) --no-print-directory $(REPAIRED)
 	$(MAKE) --no-print-directory $(CLOCK_PINS)
-	cmp -s $(CLOCK_PINS) $(FLOW_RESULTS)/5_route.odb || cp $(CLOCK_PINS) $(FLOW_RESULTS)/5_route.odb
-	cmp -s $(FLOW_RESULTS)/5_5_clock_pins.sdc $(FLOW_RESULTS)/5_route.sdc || \
-	    cp $(FLOW_RESULTS)/5_5_clock_pins.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(CLOCK_PIN_REPAIRED)
+	cmp -s $(CLOCK_PIN_REPAIRED) $(FLOW_RESULTS)/5_route.odb || cp $(CLOCK_PIN_REPAIRED) $(FLOW_RESULTS)/5_route.odb
+	cmp -s $(FLOW_RESULTS)/5_6_clock_pin_repair.sdc $(FLOW_RESULTS)/5_route.sdc || \
+	    cp $(FLOW_RESULTS)/5_6_clock_pin_repair.sdc $(FLOW_RESULTS)/5_route.sdc
 
 $(REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl flow/clock_trim.tcl flow/macro_lag.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
 
 $(CLOCK_PINS): $(REPAIRED) flow/clock_pins.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_pins.tcl) RUN_LOG_NAME_STEM=5_5_clock_pins
+
+$(CLOCK_PIN_REPAIRED): $(CLOCK_PINS) flow/route_repair.tcl flow/macro_lag.tcl flow/clock_trim.tcl
+	ROUTE_REPAIR_NAME=clock_pin_repair $(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) \
+	    RUN_LOG_NAME_STEM=5_6_clock_pin_repair
 
 final: route-repair
 	$(ORFS) finish

@@ -5,9 +5,28 @@
 set results $::env(RESULTS_DIR)
 set objects $::env(OBJECTS_DIR)
 set reports $::env(REPORTS_DIR)
-set stage   5_4_route_repair
-set rounds  [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 4}]
-set status  [file join $objects route_repair.status]
+# The stage runs twice: as 5_4_route_repair on the detailed route, and as
+# 5_6_clock_pin_repair on the clock pin stage's database (flow/flow.mk), with
+# ROUTE_REPAIR_NAME set to clock_pin_repair. Each has its own database
+# files, report and number of rounds (ROUTE_REPAIR_ROUNDS and
+# CLOCK_PIN_REPAIR_ROUNDS), and the second leaves the clock tree as the
+# clock pin stage left it.
+set name    [expr {[info exists ::env(ROUTE_REPAIR_NAME)] ? $::env(ROUTE_REPAIR_NAME) : "route_repair"}]
+if {$name eq "route_repair"} {
+    set stage   5_4_route_repair
+    set start   $results/5_3_fillcell.odb
+    set clock_changes 1
+} else {
+    set stage   5_6_$name
+    set start   $results/5_5_clock_pins.odb
+    set clock_changes 0
+}
+set rounds_variable [string toupper $name]_ROUNDS
+set rounds  [expr {[info exists ::env($rounds_variable)] ? $::env($rounds_variable) : 4}]
+set status  [file join $objects $name.status]
+# The figures of a round's input, written once it is timed and before its
+# repair starts
+set timed   [file join $objects $name.timed]
 
 # ------------------------------------------------------------------------------
 # Rounds
@@ -30,11 +49,11 @@ set status  [file join $objects route_repair.status]
 if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
     file delete $reports/$stage.rpt
     set previous {}
-    set input    $results/5_3_fillcell.odb
+    set input    $start
     set best     {}
     set best_figures {}
     for {set round 0} {$round <= $rounds} {incr round} {
-        file delete $status
+        file delete $status $timed
         set failed [catch {
             exec env ROUTE_REPAIR_ROUND=$round ROUTE_REPAIR_PREVIOUS=$previous ROUTE_REPAIR_INPUT=$input \
                 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [info script] \
@@ -51,7 +70,7 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
             set report [open $::env(REPORTS_DIR)/$stage.rpt a]
             puts $report "route_repair round $round: session ended without a status ($message), run again without rebuffering"
             close $report
-            file delete $status
+            file delete $status $timed
             set failed [catch {
                 exec env ROUTE_REPAIR_ROUND=$round ROUTE_REPAIR_PREVIOUS=$previous ROUTE_REPAIR_INPUT=$input \
                     ROUTE_REPAIR_SAFE=1 $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
@@ -62,6 +81,23 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
                 set report [open $::env(REPORTS_DIR)/$stage.rpt a]
                 puts $report "route_repair round $round: session ended without a status again ($message), the stage ends on the best database"
                 close $report
+                # The round's input was timed before the fault: in run R18
+                # the fourth session's input had -0.182 ns on 2 endpoints,
+                # better than every database before it, and the stage ended
+                # on the second round's (-0.404 ns on 4), since only a
+                # round that ended had its figures kept. A timed input
+                # therefore counts as the round's result.
+                if {[file exists $timed]} {
+                    set file [open $timed]
+                    set figures [string trim [read $file]]
+                    close $file
+                    lassign $figures failing negative
+                    if {$best eq "" || $failing < [lindex $best_figures 0] ||
+                        ($failing == [lindex $best_figures 0] && $negative > [lindex $best_figures 1])} {
+                        set best         $input
+                        set best_figures $figures
+                    }
+                }
                 if {$best eq ""} {
                     set best $input
                 }
@@ -87,7 +123,7 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
             break
         }
         set previous $figures
-        set input    [file join $objects route_repair_round$round.odb]
+        set input    [file join $objects ${name}_round$round.odb]
     }
     puts "route_repair: ending on [file tail $best] ($best_figures)"
     set report [open $::env(REPORTS_DIR)/$stage.rpt a]
@@ -109,7 +145,7 @@ if {![info exists ::env(ROUTE_REPAIR_ROUND)]} {
 set round    $::env(ROUTE_REPAIR_ROUND)
 set previous [expr {[info exists ::env(ROUTE_REPAIR_PREVIOUS)] ? $::env(ROUTE_REPAIR_PREVIOUS) : ""}]
 set input    $::env(ROUTE_REPAIR_INPUT)
-set working  [file join $objects route_repair_round$round.odb]
+set working  [file join $objects ${name}_round$round.odb]
 
 # ------------------------------------------------------------------------------
 # Libraries and database
@@ -171,8 +207,8 @@ set capacitance_scale {slow 1.12 fast 0.88}
 # then misreads the zero-extension ends that it leaves at the centre of an
 # SRAM pin or a port (DRT-1010). It therefore runs on a copy of the database,
 # in a session of its own, and the routed wires stay as the router wrote them.
-set copy   [file join $objects route_repair_rc.odb]
-set script [file join $objects route_repair_rc.tcl]
+set copy   [file join $objects ${name}_rc.odb]
+set script [file join $objects ${name}_rc.tcl]
 write_db $copy
 
 # adjust_rc scales by the ratio to the factor of its last call
@@ -182,7 +218,7 @@ set commands [list "read_db $copy" \
 foreach corner $::env(CORNERS) {
     set scale [dict get $capacitance_scale $corner]
     lappend commands "adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale" \
-                     "write_spef [file join $objects route_repair_$corner.spef]"
+                     "write_spef [file join $objects ${name}_$corner.spef]"
 }
 set file [open $script w]
 puts $file [join $commands \n]
@@ -190,7 +226,7 @@ close $file
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
 
 foreach corner $::env(CORNERS) {
-    foreach mode $modes { read_spef -corner ${mode}_$corner [file join $objects route_repair_$corner.spef] }
+    foreach mode $modes { read_spef -corner ${mode}_$corner [file join $objects ${name}_$corner.spef] }
 }
 
 # Every net keeps its extracted parasitics, and a net that repair changes gets
@@ -263,6 +299,48 @@ proc near_macro_nets {scene} {
     return $nets
 }
 
+# A pin by its reported name: the instance part is escaped, and the pin part
+# may be a bus bit of a macro
+proc fix_pin {name} {
+    set slash [string last / $name]
+    set inst  [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    return [get_pins -quiet $inst/[string range $name [expr {$slash + 1}] end]]
+}
+
+# Nets whose driver at slow is within ROUTE_REPAIR_CAP_NEAR of its
+# capacitance limit (a fraction, 0.95 for 5%), on the worst 500 pins of the
+# scene. Sign-off's extraction reads a little more than the flow's: R18's
+# routed repair ended with no capacitance miss, and sign-off read 300.59 fF
+# against 300 fF on u_detect/step_m3[7] Q. Repair_design does not see it, as
+# it sizes a net from the Steiner tree of its pins and not from its routed
+# wire. Such a net counts as failing and gets a buffer beside its driver,
+# unless the driver is a macro (near_macro_nets) or already as strong as that
+# buffer.
+proc near_cap_nets {scene} {
+    set nets {}
+    if {![info exists ::env(ROUTE_REPAIR_CAP_NEAR)]} {
+        return $nets
+    }
+    sta::redirect_string_begin
+    report_check_types -scenes $scene -max_capacitance -max_count 500 -no_line_splits
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $line -> name limit cap]} {
+            continue
+        }
+        if {$cap <= $::env(ROUTE_REPAIR_CAP_NEAR) * $limit} { continue }
+        set pin [fix_pin $name]
+        if {$pin eq ""} {
+            utl::warn FLW 143 "route_repair: no pin $name"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} { continue }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { lappend nets $net }
+    }
+    return $nets
+}
+
 # One line a scene. The failing endpoints and pins and the summed negative
 # slack over all scenes decide whether a round helped.
 set failing  0
@@ -288,6 +366,12 @@ foreach scene [get_scenes] {
             puts $report [format "route_repair round %d %-10s %d macro output nets over %s pF" \
                               $round $scene $near $::env(ROUTE_REPAIR_MACRO_CAP)]
         }
+        set near_cap [llength [near_cap_nets $scene]]
+        if {$near_cap > 0} {
+            puts $report [format "route_repair round %d %-10s %d nets over %s of their capacitance limit" \
+                              $round $scene $near_cap $::env(ROUTE_REPAIR_CAP_NEAR)]
+        }
+        incr near $near_cap
     }
     incr failing [expr {$ends + $hold_ends + $slew + $cap + $near}]
     set negative [expr {$negative + $setup_tns + $hold_tns}]
@@ -314,6 +398,8 @@ close $report
 # ------------------------------------------------------------------------------
 # Stage result
 # ------------------------------------------------------------------------------
+
+exec echo $failing $negative > $timed
 
 if {$previous ne "" && $failing >= [lindex $previous 0] && $negative <= [lindex $previous 1]} {
     puts "route_repair round $round: no better than the round before, repaired again"
@@ -353,6 +439,15 @@ proc snapshot {} {
 set setup_margin 0.05
 set hold_margin  0.03
 
+# Route guides that read_db brings in are cleared first. In run R18 the
+# fourth session's repair_timing stopped on a segmentation fault in the
+# global router's dirty-net callback (grt::GlobalRouter::addDirtyNet, called
+# from dbITerm::disconnect in a pin swap, and from a resize without pin
+# swaps). On that session's input, with the guides cleared before
+# repair_timing, the same repair ran through (trial x19). The global route
+# below makes new guides for every net.
+grt::clear_route_guides
+
 set before [snapshot]
 
 # Leaf balancing again, now on the extracted clock wires: the tree's own
@@ -361,7 +456,7 @@ set before [snapshot]
 # keeping the extracted parasitics of every other net. The new clock nets
 # carry estimates until they are routed, so the later rounds repair data
 # paths against a tree that no longer changes.
-if {[info exists ::env(CLOCK_LEAF_SPREAD_ROUTED)] && $round == 0} {
+if {[info exists ::env(CLOCK_LEAF_SPREAD_ROUTED)] && $round == 0 && $clock_changes} {
     sta::set_cmd_scene [sta::find_scene func_[lindex $::env(CORNERS) 0]]
     set ::env(CLOCK_LEAF_SPREAD)  $::env(CLOCK_LEAF_SPREAD_ROUTED)
     set ::clock_balance_rounds    1
@@ -388,7 +483,7 @@ if {[info exists ::env(MACRO_CLOCK_LAG_MIN)]} {
 # Registers that the extracted tree clocks late lose delay buffers above them
 # (flow/clock_trim.tcl), ahead of the repair, so that hold repair sees the
 # trimmed tree. The changed clock nets are routed again with the rest.
-if {[info exists ::env(CLOCK_TRIM_SKEW)]} {
+if {[info exists ::env(CLOCK_TRIM_SKEW)] && $clock_changes} {
     set trim_apply 1
     source [file join [file dirname [info script]] clock_trim.tcl]
     set report [open $reports/$stage.rpt a]
@@ -435,14 +530,6 @@ proc changed_nets {before after} {
 set fix_cell   sg13g2_buf_8
 set fix_limit  200
 set dbu        [$block getDbUnitsPerMicron]
-
-# A pin by its reported name: the instance part is escaped, and the pin part
-# may be a bus bit of a macro
-proc fix_pin {name} {
-    set slash [string last / $name]
-    set inst  [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
-    return [get_pins -quiet $inst/[string range $name [expr {$slash + 1}] end]]
-}
 
 proc fix_driver {net} {
     foreach iterm [$net getITerms] {
@@ -496,6 +583,9 @@ foreach scene [get_scenes] {
     if {![string match *_slow $scene]} { continue }
     foreach net [near_macro_nets $scene] {
         dict set fix_nets [sta::sta_to_db_net $net] [list macro_capacitance $net]
+    }
+    foreach net [near_cap_nets $scene] {
+        dict set fix_nets [sta::sta_to_db_net $net] [list near_capacitance $net]
     }
     foreach kind {max_slew max_capacitance} {
         sta::redirect_string_begin
