@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/oneida_rfi.toml
 
-.PHONY: all model bench xcheck ci check signoff release views clean
+.PHONY: all model bench xcheck unit ci check signoff release views clean
 
 all: bench
 
@@ -26,6 +26,9 @@ bench:
 
 xcheck:
 	bash scripts/xcheck.sh
+
+unit:
+	bash scripts/unit_checks.sh
 
 # ------------------------------------------------------------------------------
 # Physical flow

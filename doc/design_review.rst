@@ -174,7 +174,11 @@ label queue is used and popped only in a cycle with a forward result, and a
 forward result leaves the engine on phase 1, 21 cycles after the push on phase
 0 that releases it (5.1 and ``rfi_fft``). Detect therefore never sees the other
 entry. The proof of the mutant check does not decide this in its time, so the
-control draw stays at 19 of 20 against a bar of 14.
+control draw stays at 19 of 20 against a bar of 14. The unit testbench
+``tb/rfi_sched_label_tb.v`` drives the schedule as its neighbours do and
+compares the queue's head with a reference queue in every cycle, phase 0
+included, so it fails on this mutant (``make unit`` on a copy of ``rtl/``
+with the pointer's output inverted, 61,748 failing cycles).
 
 7. Clock gates in the SRAM wrappers
 ===================================
@@ -210,3 +214,14 @@ a capture cycle uses the functional enable, which equals the old load
 enable. The deepest new enable is that of the framing memory's address
 gate, 13 cells from a ``u_input`` register, with 3.87 ns of slack on ideal
 clocks against 4.15 ns for the worst old path into that wrapper.
+
+The mutant draw of run R18 holds one survivor in the tile's pack gate
+(``u_tile.u_pack_gate``): ``wr_valid`` stuck at 1 in its enable. The
+detector loads every write input of the tile on the edge that raises
+``wr_valid``, so between valid cells the inputs hold the last cell, and the
+open gate reloads the value that ``pack_low`` already holds. No output of
+the block changes. The unit testbench ``tb/rfi_tile_pack_tb.v`` changes the
+write data between valid cells, as the tile's interface allows, and checks
+the word at the macro's write pins and on read-back, so it fails on this
+mutant (``make unit`` on a mutated copy of ``rtl/``, 10,415 failing
+checks).

@@ -33,10 +33,11 @@ signoff_partial() {
     "$@" | tee /dev/stderr | tail -n 1 | grep -q "SIGNOFF PARTIAL"
 }
 
-for check in ${CHECKS:-function xcheck place early floorplan}; do
+for check in ${CHECKS:-function xcheck unit place early floorplan}; do
     case $check in
         function)  run_check function signoff_partial signoff run signoff/oneida_rfi.toml --only lock,design,bench,coverage,mutants ;;
         xcheck)    run_check xcheck bash scripts/xcheck.sh ;;
+        unit)      run_check unit bash scripts/unit_checks.sh ;;
         place)     run_check place make place ;;
         early)     run_check early signoff_partial signoff run signoff/oneida_rfi.toml --early build/flow/results/ihp-sg13g2/oneida_rfi/base/3_place.odb ;;
         floorplan) run_check floorplan make check-floorplan ;;

@@ -274,8 +274,14 @@ routed repair's fault, the ordering of the clock pin stage after the
 repair's last timing, and the other open items are listed in run record 29,
 section 8. Among them, the mutant draw of the changed RTL holds a second
 control survivor, `u_tile.wr_valid` stuck at 1 in the enable of the clock
-gate `u_tile.u_pack_gate` (18 of 20 caught, bar 14), which no test catches
-yet.
+gate `u_tile.u_pack_gate` (18 of 20 caught, bar 14). It changes no output
+of the block, because the detector holds every write input of the tile
+between valid cells. The unit testbench `tb/rfi_tile_pack_tb.v` changes
+those inputs between valid cells, as the tile's interface allows, and
+catches it; `tb/rfi_sched_label_tb.v` catches the older survivor,
+`u_sched.label_read[1]` inverted, by checking the label queue's head in
+every cycle (`make unit`, run on a mutated copy of `rtl/` for each). The
+sign-off draw runs the block's bench and still counts both as survivors.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
@@ -286,7 +292,8 @@ are in.
 `signoff` is the project's sign-off command and is required to judge any
 revision; only `SIGNOFF PASS` signs the design off. The project's own scripts
 in `scripts/` cover only what it does not measure: the scan shift through every
-chain, a four-state reset check in Icarus, utilization, clock insertion delay
+chain, a four-state reset check in Icarus, two unit testbenches for mutants that
+no output of the block shows, utilization, clock insertion delay
 and skew, spare reach, TopMetal2 absence, the spare gates per respin change and
 the layer XOR for the respin.
 
@@ -297,7 +304,7 @@ the layer XOR for the respin.
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration notes, design review |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
 | `rtl/` | Verilog, one module per file |
-| `tb/` | self-checking testbench and the four-state reset check |
+| `tb/` | self-checking testbench, the four-state reset check and the unit testbenches of the tile and the schedule |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `eco/` | the respin's RTL patches (changes A and B), the patch that points its bench at its own cases, its ECO script, the writer of its design file and make rules |
@@ -316,7 +323,8 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: bench, coverage and mutants, four-state check, flow through placement, early sign-off, floorplan check (CI runs this) |
+| `make check` | the test command: bench, coverage and mutants, four-state check, unit testbenches, flow through placement, early sign-off, floorplan check (CI runs this) |
+| `make unit` | the unit testbenches of the tile's word packing and the schedule's label queue, in Icarus |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `route-repair`, `final` | the base flow, stage by stage, into `build/flow`; `route-repair` repairs on the extracted routed wires |
 | `make fill-base`, `make fill-respin` | Activ and GatPoly fill into a copy of each revision's GDS |
