@@ -285,6 +285,11 @@ export ROUTE_REPAIR_MACRO_CAP = 0.060
 # routed repair had found no miss (flow/route_repair.tcl)
 export ROUTE_REPAIR_CAP_NEAR = 0.95
 
+# Setup and hold endpoints under this slack (ns) count as failing in the
+# routed repair: the specification's margin of 0.010 ns, and as much again
+# for the difference between the flow's extraction and sign-off's
+export ROUTE_REPAIR_SLACK_TARGET = 0.020
+
 # Rounds of the routed repair after the clock pin stage (flow/flow.mk). It
 # ends at once when that stage left nothing failing.
 export CLOCK_PIN_REPAIR_ROUNDS = 2

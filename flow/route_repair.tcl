@@ -264,10 +264,14 @@ proc count_violations {scene kind} {
     return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 }
 
+# Endpoints under ROUTE_REPAIR_SLACK_TARGET (ns) count as failing. In trial
+# t19 the clock pin stage left the shift path into spare_293_flop at
+# +0.008 ns of hold at fast, which a count from zero let through unrepaired.
 proc count_endpoints {scene side} {
+    set target [expr {[info exists ::env(ROUTE_REPAIR_SLACK_TARGET)] ? $::env(ROUTE_REPAIR_SLACK_TARGET) : 0}]
     set count 0
-    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 -group_path_count 1000000] {
-        if {[$path slack] < 0} { incr count }
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -slack_max $target -group_path_count 1000000] {
+        if {[$path slack] < $target * 1e-9} { incr count }
     }
     return $count
 }
