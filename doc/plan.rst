@@ -609,7 +609,10 @@ has room under the fanout limit (134 in R4); a flip-flop for which no such
 leaf exists stays (12 in R4). After the routed repair, a flip-flop whose
 clock pin slew at typical is over 150 ps on the extracted wires gets a leaf
 buffer of its own beside its leaf's driver (one spare, 235 um from its leaf
-buffer, in run R6).
+buffer, in run R6). Such a buffer delays the flip-flop's clock after the
+repair's last timing, so the routed repair runs once more on that
+database, with the tree left as it is, and mends the hold paths into those
+flip-flops (27 spare flip-flops and 2 hold buffers in trial x21).
 
 The tree builder balances the levels across the clock gates, but the
 flip-flops behind a gate still arrive later than some free leaves. After the

@@ -1,0 +1,111 @@
+.. ==========================================================================
+.. 30_release_1_4_build.rst  routed repair fault, clock pin hold, R21
+.. ==========================================================================
+
+==========================================================================
+Run 30: the routed repair's fault, the clock pin stage and run R21
+==========================================================================
+
+1. The fault in the routed repair
+=================================
+
+Run R18's routed repair stopped twice in its fourth session on a
+segmentation fault in ``grt::GlobalRouter::addDirtyNet``, below
+``odb::dbITerm::disconnect`` in a pin swap and below
+``odb::dbInst::swapMaster`` in a resize (run record 29, section 5). Trial
+x19 ran that session alone on R18's input (``route_repair_round2.odb``)
+with the extraction that R18 had written, up to the end of
+``repair_timing -setup``, in the following variants:
+
+=======  ====================================================  ============================================
+Variant  Before ``repair_timing``                              Result
+=======  ====================================================  ============================================
+A        as in the flow                                        segmentation fault, first move
+B        no ``repair_design``                                  segmentation fault, first move
+C        no clock trim                                         segmentation fault, first move
+F        ``estimate_parasitics -placement``, SPEF read again   ran through
+G        ``grt::clear_route_guides``                           ran through, -0.182 to +0.061 ns (estimates)
+=======  ====================================================  ============================================
+
+A third variant, which inserted and removed one buffer first, removed every
+buffer of the design through a wrong instance name and is not counted. The
+fault therefore lies in the route guides that ``read_db`` brings in, and
+not in the moves or in the trim. The routed repair now clears the guides
+before it changes the netlist, and so does the clock pin stage before it
+inserts its buffers (360903f). Both then route globally again, which makes
+new guides for every net. Should a session still fail twice, the round's
+input now counts with the figures that it was timed at before the fault,
+so that R18 would have ended on its third round's database (-0.182 ns)
+and not its second's (-0.404 ns).
+
+2. Capacitance and the clock pin stage
+======================================
+
+Sign-off read 300.59 fF on ``u_detect/step_m3[7]`` Q in R18, whose routed
+repair had found no pin over its limit. Design repair sizes a net from the
+Steiner tree of its pins and not from its routed wire, so it does not see
+such a net. Every driver over 95% of its capacitance limit at slow on the
+flow's extraction (``ROUTE_REPAIR_CAP_NEAR``) now counts as failing and
+gets an ``sg13g2_buf_8`` beside it, unless it is a macro pin or already as
+strong. In trial t19 the first round found 23 such nets and the stage gave
+13 of them a buffer over its rounds, ``step_m3[7]`` and ``step_m3[6]``
+among them.
+
+The clock pin stage gives every flip-flop clock pin over 150 ps at typical
+a leaf buffer of its own after the routed repair's last timing. In R18 that
+delayed the clock of ``spare_293_flop`` and its shift path from
+``spare_385_flop`` missed hold by 0.033 ns at sign-off. The routed repair
+now runs a second time on the clock pin stage's database, as
+``5_6_clock_pin_repair``, with the tree left as it is and two rounds at
+most (360903f). Since a count of failing endpoints from zero let t19's
++0.008 ns through (section 3), setup and hold endpoints under 0.020 ns now
+count as failing (``ROUTE_REPAIR_SLACK_TARGET``, 1916c0d), which is the
+specification's 0.010 ns and as much again for the difference between the
+flow's extraction and sign-off's.
+
+3. Trials t19 and x21
+=====================
+
+Trial t19 is ``make signoff`` at 360903f in R18's checkout. The stages up to
+the fill cells stood as R17 had built them. Its routed repair timed five
+rounds without a fault, repaired after the first four, and ended on the
+fifth with nothing failing:
+
+::
+
+    t19  route_repair round 0 func_slow  setup   -1.716   -116.55 (204)  hold   0.038  slew 30  cap 14
+    t19  route_repair round 1 func_slow  setup   -0.418     -1.23 (8)    hold   0.078  slew 0   cap 1
+    t19  route_repair round 2 func_slow  setup   -0.438     -1.53 (12)   hold   0.078  slew 0   cap 0
+    t19  route_repair round 3 func_slow  setup   -0.203     -0.27 (2)    hold   0.078  slew 0   cap 0
+    t19  route_repair round 4 func_slow  setup    0.068      0.00 (0)    hold   0.078  slew 0   cap 0
+    t19  route_repair round 4 clock_trim: 9960 registers on clk, 2.086 to 2.669 ns, skew 0.582 ns in func_slow
+
+The clock pin stage then gave 27 spare flip-flops a leaf buffer (17 beside
+the leaf's driver and 10 beside the flip-flop, up to 319.8 ps before), and
+the repair after it timed hold at +0.021 ns at slow and +0.008 ns at fast
+on ``spare_385_flop`` to ``spare_293_flop``, which it did not count. The
+base sign-off of t19 read the same path at +0.0082 ns at fast and
++0.0213 ns at slow, setup at +0.0678 ns at slow
+(``u_fft/u_stage6/u_butterfly.forward`` to
+``u_fft/u_delay_ram64/wdata_q[18]``), and no pin over its capacitance
+limit (worst ``u_fft/u_delay_ram128/u_macro/B_DOUT[4]``, 58.54 fF of 64).
+Its slack and electrical groups failed only on the three rows of
+``signoff/pending`` (``nothing fails under the pending row ... remove the
+row``), which went in 90d7fa7.
+
+Trial x21 ran the repair after the clock pin stage of 1916c0d on t19's
+clock pin database. Its first round counted that hold endpoint, inserted 2
+hold buffers and routed 49 nets again, and its second round ended the
+stage with nothing failing:
+
+::
+
+    x21  route_repair round 0 func_fast  setup    2.891      0.00 (0)  hold   0.008    0.00 (1)  slew 0  cap 0
+    x21  route_repair round 1 func_slow  setup    0.068      0.00 (0)  hold   0.078    0.00 (0)  slew 0  cap 0
+    x21  route_repair round 1 func_fast  setup    2.891      0.00 (0)  hold   0.036    0.00 (0)  slew 0  cap 0
+
+Run R19, a clean checkout of 360903f, had read t19's figures up to its
+third round when it was stopped, since its commit's pending rows would
+have failed its sign-off. Run R20, a clean checkout of 1916c0d, was stopped
+in its tree stage for the same reason. Run R21 is ``make signoff`` and then
+``make release`` in a clean checkout of 90d7fa7, from 06:12.

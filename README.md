@@ -174,7 +174,9 @@ capacitance pins from 58 to none (run record 22).
 A stage after the routed repair (`flow/clock_pins.tcl`) gives a flip-flop
 whose clock pin slew at typical is over the 150 ps limit on the extracted
 wires a leaf buffer of its own; in R6 it mended R4's one spare flip-flop at
-174.8 ps, the last miss that `signoff` judged.
+174.8 ps, the last miss that `signoff` judged. The routed repair then runs
+once more on that database (`5_6_clock_pin_repair`), since the new buffers
+delay those flip-flops' clocks after its last timing.
 
 R7 is the first build that meets the `clk` skew. The tree's clock wire
 model matches the extraction per micron, but a few tree nets are routed
