@@ -612,7 +612,8 @@ buffer of its own beside its leaf's driver (one spare, 235 um from its leaf
 buffer, in run R6). Such a buffer delays the flip-flop's clock after the
 repair's last timing, so the routed repair runs once more on that
 database, with the tree left as it is, and mends the hold paths into those
-flip-flops (27 spare flip-flops and 2 hold buffers in trial x21).
+flip-flops (27 spare flip-flops in trial t19, mended by 2 hold buffers in
+trial x21).
 
 The tree builder balances the levels across the clock gates, but the
 flip-flops behind a gate still arrive later than some free leaves. After the
