@@ -80,6 +80,12 @@ R17    global route           016ba48        -0.15     -0.25     (none)     0   
 R17    routed, round 3        016ba48        -0.182    -0.20     +0.033     0         (none)  2.58
 R18    routed repair, end     cacbfb2        -0.404    -0.70     +0.033     0         (none)  2.58
 R18    sign-off               cacbfb2        -0.404    -0.69     -0.033     0         0       2.58
+x19    routed repair session  cacbfb2 ~      -0.182    -0.20     +0.033     0         (none)  2.58
+t19    routed repair, end     360903f        +0.068    0.00      +0.033     0         (none)  2.59
+t19    sign-off               360903f        +0.068    0.00      +0.008     0         (stop)  2.59
+x21    clock pin repair       1916c0d ~      +0.068    0.00      +0.036     0         (none)  2.59
+R19    routed round 3, stop   360903f        -0.203    -0.27     +0.033     0         (none)  2.59
+R20    tree stage (stop)      1916c0d        (none)    (none)    (none)     (none)    (none)  (none)
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -160,4 +166,13 @@ in R17's checkout, rebuilt the routed repair and every later stage, the
 stages before it standing as R17 had built them; its routed repair ended
 on its second round's database after a fault in the fourth, and its
 sign-off missed setup, hold on one path and one pin's capacitance (run
-record 29, sections 5 and 7).
+record 29, sections 5 and 7). Trial x19 ran the fourth session of R18's routed repair alone on its
+input with the flow of cacbfb2 and variants of it (~), up to the end of
+setup repair (run record 30, section 1). Trial t19, ``make signoff`` at
+360903f in R17's checkout, rebuilt the routed repair and every later
+stage; the klayout job ``extra4`` of its base DRC stopped on a SIGTERM
+whose sender was not found, so that its DRC reads as not run. Trial x21 ran
+the repair after the clock pin stage of 1916c0d (~) on t19's clock pin
+database. Runs R19 (a clean checkout of 360903f) and R20 (of 1916c0d) were
+stopped, since the pending rows of their commits would have failed their
+sign-off (run record 30, section 3).
