@@ -91,7 +91,14 @@ base sign-off of t19 read the same path at +0.0082 ns at fast and
 limit (worst ``u_fft/u_delay_ram128/u_macro/B_DOUT[4]``, 58.54 fF of 64).
 Its slack and electrical groups failed only on the three rows of
 ``signoff/pending`` (``nothing fails under the pending row ... remove the
-row``), which went in 90d7fa7.
+row``), which went in 90d7fa7. Its DRC reads as not run: the klayout job
+``extra4`` stopped after 18 minutes on a SIGTERM (``SignalException:
+SIGTERM in Executable::execute``) while five other builds and checks were
+running on the machine, and the sender was not found (R16's ``extra4`` ran
+20 minutes and passed). The respin's sign-off of t19 gave ``SIGNOFF FAIL
+oneida_rfi_respin (not signed off): 28 passed; failed: slack,
+electrical``, DRC (2,592 s) among the passed groups, and failed on the
+same pending rows alone.
 
 Trial x21 ran the repair after the clock pin stage of 1916c0d on t19's
 clock pin database. Its first round counted that hold endpoint, inserted 2
