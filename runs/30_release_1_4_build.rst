@@ -93,8 +93,8 @@ Its slack and electrical groups failed only on the three rows of
 ``signoff/pending`` (``nothing fails under the pending row ... remove the
 row``), which went in 90d7fa7. Its DRC reads as not run: the klayout job
 ``extra4`` stopped after 18 minutes on a SIGTERM (``SignalException:
-SIGTERM in Executable::execute``) while five other builds and checks were
-running on the machine, and the sender was not found (R16's ``extra4`` ran
+SIGTERM in Executable::execute``) while run R21, the CI and t19's respin
+build were running on the machine, and the sender was not found (R16's ``extra4`` ran
 20 minutes and passed). The respin's sign-off of t19 gave ``SIGNOFF FAIL
 oneida_rfi_respin (not signed off): 28 passed; failed: slack,
 electrical``, DRC (2,592 s) among the passed groups, and failed on the
