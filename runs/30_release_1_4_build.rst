@@ -116,3 +116,31 @@ third round when it was stopped, since its commit's pending rows would
 have failed its sign-off. Run R20, a clean checkout of 1916c0d, was stopped
 in its tree stage for the same reason. Run R21 is ``make signoff`` and then
 ``make release`` in a clean checkout of 90d7fa7, from 06:12.
+
+4. Run R21
+==========
+
+Run R21 is ``make signoff`` in a clean checkout of 90d7fa7 with the locked
+limits beside it, from 06:12, then ``make release`` in the same checkout by
+the run's script. Its databases up to the fill cells, and its routed
+repair's database, are byte for byte those of t19 (and so of R17 up to the
+fill cells). Its clock pin stage read as t19's (27 spare flip-flops), and
+its repair after that stage read as x21's: 2 hold buffers, 49 nets routed
+again, and on its second timing setup +0.068 ns, hold +0.078 ns at slow
+and +0.036 ns at fast.
+
+The base's sign-off gave ``SIGNOFF PASS oneida_rfi: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record``, with DRC (2,505 s)
+and LVS among the passed groups. Its main items:
+
+::
+
+    pass setup/func/slow_1p08V_125C: 0.067796 ns (at least 0), u_fft/u_stage6/u_butterfly.forward$_DFF_PN1_/Q to u_fft/u_delay_ram64/wdata_q[18]$_DFF_PN0_/D
+    pass hold/func/slow_1p08V_125C: 0.078415 ns (at least 0), u_fft/u_stage7/u_prefetch_inverse.second[11]$_DFF_PN0_/Q to u_fft/u_delay_ram128/raddr_q[0]$_DFF_PN0_/SCD
+    pass hold/func/fast_1p32V_m40C: 0.036116 ns (at least 0), u_fft/u_stage1.u_delay_inverse.line[51]$_DFF_PN0_/Q to u_fft/u_stage1.held_point[20]$_DFF_PN0_/SCD
+    pass capacitance/func/slow_1p08V_125C: 0 pins over; worst u_fft/u_delay_ram128/u_macro/B_DOUT[4] 58.54 fF (at most 64)
+    pass slew/func/typ_1p20V_25C: 122.11 ps (at most 150), spare_262_flop/CLK; 0 of 10463 pins over
+    pass total: 127.6 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    pass drop/VDD: 0.15642 % (at most 3), 1.88 mV at clkbuf_leaf_260_clk_regs (1516.78, 1073.03)
+    pass cells: 55516 cells (at most 96000), buffers and ties aside; 64000 planned
+    pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)

@@ -237,47 +237,31 @@ SRAM) at a cumulative ratio of 215 on Metal3 against 200, where
 (no pin violation after the clock pin stage) pass it. The same
 net reads the same in R14's GDS. No diode has been added for it.
 
-Since release 1.3 the design and its flow have changed towards a release
-that is not signed off yet (run record 29). The single-port SRAM wrappers
-clock their address, write data and read data registers behind clock gates
-(specification, section 6). On the built tree the scan chains are taken
-again leaf by leaf, from later to earlier leaves, the tree's roots, delay
-chains and branches take the smallest cell that moves no register by more
-than 0.04 ns, and leaves of up to three flip-flops are merged into a
-sibling. After global routing every macro enable, and every pin that the
-router's repair left within 10% of an antenna ratio limit, gets a diode,
-and the routed clock trim takes a smaller buffer of a clock gate's tree
-back to `sg13g2_buf_16` where a register below it is late. At the tree
-stage this gave 2,185 hold buffers against release 1.3's 3,651, 246 of them
-on scan data pins against 1,458, and at global routing 2,331 against 4,150.
-Run R17, a clean checkout of `016ba48`, was stopped in its routed repair
-with the flip-flop skew stuck at 0.635 ns (late derate), behind the new
-wrapper gates' trees. Run R18, the same checkout moved to `cacbfb2` (the
-trim change, which only the routed repair reads), brought the skew to 0.601
-ns with the late derate on its third extraction (0.594 ns on sign-off's
-extraction, against 0.6 ns), but its routed repair stopped twice on a
-segmentation fault in `repair_timing` in its fourth session and ended on
-the second round's database at -0.404 ns of setup (`u_input/valid_line[2]`
-to `u_input/u_scale/sum[12]`). R18's sign-off of the base gave `SIGNOFF
-FAIL` (27 groups passed, DRC and LVS among them; slack and electrical
-failed), and the respin's gave the same with frozen 6 of 6, change A on 5
-spare cells and change B on 23; every own check of that commit passed, the
-layer XOR among them. The base measured 127.5 mW at typical on the workload
-(release 1.3: 148.9 mW), with 2,335 hold buffers (294 on scan data pins),
-`clk` skew 0.594 ns at slow and 0.282 ns at fast, insertion 2.728 and
-1.145 ns, a least macro clock lead of 0.044 ns, clock pin slew 120 ps at
-worst, and no net marked by the stricter antenna deck. It missed setup
-(-0.404 ns on four endpoints), hold on one shift path between two spare
-flip-flops (-0.033 ns at slow, after the clock pin stage had given the
-capturing spare a leaf buffer of its own) and the capacitance of one
-flip-flop output (300.6 fF against 300 fF), which `signoff/pending` lists
-for the current head. The targets table above stays on release 1.3. The
-routed repair's fault, the ordering of the clock pin stage after the
-repair's last timing, and the other open items are listed in run record 29,
-section 8. Among them, the mutant draw of the changed RTL holds a second
-control survivor, `u_tile.wr_valid` stuck at 1 in the enable of the clock
-gate `u_tile.u_pack_gate` (18 of 20 caught, bar 14). It changes no output
-of the block, because the detector holds every write input of the tile
+Since release 1.3 the single-port SRAM wrappers clock their address, write
+data and read data registers behind clock gates (specification, section
+6). On the built tree the scan chains are taken again leaf by leaf, from
+later to earlier leaves, the tree's roots, delay chains and branches take
+the smallest cell that moves no register by more than 0.04 ns, and leaves
+of up to three flip-flops are merged into a sibling. After global routing
+every macro enable, and every pin that the router's repair left within 10%
+of an antenna ratio limit, gets a diode (run record 29). The routed repair
+clears the route guides that `read_db` brings in before it changes the
+netlist, which ended the segmentation fault of R18's fourth session, puts
+a buffer beside every driver over 95% of its capacitance limit, counts
+endpoints under 0.020 ns as failing, and runs once more after the clock
+pin stage (run record 30). Run R17, a clean checkout of `016ba48`, was
+stopped with the skew stuck at 0.635 ns (late derate); R18, its checkout
+moved to `cacbfb2`, missed setup, hold on one shift path and one pin's
+capacitance at sign-off. Trial t19 (`360903f` in R18's checkout) met all
+three but left hold at +0.008 ns at fast after the clock pin stage, and
+its commit's pending rows failed; run R21, a clean checkout of `90d7fa7`,
+is the build of release 1.4 (run record 30, section 4). Its base gives
+`SIGNOFF PASS oneida_rfi: 29 passed` with setup +0.068 ns, hold +0.036 ns
+(fast) and 127.6 mW at typical on the workload (release 1.3: 148.9 mW).
+The mutant draw of the changed RTL holds a second control survivor,
+`u_tile.wr_valid` stuck at 1 in the enable of the clock gate
+`u_tile.u_pack_gate` (18 of 20 caught, bar 14). It changes no output of
+the block, because the detector holds every write input of the tile
 between valid cells. The unit testbench `tb/rfi_tile_pack_tb.v` changes
 those inputs between valid cells, as the tile's interface allows, and
 catches it; `tb/rfi_sched_label_tb.v` catches the older survivor,
