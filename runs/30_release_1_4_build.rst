@@ -144,3 +144,14 @@ and LVS among the passed groups. Its main items:
     pass drop/VDD: 0.15642 % (at most 3), 1.88 mV at clkbuf_leaf_260_clk_regs (1516.78, 1073.03)
     pass cells: 55516 cells (at most 96000), buffers and ties aside; 64000 planned
     pass control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The respin's sign-off gave ``SIGNOFF PASS oneida_rfi_respin: 30 passed;
+not applicable: rebuilt, levels, faults, record``, frozen 6 of 6 and LVS
+among them, and ``make signoff`` ended at 09:52 with every own check
+passing: ``respin_gates`` (change A on 5 spare cells, change B on 23, at
+most 30), ``layer_xor`` clean on the 7 base layers and datatypes,
+``clock_tree`` (skew 0.558 ns at slow and 0.256 ns at fast, insertion
+2.692 and 1.122 ns, least macro clock lead 0.047 ns at fast on
+``u_stat_ram3``), ``scan_shift`` (9 chains, 1,556 cycles), ``spare_reach``
+(no cell beyond 80 um), ``no_topmetal2`` and utilization 52.67%. ``make
+release`` then started in the same checkout at 09:52.
