@@ -155,3 +155,79 @@ most 30), ``layer_xor`` clean on the 7 base layers and datatypes,
 ``u_stat_ram3``), ``scan_shift`` (9 chains, 1,556 cycles), ``spare_reach``
 (no cell beyond 80 um), ``no_topmetal2`` and utilization 52.67%. ``make
 release`` then started in the same checkout at 09:52.
+
+5. Results against the targets
+==============================
+
+The figures of R21 come from its base sign-off, its own checks and the
+reports run in its checkout after ``make release`` (``make
+report-hold-census``, ``report-macro-slacks``, ``report-power``, logs
+outside the checkout). They are set against release 1.3 and the job's
+targets in the following table.
+
+=================================  ==============  ==================  ===================  ====
+Item                               Target          Release 1.3 (R16)   Release 1.4 (R21)    Met
+=================================  ==============  ==================  ===================  ====
+power, typical, workload           142 mW          148.9 mW            127.6 mW             yes
+hold buffers                       2,700           4,156               2,337                yes
+on scan data pins                  300             1,758               296                  yes
+setup, slow                        +0.010 ns       +0.012 ns           +0.068 ns            yes
+hold, every corner and mode        +0.010 ns       +0.034 ns           +0.036 ns (fast)     yes
+least macro clock lead             0.010 ns        0.015 ns            0.047 ns             yes
+``clk`` skew, slow / fast          0.6 ns          0.516 / 0.284 ns    0.558 / 0.256 ns     yes
+``clk`` insertion, slow / fast     3.0 ns          2.509 / 1.139 ns    2.692 / 1.122 ns     yes
+clock pin slew, typical            150 ps          146.3 ps            122.1 ps             yes
+spare cells per change             30              5 / 21              5 / 23               yes
+``SIGNOFF PASS``, both revisions   yes             yes                 yes                  yes
+=================================  ==============  ==================  ===================  ====
+
+The hold buffers by class (functional mode; the shift mode gives the same)
+are given in the following table.
+
+============================  =====  =====
+Class                         R16    R21
+============================  =====  =====
+SRAM inputs                   2,061  1,668
+scan data pins                1,758  296
+flip-flop data pins           273    303
+enables                       1      6
+logic                         63     64
+total                         4,156  2,337
+============================  =====  =====
+
+The workload power by class (``make report-power``, mW) is given in the
+following table.
+
+============  =========  =========  =========  =========
+Class         R16 cells  R16 total  R21 cells  R21 total
+============  =========  =========  =========  =========
+flop          10463      56.60      10463      50.82
+clock_buffer  3885       40.04      3365       28.41
+macro         16         19.58      16         17.97
+logic         45280      17.68      43332      17.40
+buffer        12607      10.80      12317      10.27
+clock_gate    214        1.51       265        1.46
+hold_buffer   4156       2.70       2337       1.26
+total                    148.91                127.59
+============  =========  =========  =========  =========
+
+The clock network by origin is that of R18 (run record 29, section 7) to
+within two cells. The macro leads, slacks and input hold buffers of R21
+read as t19's to within 5 ps (``make report-macro-slacks``), and so as
+R18's in run record 29, section 7. The scan order adds 140 mm of scan
+wire (run record 29, section 3), and the antenna diodes before detailed
+routing are R17's (run record 29, section 4), since R21's databases up to
+the fill cells are byte for byte R17's. The stricter antenna deck was run
+on R18's GDS and not on R21's.
+
+6. Open
+=======
+
+- Not built: the macro clock window from slack (run record 29, section 6)
+  and gates on the two-port wrappers.
+- ``u_tile/net37626`` stays at 194.6 of 200 on Metal2 after its diode.
+- Sign-off's mutant draw still counts ``u_tile.wr_valid`` stuck at 1 and
+  ``u_sched.label_read[1]`` inverted as survivors (18 of 20, bar 14); the
+  unit testbenches catch both (``make unit``).
+- The SIGTERM that stopped t19's DRC job was not traced.
+- The locked limits plan 64,000 cells against the requirements' 32,000.

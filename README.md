@@ -29,7 +29,7 @@ clock buffers being the buffers of the clock network below the ports).
 | 1.1 | `f45e1f3` | R9 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.511 / 0.278 ns | +0.042 ns | +0.037 ns | 2.497 / 1.128 ns | 174.6 mW | 4,346 | 3,711 |
 | 1.2 | `11a3291` | R14 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.521 / 0.293 ns | +0.011 ns | +0.034 ns | 2.534 / 1.148 ns | 148.9 mW | 4,158 | 3,882 |
 | 1.3 | `82d955e` | R16 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.516 / 0.284 ns | +0.012 ns | +0.034 ns | 2.509 / 1.139 ns | 148.9 mW | 4,156 | 3,885 |
-| 1.4 | `90d7fa7` | R21 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.558 / 0.256 ns | +0.068 ns | +0.036 ns | 2.692 / 1.122 ns | 127.6 mW | 2,337 | 3,367 |
+| 1.4 | `90d7fa7` | R21 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.558 / 0.256 ns | +0.068 ns | +0.036 ns | 2.692 / 1.122 ns | 127.6 mW | 2,337 | 3,365 |
 
 Release 1.4 is run R21: one `make signoff` in a clean checkout of
 `90d7fa7` with the locked limits beside it (06:12 to 09:52), then `make
@@ -43,11 +43,10 @@ oneida_rfi_respin: 31 passed`, with every own check of that commit
 passing: changes A and B take 5 and 23 spare cells, frozen 6 of 6, the
 layer XOR is clean, and the least macro clock lead is 0.047 ns
 (`u_stat_ram3`, fast). It draws 127.6 mW at typical on the workload
-(release 1.3: 148.9 mW), with the same ports, registers, throughput,
-latency and output samples (the locked bench). The hold buffer and clock
-buffer counts of its row are those of t19's final database, whose routed
-database R21's equals, plus the 2 hold buffers of R21's repair after the
-clock pin stage; the census of R21 itself is in run record 30.
+(release 1.3: 148.9 mW), with 2,337 hold buffers, 296 of them on scan data
+pins (release 1.3: 4,156 and 1,758), and the same ports, registers,
+throughput, latency and output samples (the locked bench). It meets every
+target of the specification and of its job (run record 30, section 5).
 
 Release 1.3 is run R16: one `make signoff` in a clean checkout of
 `82d955e` with the locked limits beside it (18:21 to 21:14), then `make
