@@ -434,8 +434,9 @@ Metal3 up.
 8. Open
 =======
 
-No build of this flow has signed off, so release 1.3 stays the signed-off
-release. What is open:
+No build of this flow up to R18 signed off. The first four items below
+were mended in the flow of run R21, which is release 1.4 (run record 30).
+What was open after R18:
 
 - Setup at -0.404 ns on four endpoints of ``u_input/u_scale`` in R18, left
   because the routed repair's fourth session stopped on a segmentation

@@ -211,8 +211,24 @@ hold_buffer   4156       2.70       2337       1.26
 total                    148.91                127.59
 ============  =========  =========  =========  =========
 
-The clock network by origin is that of R18 (run record 29, section 7) to
-within two cells. The macro leads, slacks and input hold buffers of R21
+The clock network of R21 by origin (``make report-power``) is given in
+the following table.
+
+=======================================  =====  =====  ==============================
+Origin                                   Cells  mW     Cells by kind
+=======================================  =====  =====  ==============================
+branch level (tree builder)              1669   11.46  buf_4:1446 buf_16:135 buf_8:88
+leaf buffer (tree builder)               652    7.97   buf_4:534 buf_16:118
+delay chain (tree builder)               170    3.52   buf_16:91 buf_8:64 buf_4:15
+leaf balance (clock_balance.tcl)         394    2.50   buf_2:394
+root (tree builder)                      345    2.19   buf_4:152 buf_8:108 buf_16:85
+leaf balance, routed (route_repair.tcl)  108    0.41   buf_2:108
+clock pin buffer (clock_pins.tcl)        27     0.36   buf_8:27
+=======================================  =====  =====  ==============================
+
+Release 1.3 (R16) had branch levels 1,535 (16.91 mW), leaves 956 (10.45),
+leaf balance 860 (4.78), delay chains 167 (4.56), roots 270 (3.02), routed
+leaf balance 92 (0.26) and clock pin buffers 5 (0.05). The macro leads, slacks and input hold buffers of R21
 read as t19's to within 5 ps (``make report-macro-slacks``), and so as
 R18's in run record 29, section 7. The scan order adds 140 mm of scan
 wire (run record 29, section 3), and the antenna diodes before detailed

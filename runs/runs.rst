@@ -86,6 +86,8 @@ t19    sign-off               360903f        +0.068    0.00      +0.008     0   
 x21    clock pin repair       1916c0d ~      +0.068    0.00      +0.036     0         (none)  2.59
 R19    routed round 3, stop   360903f        -0.203    -0.27     +0.033     0         (none)  2.59
 R20    tree stage (stop)      1916c0d        (none)    (none)    (none)     (none)    (none)  (none)
+R21    routed repair, end     90d7fa7        +0.068    0.00      +0.036     0         (none)  2.59
+R21    sign-off               90d7fa7        +0.068    0.00      +0.036     0         0       2.59
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -175,4 +177,6 @@ whose sender was not found, so that its DRC reads as not run. Trial x21 ran
 the repair after the clock pin stage of 1916c0d (~) on t19's clock pin
 database. Runs R19 (a clean checkout of 360903f) and R20 (of 1916c0d) were
 stopped, since the pending rows of their commits would have failed their
-sign-off (run record 30, section 3).
+sign-off (run record 30, section 3). Run R21, ``make signoff`` and then
+``make release`` in a clean checkout of 90d7fa7, is release 1.4 (run
+record 30, section 4).
