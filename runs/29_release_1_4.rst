@@ -434,7 +434,7 @@ Metal3 up.
 8. Open
 =======
 
-No build of this flow up to R18 signed off. The first four items below
+No build of this flow up to R18 signed off. The first three items below
 were mended in the flow of run R21, which is release 1.4 (run record 30).
 What was open after R18:
 
