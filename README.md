@@ -9,7 +9,7 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R16 (release 1.3), drawn by make pictures](runs/layout_routed.png)
+![Routed oneida_rfi, run R21 (release 1.4), drawn by make pictures](runs/layout_routed.png)
 
 The placed cells by unit with the bands and channels, and the clock tree
 coloured by the arrival of `clk` at each driver, are drawn from the same run
@@ -112,7 +112,13 @@ records 22 and 24) and stays buildable from its commit.
 The following table sets every target of the specification against the
 figures of run R16 (release 1.3). The figures come from its recorded
 `signoff` run in both modes at three corners, and from the own scripts on
-its final database with sign-off's extraction.
+its final database with sign-off's extraction. Release 1.4 (run R21) meets
+every one of them as well; its figures are in the releases table above
+and in run record 30, section 5 (setup +0.068 ns, hold +0.036 ns, skew
+0.558 / 0.256 ns, insertion 2.692 / 1.122 ns, least macro clock lead
+0.047 ns, clock pin slew 122.1 ps, IR drop 0.16%, 55,516 cells, 127.6 mW,
+2,337 hold buffers and 3,365 clock buffers, 30 of 30 and 18 of 20
+mutants).
 
 | Target | Limit | Release 1.3 (R16) | Met | Source |
 |---|---|---|---|---|
