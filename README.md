@@ -35,8 +35,8 @@ Release 1.4 is run R21: one `make signoff` in a clean checkout of
 `90d7fa7` with the locked limits beside it (06:12 to 09:52), then `make
 release` in the same checkout as soon as it had ended (09:52 to 10:07;
 run record 30, section 4). After it had ended, `make report-hold-census`,
-`report-macro-slacks` and `report-power` were run there with their logs
-outside the checkout; nothing else was. It gave `SIGNOFF PASS oneida_rfi:
+`report-macro-slacks` and `report-power` (logs outside the checkout) and
+`make pictures PICTURE_RUN=R21` were run there; nothing else was. It gave `SIGNOFF PASS oneida_rfi:
 29 passed` and `SIGNOFF PASS oneida_rfi_respin: 30 passed`, and the
 release bars `SIGNOFF PASS oneida_rfi: 30 passed` and `SIGNOFF PASS
 oneida_rfi_respin: 31 passed`, with every own check of that commit
