@@ -100,6 +100,8 @@ VIEW_CORNERS := slow fast
 # set_driving_cell. ORFS reads the SDC of an abstract from the results
 # folder, so each revision gets a results folder of its own that holds this
 # SDC as 6_final.sdc beside links to the final database and its extraction.
+# The flow's settings set TIME_TEST_PORTS, which is cleared here so that the
+# abstracts take the functional mode that the views deliver.
 ABSTRACT := $(abspath build/abstract)
 
 .PHONY: views
@@ -123,7 +125,7 @@ views-%:
 	sed '/^set_driving_cell /d' constraints/func.sdc > $(ABSTRACT)/$*/6_final.sdc
 	! grep -n set_driving_cell $(ABSTRACT)/$*/6_final.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    $(ORFS) FLOW_VARIANT=$* RESULTS_DIR=$(ABSTRACT)/$* CORNERS=$$corner do-generate_abstract || exit 1; \
+	    $(ORFS) FLOW_VARIANT=$* RESULTS_DIR=$(ABSTRACT)/$* CORNERS=$$corner TIME_TEST_PORTS=0 do-generate_abstract || exit 1; \
 	    cp $(ABSTRACT)/$*/oneida_rfi_$$corner.lib $(VIEWS)/$*/ || exit 1; \
 	done
 	cp $(ABSTRACT)/$*/oneida_rfi.lef $(VIEWS)/$*/

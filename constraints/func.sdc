@@ -22,9 +22,13 @@ set_timing_derate -late  -net_delay  1.05
 # Mode
 # ------------------------------------------------------------------------------
 
-# The flow reads this file with the test inputs free, so that the shift paths
-# get hold repair too. Sign-off times each mode on its own.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# Read as it stands, this file is the functional mode. The physical flow sets
+# TIME_TEST_PORTS=1 to leave the test inputs free, so that the shift paths get
+# hold repair too. SIGNOFF_MODE, which sign-off sets, overrides that option.
+set time_test_ports [expr {[info exists ::env(TIME_TEST_PORTS)] && $::env(TIME_TEST_PORTS)
+                           && ![info exists ::env(SIGNOFF_MODE)]}]
+
+if {!$time_test_ports} {
     # Scan shift is off in functional operation
     set_case_analysis 0 [get_ports scan_en]
     # Reset synchronizers are in the path in functional operation
@@ -80,14 +84,14 @@ set_output_delay {*}$register_clock -min 0.0  $register_out
 set_output_delay {*}$register_clock -max 20.0 $register_out
 
 # ------------------------------------------------------------------------------
-# Test ports (flow only)
+# Test ports (TIME_TEST_PORTS only)
 # ------------------------------------------------------------------------------
 
-# Sign-off holds the test inputs in this mode, and scan_en gates every
-# scan_out low. The flow times the test ports against the clock of their
-# chain (0 to 7 on clk, 8 on reg_clk) with no external delay, so that the
-# chains and the scan enable get buffered and hold-fixed.
-if {![info exists ::env(SIGNOFF_MODE)]} {
+# The functional mode holds the test inputs, and scan_en gates every scan_out
+# low. With TIME_TEST_PORTS the test ports are timed against the clock of
+# their chain (0 to 7 on clk, 8 on reg_clk) with no external delay, so that
+# the chains and the scan enable get buffered and hold-fixed.
+if {$time_test_ports} {
     set scan_clk_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
     set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 

@@ -14,7 +14,10 @@ polarization. Each sits between the BAQ decoder, which drives its west edge,
 and the range-compression block, which takes its east edge. The register port,
 clocks, resets and scan pins are on the south edge. The block is a hard macro
 with its own LEF, Liberty views at the slow and fast corners, GDS and netlist,
-all built by ``make views``. The Liberty views are estimates: they rest on the
+all built by ``make views``. The views also contain the SDC of both modes, and
+``func.sdc`` is the functional mode as sign-off reads it unless
+``TIME_TEST_PORTS=1`` is set, which the physical flow sets to time the test
+ports as well. The Liberty views are estimates: they rest on the
 flow's own extraction of the final layout and on the kit's SRAM views, and the
 top level should time the block flat with the SPEF files of the views where a
 margin is thin. They are written from the functional constraints without their

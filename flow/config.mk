@@ -38,6 +38,13 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 export VERILOG_FILES          ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))
 export SDC_FILE                = $(PROJECT_HOME)/constraints/func.sdc
+
+# The flow reads func.sdc with the test inputs free and the test ports timed
+# against their chain clocks, so that the chains and the scan enable get
+# buffered and hold-fixed. Sign-off, the routed repair stages (SIGNOFF_MODE
+# set) and the hand-off views (option cleared) read the functional mode.
+export TIME_TEST_PORTS         = 1
+
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400

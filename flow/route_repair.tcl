@@ -235,8 +235,9 @@ foreach corner $::env(CORNERS) {
 est::set_parasitics_src placement
 
 # Sign-off reads the committed constraints of each mode with SIGNOFF_MODE set,
-# which holds the test inputs in the functional mode. The clocks are
-# propagated, and recovery, removal and clock gating checks are on.
+# which holds the test inputs in the functional mode although the flow sets
+# TIME_TEST_PORTS. The clocks are propagated, and recovery, removal and clock
+# gating checks are on.
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

@@ -48,9 +48,10 @@ run read_db $::env(HOLD_ODB)
 run read_spef -corner slow $::env(SPEF_SLOW)
 run read_spef -corner fast $::env(SPEF_FAST)
 
-# The mode is the name of the constraints file, as sign-off names it. Only
-# with SIGNOFF_MODE set does func.sdc hold the test inputs, and the port
-# budgets take the built tree's mean arrival only with ::clock_tree_built set.
+# The mode is the name of the constraints file, as sign-off names it. With
+# SIGNOFF_MODE set, func.sdc holds the test inputs even where TIME_TEST_PORTS
+# is set, and the port budgets take the built tree's mean arrival only with
+# ::clock_tree_built set.
 set mode [file rootname [file tail $::env(HOLD_SDC)]]
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1

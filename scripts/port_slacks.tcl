@@ -39,9 +39,9 @@ run read_db $::env(PORT_ODB)
 run read_spef -corner slow $::env(SPEF_SLOW)
 run read_spef -corner fast $::env(SPEF_FAST)
 
-# The constraints hold the test inputs only with SIGNOFF_MODE set, and their
-# port budgets take the mean arrival of the built tree only with
-# ::clock_tree_built set
+# SIGNOFF_MODE reads the constraints as sign-off does, with the test inputs
+# held even where TIME_TEST_PORTS is set. Their port budgets take the mean
+# arrival of the built tree only with ::clock_tree_built set.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
