@@ -74,11 +74,11 @@
     "plusargs": [
       "+test=workload",
       "+test=clean",
-      "+test=tiles",
-      "+test=errors",
-      "+test=backpressure",
+      "+test=tiles +then=latency",
+      "+test=errors +then=tile_end",
+      "+test=backpressure +then=descriptor",
       "+test=saturation",
-      "+test=gaps",
+      "+test=gaps +then=recovery",
       "+test=config",
       "+test=reset_clk",
       "+test=reset_reg",

@@ -225,3 +225,50 @@ write data between valid cells, as the tile's interface allows, and checks
 the word at the macro's write pins and on read-back, so it fails on this
 mutant (``make unit`` on a mutated copy of ``rtl/``, 10,415 failing
 checks).
+
+8. Schedule of release 1.5
+==========================
+
+Release 1.4 lost and corrupted samples in legal traffic and missed the line
+latency bound. The faults DR28 to DR31 were shown on the block itself. The
+mended schedule (plan sections 5.1 to 5.4) was then read against the
+requirements and the plan alone by readers who had no part in it, working
+cases through a cycle-level model of those sections, which gave DR32 to DR36.
+The runs named below are those of the bench (``+test=NAME +then=NAME``). The
+results are given in the following table.
+
+=====  ========  =============================================  ==============================================  ==========================================
+Id     Severity  Failing case                                   Fix                                             Covered by
+=====  ========  =============================================  ==============================================  ==========================================
+DR28   serious   A short line n + 3 closes while the input      The first sample of line n + 4 is held at the   ``backpressure`` then ``descriptor``:
+                 buffer takes the first sample of line n + 4,   port until the inverse of line n has copied     cases ``descriptor`` and ``weights``,
+                 whose descriptor then replaces line n's        its descriptor (5.3).                           every line's length, markers and samples
+                 before line n's inverse starts.
+DR29   serious   A one-sample line with ``in_line`` and         The closing sample sets the tile-last flag      ``errors`` then ``tile_end``: cases
+                 ``in_tile`` is not taken as its tile's last    ahead of the descriptor load.                   ``single`` and ``single_end``
+                 line: no ``out_tile``, wrong refill, and no
+                 output when it ends a take.
+DR30   moderate  A flush frame begun just before line n + 1     No flush begins while the port is in the last   ``gaps`` then ``recovery``: stalls of 910
+                 closes holds line n's inverse for up to 512    hop of a line. The inverse waits for the        cycles at two points of case ``steady3``
+                 cycles, a lag that every later line keeps.     close (5.1).
+DR31   moderate  The discarded samples of a long line n + 1     Line n starts at sample L - 1 of line n + 1     ``tiles`` then ``latency``: cases
+                 delay line n and every line after it.          (5.3).                                          ``longline`` and ``longtile``
+DR32   serious   An F = 4 tile whose last sample comes after a  Sample L - 1 of line n + 2 is held until the    ``tiles`` then ``latency``: case ``pause``
+                 pause, then fast F = 3 lines: two F = 4        inverse of line n is in the last quarter of     with pauses of 300, 600 and 1,200 cycles
+                 inverses wait for one close, and the first     its last frame (5.3).
+                 F = 3 line leaves about 1,300 cycles after
+                 its next line's last sample.
+DR33   moderate  The interface said that a line waits for the   Interface section 1 names sample L - 1 and      None: text
+                 closing sample of the next line, and named     both holds of ``in_ready``.
+                 no new reason for ``in_ready`` to fall.
+DR34   minor     The wait for a close holds the last two hops   Text corrected (5.1).                           None: text
+                 of the previous line, not one.
+DR35   minor     A long tile-last line has no bound start,      Its bound counts from its closing sample        Bench latency check, every run
+                 since its flag comes only with ``in_line``.    (5.4).
+DR36   minor     The slot release of 5.2 named a reader that    Release once the inverse of line n - 3 has      ``tiles`` then ``latency``: case
+                 never reads a line outside its tile.           passed frame j or has ended (5.2).              ``longtile`` (single-line F = 3 tiles)
+=====  ========  =============================================  ==============================================  ==========================================
+
+No deadlock was found. The inverse waits only for a line at most one behind
+the port's, and the port's holds wait only for the inverse of lines that are
+already framed.

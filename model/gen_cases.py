@@ -236,6 +236,124 @@ def case_workload():
     return case
 
 
+def case_descriptor():
+    case = Case("descriptor", 114)
+
+    # Two tiles, three times over: four F = 4 lines, then four F = 3 lines of
+    # which the second closes after 27 samples
+    for _ in range(3):
+        for n in range(4):
+            case.add_line(config(tile_len=4), tile_last=n == 3)
+        for n in range(4):
+            case.add_line(config(tile_len=3), length=27 if n == 1 else None, tile_last=n == 3)
+    return case
+
+
+def case_weights():
+    case = Case("weights", 115)
+
+    # WEIGHTS step through eight settings, so that lines four apart differ.
+    # After the warm-up every full line carries a tone of its own, whose
+    # masked cells are refilled at that line's weights, and three groups
+    # end in three short lines.
+    def words(line):
+        step = line % 8
+        return config(enable=1, w_prev=0x20 + 0x14 * step, w_next=0xC8 - 0x12 * step, tile_len=3)
+
+    for n in range(WARM_UP_LINES):
+        case.add_line(words(n))
+    pattern = (None, None, 27, 33, 40) * 3 + (None,)
+    for n, length in enumerate(pattern):
+        extra = None
+        if length is None:
+            extra = partial(tone, amplitude=9000, cycles_per_sample=(17 + 29 * n) % 251 / 256 + 0.002)
+        case.add_line(words(WARM_UP_LINES + n), extra, length=length, tile_last=n == len(pattern) - 1)
+    return case
+
+
+def one_sample_tile(name, next_tile):
+    case = Case(name, 116)
+    words = config(enable=1, k=0x08, step_m=0x40, step_s=0x08, w_prev=0x30, w_next=0x50, tile_len=3)
+
+    # Line 18 is one full-scale sample that closes the tile, at line index 16
+    for _ in range(18):
+        case.add_line(words, rms=300)
+    case.add_line(words, lambda count: [complex(32767, 32767)] * count, length=1, tile_last=True, rms=0)
+    if next_tile:
+        case.add_line(words, rms=300)
+        case.add_line(words, tile_last=True, rms=300)
+    return case
+
+
+def case_single():
+    return one_sample_tile("single", True)
+
+
+def case_single_end():
+    return one_sample_tile("single_end", False)
+
+
+def case_backlog():
+    case = Case("backlog", 117)
+
+    # Two F = 4 lines ahead of an F = 3 tile of three, then of fourteen lines
+    for length in (3, 14):
+        for n in range(2):
+            case.add_line(config(tile_len=4), tile_last=n == 1)
+        for n in range(length):
+            case.add_line(config(tile_len=3), tile_last=n == length - 1)
+    return case
+
+
+def case_longline():
+    case = Case("longline", 118)
+
+    # Line 3 runs 1,533 samples past L
+    for n in range(10):
+        case.add_line(config(tile_len=3), length=512 + 1533 if n == 3 else None, tile_last=n == 9)
+    return case
+
+
+def case_longtile():
+    case = Case("longtile", 119)
+
+    # The last line of the F = 4 tile runs 884 samples past L, and single-line
+    # F = 3 tiles follow
+    for n in range(4):
+        case.add_line(config(tile_len=4), length=640 + 884 if n == 3 else None, tile_last=n == 3)
+    for _ in range(5):
+        case.add_line(config(tile_len=3), tile_last=True)
+    return case
+
+
+def steady_tile(name, seed, tile_len, lines):
+    case = Case(name, seed)
+    for n in range(lines):
+        case.add_line(config(tile_len=tile_len), tile_last=n == lines - 1)
+    return case
+
+
+def case_pause():
+    case = Case("pause", 120)
+
+    # An F = 4 tile whose last sample comes after a pause of the source, then
+    # F = 3 lines from a source that offers in every cycle
+    for _ in range(2):
+        for n in range(4):
+            case.add_line(config(tile_len=4), tile_last=n == 3)
+        for n in range(5):
+            case.add_line(config(tile_len=3), tile_last=n == 4)
+    return case
+
+
+def case_steady3():
+    return steady_tile("steady3", 120, 3, 16)
+
+
+def case_steady4():
+    return steady_tile("steady4", 121, 4, 13)
+
+
 def case_resume():
     case = Case("resume", 108)
     words = config(tile_len=3, **DETECT)
@@ -311,6 +429,16 @@ CASES = (
     case_malformed,
     case_config,
     case_fullscale,
+    case_descriptor,
+    case_weights,
+    case_single,
+    case_single_end,
+    case_backlog,
+    case_longline,
+    case_longtile,
+    case_pause,
+    case_steady3,
+    case_steady4,
     case_workload,
     case_resume,
     case_saturation,

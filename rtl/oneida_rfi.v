@@ -111,6 +111,10 @@ module oneida_rfi (
     wire        line_tile_first;
     wire        line_end;
     wire        line_tile_last;
+    wire        line_framed;
+    wire        line_ending;
+    wire [2:0]  slot_taken;
+    wire [2:0]  frame_reach;
     wire        fwd_frame_ok;
     wire        fwd_frame_start;
     wire [2:0]  fwd_frame_index;
@@ -134,6 +138,10 @@ module oneida_rfi (
         .line_tile_first (line_tile_first),
         .line_end        (line_end),
         .line_tile_last  (line_tile_last),
+        .line_framed     (line_framed),
+        .line_ending     (line_ending),
+        .slot_taken      (slot_taken),
+        .frame_reach     (frame_reach),
         .length_error    (length_error),
         .fwd_frame_ok    (fwd_frame_ok),
         .fwd_frame_start (fwd_frame_start),
@@ -228,6 +236,10 @@ module oneida_rfi (
         .line_tile_first (line_tile_first),
         .line_end        (line_end),
         .line_tile_last  (line_tile_last),
+        .line_framed     (line_framed),
+        .line_ending     (line_ending),
+        .slot_taken      (slot_taken),
+        .frame_reach     (frame_reach),
         .fwd_frame_ok    (fwd_frame_ok),
         .fwd_frame_start (fwd_frame_start),
         .fwd_frame_index (fwd_frame_index),

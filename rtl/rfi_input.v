@@ -18,6 +18,10 @@ module rfi_input (
     output reg         line_tile_first,
     output reg         line_end,
     output reg         line_tile_last,
+    output reg         line_framed,
+    output reg         line_ending,
+    input  wire [2:0]  slot_taken,
+    input  wire [2:0]  frame_reach,
     output reg         length_error,
     input  wire        fwd_frame_ok,
     output reg         fwd_frame_start,
@@ -45,6 +49,7 @@ module rfi_input (
     wire [2:0] begin_f;
     wire [2:0] current_f;
     wire [9:0] last_count;
+    wire       line_last;
 
     assign transfer   = in_valid & in_ready;
     assign line_begin = (port_count == 10'd0) & ~port_discard;
@@ -53,6 +58,30 @@ module rfi_input (
 
     // Sample L - 1 of a line sits at count 128 F + 127
     assign last_count = {current_f, 7'h7f};
+    assign line_last  = ~port_discard & (in_line | (port_count == last_count));
+
+    // Lines begun at the port, modulo 8
+    reg  [2:0] port_line;
+    wire [2:0] port_line_next;
+    wire       begin_next;
+    wire       slot_free;
+
+    assign port_line_next = port_line + {2'd0, transfer & line_begin};
+    assign begin_next     = transfer ? in_line : line_begin;
+
+    // Line m takes the descriptor slot of line m - 4, so its first sample
+    // waits until the inverse of line m - 4 has copied that descriptor
+    assign slot_free = ((port_line_next - slot_taken) & 3'd4) == 3'd0;
+
+    // Sample L - 1 of the open line m waits until the schedule can start
+    // the inverse of line m - 1 soon after it
+    wire [9:0] port_count_next;
+    wire       last_next;
+    wire       frame_free;
+
+    assign port_count_next = port_count + {9'd0, transfer};
+    assign last_next  = ~port_discard & ~(transfer & in_line) & (port_count_next == last_count);
+    assign frame_free = ((frame_reach - port_line) & 3'd4) == 3'd0;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -61,7 +90,9 @@ module rfi_input (
             port_f       <= 3'd4;
             tile_f       <= 3'd4;
             tile_first   <= 1'b1;
+            port_line    <= 3'd0;
         end else if (transfer) begin
+            port_line    <= port_line_next;
             if (in_line) begin
                 port_count   <= 10'd0;
                 port_discard <= 1'b0;
@@ -86,11 +117,15 @@ module rfi_input (
             line_tile_first <= 1'b0;
             line_end        <= 1'b0;
             line_tile_last  <= 1'b0;
+            line_framed     <= 1'b0;
+            line_ending     <= 1'b0;
             length_error    <= 1'b0;
         end else begin
             line_start     <= transfer & line_begin;
             line_end       <= transfer & in_line;
             line_tile_last <= transfer & in_line & in_tile;
+            line_framed    <= transfer & line_last;
+            line_ending    <= ~port_discard & (port_count[9:7] == port_f);
             length_error   <= transfer & in_line & (port_discard | (port_count != last_count));
             if (transfer & line_begin) begin
                 line_f          <= begin_f;
@@ -164,7 +199,7 @@ module rfi_input (
             entry_write <= entry_write ^ transfer;
             entry_read  <= entry_read ^ pop;
             entry_count <= count_next;
-            in_ready    <= (count_next != 2'd2);
+            in_ready    <= (count_next != 2'd2) & (~begin_next | slot_free) & (~last_next | frame_free);
         end
     end
 

@@ -20,6 +20,10 @@ module rfi_sched (
     input  wire        line_tile_first,
     input  wire        line_end,
     input  wire        line_tile_last,
+    input  wire        line_framed,
+    input  wire        line_ending,
+    output wire [2:0]  slot_taken,
+    output wire [2:0]  frame_reach,
     output reg         fwd_frame_ok,
     input  wire        fwd_frame_start,
     input  wire [2:0]  fwd_frame_index,
@@ -59,10 +63,12 @@ module rfi_sched (
     // ------------------------------------------------------------------------
 
     // Lines are numbered modulo 8 and the slot is the low two bits. The
-    // input runs at most four lines ahead of the inverse, so differences
-    // of these numbers never wrap.
+    // port begins line m only once the inverse of line m - 4 has copied
+    // its descriptor, so differences of these numbers never wrap. A line
+    // is framed at its last sample, which is sample L - 1 of a long line.
     reg  [2:0] start_line;
     reg  [2:0] close_line;
+    reg  [2:0] framed_line;
     reg  [4:0] last_index;
     wire       epoch_start;
     wire [4:0] line_index;
@@ -81,9 +87,10 @@ module rfi_sched (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_line <= 3'd0;
-            close_line <= 3'd0;
-            last_index <= 5'd0;
+            start_line  <= 3'd0;
+            close_line  <= 3'd0;
+            framed_line <= 3'd0;
+            last_index  <= 5'd0;
         end else begin
             if (line_start) begin
                 start_line <= start_line + 3'd1;
@@ -91,6 +98,8 @@ module rfi_sched (
             end
             if (line_end)
                 close_line <= close_line + 3'd1;
+            if (line_framed)
+                framed_line <= framed_line + 3'd1;
         end
     end
 
@@ -155,14 +164,15 @@ module rfi_sched (
                 end
             end
 
-            // Tile last is known only at the closing sample
+            // Tile last is known only at the closing sample, which is also
+            // the first sample of a one-sample line
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     last <= 1'b0;
-                else if (load)
-                    last <= 1'b0;
                 else if (line_end & (close_line[1:0] == s))
                     last <= line_tile_last;
+                else if (load)
+                    last <= 1'b0;
             end
         end
     endgenerate
@@ -250,12 +260,15 @@ module rfi_sched (
     reg  [2:0] inv_frame;
     reg  [7:0] inv_point;
     wire [2:0] close_ahead;
+    wire [2:0] framed_ahead;
     wire       start;
     wire [2:0] next_line;
     wire [2:0] next_ahead;
+    wire [2:0] next_framed;
     wire       next_ready;
     wire       flush_frame;
     wire       flush_wait;
+    wire       flush_hold;
     wire       skip;
     wire [7:0] point_bin;
     wire [2:0] read_target;
@@ -263,23 +276,31 @@ module rfi_sched (
     wire       data_ready;
     wire       go;
 
-    assign inv_desc    = desc[inv_line[1:0]];
-    assign close_ahead = close_line - inv_line;
-    assign start       = ~inv_active & (close_ahead != 3'd0) &
-                         (inv_desc[0] | (close_ahead != 3'd1));
+    // Line n starts once it is closed and line n + 1 is framed, or once
+    // it is closed when it ends its tile
+    assign inv_desc     = desc[inv_line[1:0]];
+    assign close_ahead  = close_line - inv_line;
+    assign framed_ahead = framed_line - inv_line;
+    assign start        = ~inv_active & (close_ahead != 3'd0) &
+                          (inv_desc[0] | (framed_ahead != 3'd1));
 
     assign next_line   = inv_line + 3'd1;
     assign next_desc   = desc[next_line[1:0]];
     assign next_ahead  = close_line - next_line;
-    assign next_ready  = (next_ahead != 3'd0) & (next_desc[0] | (next_ahead != 3'd1));
+    assign next_framed = framed_line - next_line;
+    assign next_ready  = (next_ahead != 3'd0) & (next_desc[0] | (next_framed != 3'd1));
 
     // A line is flushed only when the next line cannot start as its last
     // frame ends. Otherwise the next line starts once no point has been fed
     // for four cycles, because refill reads this line's outside flags and
     // weights up to five cycles after a point is fed. The read request and
     // the tile's read pipeline cover those four cycles.
+    // No flush begins while the port is in the last hop of a line, since
+    // that line may close within the flush and its inverse would then wait
+    // up to 512 cycles. The inverse waits for the close instead.
     assign flush_frame = (inv_frame == push_f);
     assign flush_wait  = flush_frame & (inv_point == 8'd0);
+    assign flush_hold  = flush_wait & (next_ready | line_ending);
     assign skip        = inv_active & flush_wait & next_ready & ~rd_valid & ~reads_pending;
     assign point_bin   = {inv_point[0], inv_point[1], inv_point[2], inv_point[3],
                           inv_point[4], inv_point[5], inv_point[6], inv_point[7]};
@@ -292,7 +313,7 @@ module rfi_sched (
                           ((written_frame > inv_frame[1:0]) |
                            ((written_frame == inv_frame[1:0]) & (written_word >= point_bin[7:1]))));
 
-    assign go = inv_active & ~phase & ola_room & (flush_frame ? ~(flush_wait & next_ready) : data_ready);
+    assign go = inv_active & ~phase & ola_room & (flush_frame ? ~flush_hold : data_ready);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -328,6 +349,19 @@ module rfi_sched (
         end
     end
 
+    // Lines whose descriptor the inverse has copied
+    assign slot_taken = inv_line + {2'd0, inv_active};
+
+    // The port takes sample L - 1 of line m only when line m - 1 can start
+    // its inverse within 128 cycles, that is once line m - 2 is in the last
+    // quarter of its last frame. After a pause of the source two lines of
+    // F = 4 can otherwise wait for one close, and a fast source of F = 3
+    // lines would then close line m far ahead of line m - 1.
+    wire inv_near;
+
+    assign inv_near    = inv_active & ((inv_frame == push_f) | ((inv_frame == push_f - 3'd1) & (&inv_point[7:6])));
+    assign frame_reach = inv_line + 3'd2 + {2'd0, inv_near};
+
     // ------------------------------------------------------------------------
     // Inverse line descriptor
     // ------------------------------------------------------------------------
@@ -341,8 +375,8 @@ module rfi_sched (
         .gclk    (inverse_clk)
     );
 
-    // A copy is taken because line n + 4 may reuse the slot while the
-    // last frames of line n are still being refilled
+    // A copy is taken because line n + 4 reuses the slot while the last
+    // frames of line n are still being refilled
     always @(posedge inverse_clk or negedge rst_n) begin
         if (!rst_n) begin
             push_f       <= 3'd4;
