@@ -30,12 +30,25 @@ LENGTH_GUIDE       ?= $(CHECK_RESULTS)/route.guide
 PORT_ODB           ?= $(CHECK_RESULTS)/6_final.odb
 PORT_SDC           ?= constraints/func.sdc
 
+# The respin is judged by the same scripts on its own final views
+CHECK_RESPIN_RESULTS    ?= build/flow/results/ihp-sg13g2/oneida_rfi/respin
+CHECK_RESPIN_PARASITICS ?= build/signoff/oneida_rfi_respin/parasitics
+RESPIN_CLOCK_ODB        ?= $(CHECK_RESPIN_RESULTS)/6_final.odb
+RESPIN_CLOCK_SDC        ?= $(CHECK_RESPIN_RESULTS)/6_final.sdc
+RESPIN_SPEF_SLOW        ?= $(CHECK_RESPIN_PARASITICS)/slow_1p08V_125C.spef
+RESPIN_SPEF_FAST        ?= $(CHECK_RESPIN_PARASITICS)/fast_1p32V_m40C.spef
+RESPIN_SPARE_ODB        ?= $(CHECK_RESPIN_RESULTS)/6_final.odb
+RESPIN_SPARE_MAP        ?= $(CHECK_LOGS)/spare_map_respin.csv
+RESPIN_TOPMETAL2_GDS    ?= $(CHECK_RESPIN_RESULTS)/6_final_filled.gds
+
 .PHONY: project-checks check-clock-tree check-scan-shift check-spares \
         check-topmetal2 check-layer-xor check-utilization \
+        check-clock-tree-respin check-spares-respin check-topmetal2-respin \
         report-net-lengths report-port-slacks report-hold-census report-macro-slacks report-power pictures
 
 # Each target keeps its log, and its last line is PASS or FAIL
-project-checks: check-clock-tree check-scan-shift check-spares check-topmetal2 check-layer-xor check-utilization
+project-checks: check-clock-tree check-scan-shift check-spares check-topmetal2 check-layer-xor check-utilization \
+                check-clock-tree-respin check-spares-respin check-topmetal2-respin
 
 # ------------------------------------------------------------------------------
 # Clock tree, scan and spares
@@ -56,6 +69,17 @@ check-spares:
 	set -o pipefail; SPARE_ODB=$(SPARE_ODB) SPARE_MAP=$(SPARE_MAP) \
 	    $(CHECK_OPENROAD) scripts/spare_reach.tcl 2>&1 | tee $(CHECK_LOGS)/spare_reach.log
 
+check-clock-tree-respin:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; CLOCK_ODB=$(RESPIN_CLOCK_ODB) CLOCK_SDC=$(RESPIN_CLOCK_SDC) \
+	    SPEF_SLOW=$(RESPIN_SPEF_SLOW) SPEF_FAST=$(RESPIN_SPEF_FAST) \
+	    $(CHECK_OPENROAD) scripts/clock_tree.tcl 2>&1 | grep -v STA-1212 | tee $(CHECK_LOGS)/clock_tree_respin.log
+
+check-spares-respin:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; SPARE_ODB=$(RESPIN_SPARE_ODB) SPARE_MAP=$(RESPIN_SPARE_MAP) \
+	    $(CHECK_OPENROAD) scripts/spare_reach.tcl 2>&1 | tee $(CHECK_LOGS)/spare_reach_respin.log
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
@@ -63,6 +87,10 @@ check-spares:
 check-topmetal2:
 	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; $(CHECK_PYTHON) scripts/no_topmetal2.py $(TOPMETAL2_GDS) 2>&1 | tee $(CHECK_LOGS)/no_topmetal2.log
+
+check-topmetal2-respin:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_PYTHON) scripts/no_topmetal2.py $(RESPIN_TOPMETAL2_GDS) 2>&1 | tee $(CHECK_LOGS)/no_topmetal2_respin.log
 
 check-layer-xor:
 	@mkdir -p $(CHECK_LOGS)

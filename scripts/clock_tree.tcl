@@ -135,8 +135,21 @@ proc arrivals {pin} {
     return $result
 }
 
+# A spare flip-flop is unused while its D input is on its cluster's low tie
+# net. Unused ones launch and capture nothing and stay out of the skew, and
+# one that an ECO has wired in counts as any other flip-flop.
+proc unused_spare {name} {
+    if {![regexp {^(spare_(\d+)_flop)/} $name -> inst index]} {
+        return 0
+    }
+    set net [[[[ord::get_db_block] findInst $inst] findITerm D] getNet]
+    return [expr {$net ne "NULL" && [$net getName] eq "spare_${index}_low_net"}]
+}
+
 set registers 0
 set macro_pins {}
+set unused {}
+set wired {}
 set table [dict create]
 foreach pin $sinks {
     set name  [get_full_name $pin]
@@ -155,16 +168,23 @@ foreach pin $sinks {
     } else {
         incr registers
     }
+    if {[unused_spare $name]} {
+        dict set unused $name 1
+    } elseif {[string match spare_* $name]} {
+        lappend wired $name
+    }
 }
 puts [format "clock_tree: %d register clock pins and %d macro clock pins on clk" $registers [llength $macro_pins]]
+puts [format "clock_tree: %d unused spare flip-flops left out of the skew, %d wired in and counted%s" \
+    [dict size $unused] [llength $wired] [expr {[llength $wired] > 0 ? " ([join [lsort $wired] {, }])" : ""}]]
 
 # ------------------------------------------------------------------------------
 # Insertion and skew
 # ------------------------------------------------------------------------------
 
 # Insertion is the latest late arrival at any sink. Skew is taken over the
-# flip-flop clock pins, spares aside: their latest late arrival less their
-# earliest early arrival. Macro clock pins may lead the mean flip-flop
+# flip-flop clock pins, unused spares aside: their latest late arrival less
+# their earliest early arrival. Macro clock pins may lead the mean flip-flop
 # arrival by 0 to 0.4 ns: a macro clock pin after that mean lags.
 set macro_lead_limit 0.4
 puts ""
@@ -183,9 +203,7 @@ foreach corner $corners {
             set high   $late
             set latest $name
         }
-        # Unused spare flip-flops launch and capture nothing, so they are
-        # left out of the skew; the respin's timing judges the one it uses
-        if {$name in $macro_pins || [string match spare_* $name]} {
+        if {$name in $macro_pins || [dict exists $unused $name]} {
             continue
         }
         set total [expr {$total + $late}]

@@ -5,7 +5,8 @@
 set reach_um       80.0
 set share_pct      2.5
 set refill_pattern {u_refill[./]eff_w_*}
-set refill_needed  2
+set refill_count   16
+set refill_needed  4
 set failures       {}
 
 proc stop {message} {
@@ -37,8 +38,25 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# A spare cell stays a spare while every input other than clock and scan is
+# on its own cluster's tie nets. A cell that an ECO has wired in is logic.
+proc is_free {inst index} {
+    set ties [list spare_${index}_low_net spare_${index}_high_net]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ni $ties} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set cells     {}
 set spares    {}
+set used      {}
 set refill    {}
 set counted   0
 set unplaced  0
@@ -55,10 +73,17 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     if {[string match spare_* $name] && ![string match sg13g2_tie* [$master getName]]} {
-        lappend spares [list $name [$master getName] {*}[centre $inst]]
+        if {![regexp {^spare_(\d+)_} $name -> index]} {
+            stop "spare $name is not named spare_<cluster>_<kind>"
+        }
+        if {[is_free $inst $index]} {
+            lappend spares [list $name [$master getName] {*}[centre $inst]]
+        } else {
+            lappend used $name
+        }
     }
-    if {[string match $refill_pattern [string map {\\ {}} $name]]} {
-        lappend refill [centre $inst]
+    if {[string match $refill_pattern [string map {\\ {}} $name]] && [$master findMTerm CLK] ne "NULL"} {
+        lappend refill [list [string map {\\ {}} $name] {*}[centre $inst]]
     }
     if {![$master isBlock]} {
         lappend cells [list $name {*}[centre $inst]]
@@ -70,6 +95,9 @@ if {$unplaced > 0} {
 
 set share [expr {100.0 * [llength $spares] / $counted}]
 puts [format "spare_reach: %d spare cells of %d instances (%.2f%%), ties, fill and tap cells left out" [llength $spares] $counted $share]
+if {[llength $used] > 0} {
+    puts [format "spare_reach: %d spare cells wired into the logic are no longer counted: %s" [llength $used] [join [lsort -dictionary $used] " "]]
+}
 if {$share < $share_pct} {
     lappend failures [format "spares are %.2f%% of the instances, below %.1f%%" $share $share_pct]
 }
@@ -81,13 +109,10 @@ if {[llength $spares] == 0} {
 # Clusters
 # ------------------------------------------------------------------------------
 
-# A cluster is the set of spares named spare_<cluster>_<kind>
+# A cluster is the set of free spares named spare_<cluster>_<kind>
 set members [dict create]
 for {set i 0} {$i < [llength $spares]} {incr i} {
-    set name [lindex $spares $i 0]
-    if {![regexp {^spare_(\d+)_} $name -> key]} {
-        stop "spare $name is not named spare_<cluster>_<kind>"
-    }
+    regexp {^spare_(\d+)_} [lindex $spares $i 0] -> key
     dict lappend members $key $i
 }
 
@@ -177,19 +202,38 @@ if {$worst > $reach_um} {
 # Refill weight registers
 # ------------------------------------------------------------------------------
 
-if {[llength $refill] == 0} {
-    lappend failures "no register matches $refill_pattern"
-} else {
-    set near 0
-    foreach cluster $clusters {
-        lassign $cluster x y
-        if {[nearest $x $y $refill] <= $reach_um} {
-            incr near
+if {[llength $refill] != $refill_count} {
+    lappend failures "[llength $refill] registers match $refill_pattern, $refill_count expected"
+}
+if {[llength $refill] > 0} {
+    puts ""
+    puts [format "%-34s  %9s  %9s  %s" "refill weight register" "x (um)" "y (um)" [format "clusters within %.0f um" $reach_um]]
+    set least      ""
+    set least_name ""
+    set short      {}
+    foreach register [lsort -dictionary -index 0 $refill] {
+        lassign $register name x y
+        set near 0
+        foreach cluster $clusters {
+            if {hypot([lindex $cluster 0] - $x, [lindex $cluster 1] - $y) <= $reach_um} {
+                incr near
+            }
+        }
+        puts [format "%-34s  %9.1f  %9.1f  %d" $name $x $y $near]
+        if {$least eq "" || $near < $least} {
+            set least      $near
+            set least_name $name
+        }
+        if {$near < $refill_needed} {
+            lappend short "$name ($near)"
         }
     }
-    puts [format "spare_reach: %d clusters within %.0f um of the %d %s registers" $near $reach_um [llength $refill] $refill_pattern]
-    if {$near < $refill_needed} {
-        lappend failures "$near clusters near the refill weight registers, $refill_needed needed"
+    puts ""
+    puts [format "spare_reach: least %d clusters within %.0f um of a refill weight register, at %s, of %d registers" \
+        $least $reach_um $least_name [llength $refill]]
+    if {[llength $short] > 0} {
+        lappend failures [format "%d refill weight registers have fewer than %d clusters within %.0f um: %s" \
+            [llength $short] $refill_needed $reach_um [join $short {, }]]
     }
 }
 
@@ -219,4 +263,5 @@ if {[llength $failures] > 0} {
     puts "spare_reach: FAIL [join $failures {; }]"
     exit 1
 }
-puts "spare_reach: PASS every cell within $reach_um um of a cluster, spares at least $share_pct%"
+puts [format "spare_reach: PASS every cell within %.0f um of a cluster, every refill weight register with at least %d, spares at least %.1f%%" \
+    $reach_um $refill_needed $share_pct]
