@@ -10,12 +10,13 @@ oneida_rfi interfaces
 =================
 
 Both sample streams are valid/ready interfaces on ``clk``. A sample is
-transferred in every cycle in which valid and ready are both high. The block
-registers every stream input and drives every stream output from a flip-flop.
-The input port accepts a sample in every cycle while the framing memory has a
-free word, and it sustains one sample every 4 cycles. The output port holds
-``out_data``, ``out_line`` and ``out_tile`` stable while ``out_valid`` is high
-and ``out_ready`` is low.
+transferred in every cycle in which valid and ready are both high. The source
+may lower ``in_valid`` before a transfer. The block registers every stream
+input and drives every stream output from a flip-flop. The input port accepts
+up to three samples back to back and then one every second cycle while the
+framing memory has a free word, and it sustains one sample every 4 cycles. The
+output port holds ``out_data``, ``out_line`` and ``out_tile`` stable while
+``out_valid`` is high and ``out_ready`` is low.
 
 The sample word carries I in bits 31:16 and Q in bits 15:0, both signed. The
 markers are defined in the following table.
@@ -33,11 +34,15 @@ Every output line has exactly 128 (F + 1) samples, whatever the length of the
 input line was. While the block discards the tail of an over-long line, it
 accepts a sample in every cycle from sample L + 2 of that line up to its
 closing sample. After a short line, ``in_ready`` can stay low for up to about
-one line time while the padding is written. When output samples are waiting,
-the output port delivers one every 3 cycles. Lines leave in the order in which they arrived. A line waits for
-the closing sample of the next line before its output starts, except the last
-line of a tile, which does not wait. The latency bound is stated in
-``plan.rst`` section 5.4.
+one line time while the padding is written. ``in_ready`` is also held low
+ahead of the first sample of a line while the inverse is four lines behind,
+and ahead of sample L - 1 of a line while the inverse still has more than 128
+cycles of the line two before it to run (``plan.rst`` section 5.3). When output
+samples are waiting, the output port delivers one every 3 cycles on average.
+Lines leave in the order in which they arrived. A line waits for the last
+sample of the next line (sample L - 1 of an over-long line) before its output
+starts, except the last line of a tile, which waits only for its own closing
+sample. The latency bound is stated in ``plan.rst`` section 5.4.
 
 2. Register port
 ================
@@ -60,7 +65,9 @@ The register port samples its inputs on every rising edge of ``reg_clk``. An
 access starts at the edge that sees ``reg_req`` high while no access is out.
 The address, write flag and data are copied at that edge. The access times are
 given in the following table, counted in ``reg_clk`` edges with ``clk`` at
-136 MHz.
+136 MHz. The first row counts from the edge that sees ``reg_req`` high and the
+second from the fall of ``reg_req``, so ``reg_ack`` falls at the second
+``reg_clk`` edge after ``reg_req`` falls.
 
 ========================================  ==========================================
 Step                                      Edges of ``reg_clk``
@@ -75,7 +82,9 @@ next acknowledged access. A read returns the register and a write returns 0.
 Addresses whose bits 1:0 are not zero, and addresses not in the map, read 0 and
 ignore writes. Bits that a register does not implement read 0 and ignore
 writes. Writes to STATUS and ID are ignored. A configuration field changes in
-the ``clk`` cycle after the access is performed in the ``clk`` domain.
+the ``clk`` cycle after the access is performed in the ``clk`` domain. STATUS
+bits 0 and 2 are set before the last output sample of the line concerned
+leaves the block.
 
 TILE_LEN checks bits 2:0 only. A value of 3 or 4 is stored, and any other value
 leaves F unchanged and sets STATUS bit 1. CTRL bit 1 is set by writing 1, and a
@@ -118,11 +127,12 @@ Reset                    Effect
 =======================  ==========================================================
 ``rst_n`` alone          Every ``clk`` register returns to its reset value,
                          configuration included. ``in_ready`` and ``out_valid`` are
-                         low from the assertion until 2 ``clk`` cycles after the
-                         release. Every sample held in the block is discarded.
-                         ``reg_ack`` does not rise while the ``clk`` domain is in
-                         reset, and a ``reg_ack`` that is already high stays high
-                         until ``reg_req`` falls.
+                         low from the assertion. ``in_ready`` rises at the third
+                         rising edge of ``clk`` after the release, or at the first
+                         in ``test_mode``. Every sample held in the block is
+                         discarded. ``reg_ack`` does not rise while the ``clk``
+                         domain is in reset, and a ``reg_ack`` that is already
+                         high stays high until ``reg_req`` falls.
 ``reg_rst_n`` alone      ``reg_ack`` falls and ``reg_rdata`` goes to 0 at once. The
                          ``clk`` domain sees the request fall and ends its half of
                          the handshake. Configuration, status and the sample
@@ -138,7 +148,8 @@ A register access that meets a reset ends as given in the following table.
 Case                                            Outcome
 ==============================================  ==================================================
 Access waiting when ``rst_n`` asserts           Performed once the ``clk`` domain leaves reset,
-                                                then acknowledged.
+                                                then acknowledged within 6 ``reg_clk`` edges of
+                                                the release.
 Access performed but not yet acknowledged when  Performed again after the reset, so a write is in
 ``rst_n`` asserts                               effect after the reset and a STATUS read returns
                                                 the bits set after it.

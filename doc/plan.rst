@@ -249,9 +249,22 @@ Output sample 128 j + n of the line, for 0 < j < F and n < 128, is
 ``sat16(y_j[n] + y_(j-1)[n + 128])``. Hop 0 is ``y_0[n]`` and hop F is
 ``y_(F-1)[n + 128]``.
 
-A line with no masked cell is reconstructed with an error of about 25 LSB rms
-and at most about 125 LSB, set by the rounding of the tile word and independent
-of the input level. The reference model prints the largest error of each case.
+A noise-like line with no masked cell is reconstructed within 30 LSB rms in
+each of I and Q at any input level, an error set by the rounding of the tile
+word. No sample of 20,000 lines of Gaussian noise (30 to 10,000 LSB rms, F = 3
+and 4) on the reference model came out more than 131 LSB off.
+
+In a line whose energy lies in a few samples the tile-word roundings add up in
+phase, because every bin of an impulse has the same magnitude. The nine
+halvings from window to tile word can leave two thirds of an LSB in every bin,
+and the inverse and the synthesis window scale a tile-word LSB by 1,024 under a
+flat window and by 1,448 at line sample 128 j + 64 (0 < j < F), where the bins
+of both overlapping frames differ only by quarter turns. An impulse is
+therefore reconstructed up to 683 LSB off under a flat window and up to 967 LSB
+off at those samples. That is the largest error that a search on the reference
+model found for a line without a masked cell, and the rounding steps of
+section 4, each at its limit, bound the error of any such line at 2,300 LSB.
+The reference model prints the largest error of each case.
 
 5. Schedule
 ===========
@@ -273,8 +286,14 @@ then leaves without later input. The results of a flush frame are discarded.
 The forward context always flushes after a line, which costs (F + 1) 512
 cycles a line, equal to the line's 128 (F + 1) samples at 4 cycles a sample.
 The inverse context flushes only when the next line's inverse cannot start at
-once, so after a backlog it works at F 512 cycles a line and catches up. A
-backlog arises where a tile of F = 4 is followed by one of F = 3.
+once. It does not begin a flush while the input port is in the last hop of a
+line (its last 128 samples, up to sample L - 1), since that line could close
+early in the flush and leave the next inverse waiting for up to 512 cycles. It
+waits for the close instead, which holds the last two hops of the previous
+line until then. After a backlog the inverse works at F 512 cycles a line,
+512 cycles less than the input's line time, and catches up. A backlog arises
+where a tile of F = 4 is followed by one of F = 3, and after ``out_ready`` has
+been low.
 
 5.2 Forward context
 -------------------
@@ -282,15 +301,23 @@ backlog arises where a tile of F = 4 is followed by one of F = 3.
 The forward context is fed point i of frame j only when window sample
 ``bitrev8(i)`` of the frame has been written to the framing memory, so gaps in
 ``in_valid`` become bubbles. Frame j of line n starts only when every tile word
-of frame j of line n - 4, which shares the slot, has been read by the inverse of
-line n - 3.
+of frame j of line n - 4, which shares the slot, has been read, that is once the
+inverse of line n - 3 has passed frame j or has ended.
 
 5.3 Inverse context
 -------------------
 
-Inverse frame j of line n starts after the last sample of line n + 1 has been
-transferred, or after line n's own last sample when it is the last line of its
-tile. Point i of the frame reads bin ``bitrev8(i)`` of lines n - 1, n and n + 1
+Inverse frame j of line n starts once line n is closed and the last sample of
+line n + 1 has been transferred, or once line n is closed when it is the last
+line of its tile. The last sample of a long line is sample L - 1 (3.2), so the
+discarded samples of line n + 1 do not delay line n. The inverse copies F, the
+outside flags and the weights of line n's descriptor when it starts, and
+refill and overlap-add take them from that copy. The first sample of line n + 4,
+which loads the same descriptor slot, is held at the port until then. Sample
+L - 1 of line n + 2 is held at the port until the inverse of line n is in the
+last quarter of its last frame, so that line n + 1 can start within 128 cycles
+of it. Without that hold, two F = 4 lines that wait for one late close would
+run back to back while a fast source closes the F = 3 lines behind them. Point i of the frame reads bin ``bitrev8(i)`` of lines n - 1, n and n + 1
 and is fed only when that bin of frame j has been written for each of the three
 lines. The release counts written words, not cycles, so a pause of the forward
 context delays the inverse and never lets it read an old word. The inverse
@@ -304,10 +331,13 @@ stops the forward context, and ``in_ready`` falls. No sample is dropped.
 The block sustains one sample every 4 cycles in and out. The latency from the
 transfer of the last sample of line n + 1 to the first output sample of line n is
 at most 1,024 cycles with ``out_ready`` high. For the last line of a tile it is
-counted from the line's own last sample plus one line time, 512 (F + 1) cycles.
+counted from the line's closing sample plus one line time, 512 (F + 1) cycles.
 The bound holds where lines n and n + 1 are well formed. A short line is padded
 at the rate of the forward context, so the line ahead of it can exceed the
-bound by up to one line time, and a long line delays it by its extra samples.
+bound by up to one line time.
+A malformed line n can start its output up to two line times after the bound,
+and one line time later for each short line that closed in the six line times
+before it.
 
 6. Memories
 ===========
@@ -718,6 +748,16 @@ later (3% gave 2.33% in run R2). The clusters
 stand on a grid over every standard-cell row, empty rows included, at a pitch
 that keeps every point where a cell can stand within 72 um of a cluster in
 straight-line distance, 8 um inside the 80 um limit for the moves of
-legalization. Every effective weight register of the refill has at least four
-clusters within that distance. Spare flip-flops are leaves of
-the ``clk`` tree and members of the scan chains.
+legalization. Every effective weight register of the refill (the 16
+flip-flops of ``eff_w_prev`` and ``eff_w_next``) has at least four clusters
+within 80 um, which gives change A 16 gates and 4 flip-flops beside each of
+them. The flow adds clusters beside a register until it has four within
+72 um. Distances are taken from the centre of a cell to the mean centre of a
+cluster's cells. Spare flip-flops are leaves of the ``clk`` tree and members
+of the scan chains.
+
+A spare cell counts as a spare while every input other than clock and scan
+is still on its cluster's tie cells. A cell that a change has wired in is
+logic from then on, so it is left out of the share and the reach, and a
+wired-in flip-flop counts in the skew (section 10). The respin is held to
+the same figures as the base.

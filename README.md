@@ -304,8 +304,11 @@ revision; only `SIGNOFF PASS` signs the design off. The project's own scripts
 in `scripts/` cover only what it does not measure: the scan shift through every
 chain, a four-state reset check in Icarus, two unit testbenches for mutants that
 no output of the block shows, utilization, clock insertion delay
-and skew, spare reach, TopMetal2 absence, the spare gates per respin change and
-the layer XOR for the respin.
+and skew with the macro clock lead, spare reach with four clusters at every
+refill weight register, TopMetal2 absence, the spare gates per respin change and
+the layer XOR for the respin. The clock, spare and TopMetal2 checks run on the
+final database and GDS of both revisions, with separate logs
+(`build/checks/*_respin.log` for the respin).
 
 ## Repository
 
@@ -315,7 +318,7 @@ the layer XOR for the respin.
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | self-checking testbench, the four-state reset check and the unit testbenches of the tile and the schedule |
-| `constraints/` | SDC for the functional and scan-shift modes |
+| `constraints/` | SDC for the functional and scan-shift modes, where `func.sdc` times the test ports as well only with `TIME_TEST_PORTS=1`, which the physical flow sets |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `eco/` | the respin's RTL patches (changes A and B), the patch that points its bench at its own cases, its ECO script, the writer of its design file and make rules |
 | `scripts/` | the project's own checks, the base-layer fill and the CI driver |
@@ -340,7 +343,7 @@ revision. Only a `SIGNOFF PASS` from `signoff` signs the design off.
 | `make fill-base`, `make fill-respin` | Activ and GatPoly fill into a copy of each revision's GDS |
 | `make respin-tree`, `respin-function` | the patched copy of the tree with its design file, and the respin's bench, coverage and mutants |
 | `make respin` | the metal-only respin on the routed base, and its spare gate count |
-| `make project-checks` | the own checks on the final layout |
+| `make project-checks` | the own checks on the final layout of both revisions |
 | `make signoff` | rebuilds both revisions from a clean checkout, runs `signoff` on each with `--record` (the base's on `SIGNOFF_CORES` cores, the respin's on `RESPIN_SIGNOFF_CORES` as soon as it is built) and the own checks |
 | `make release` | the release bars of `signoff` on both revisions side by side, against the record of `make signoff` |
 | `make views` | hand-off views of both revisions into `build/views` |
