@@ -329,15 +329,22 @@ stops the forward context, and ``in_ready`` falls. No sample is dropped.
 --------------------------
 
 The block sustains one sample every 4 cycles in and out. The latency from the
-transfer of the last sample of line n + 1 to the first output sample of line n is
-at most 1,024 cycles with ``out_ready`` high. For the last line of a tile it is
-counted from the line's closing sample plus one line time, 512 (F + 1) cycles.
+transfer of the last sample of line n + 1 to the first output sample of line n
+is at most 1,024 cycles with ``out_ready`` high. For the last line of a tile it
+is counted from the line's closing sample plus one line time, 512 (F + 1)
+cycles. A line whose inverse starts with the pipeline empty sends its first
+sample about 555 cycles later, and 810 cycles later when the last two hops of
+the line before it are still to be sent (768 cycles at the output rate). The
+holds of 5.3 and the rule of 5.1 start the inverse at most about 130 cycles
+after the bound's reference, which gives 940 cycles at most.
+
 The bound holds where lines n and n + 1 are well formed. A short line is padded
 at the rate of the forward context, so the line ahead of it can exceed the
-bound by up to one line time.
-A malformed line n can start its output up to two line times after the bound,
-and one line time later for each short line that closed in the six line times
-before it.
+bound by up to one line time. A malformed line n can start its output up to two
+line times after the bound, and one line time later for each short line that
+closed in the six line times before it. After ``out_ready`` has been low, the
+bound holds again from the third line that closes after ``out_ready`` returns
+high.
 
 6. Memories
 ===========
