@@ -256,6 +256,10 @@ export ANTENNA_DIODE_CELL   = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_diodes.tcl
 
+# Global routing takes more of Metal4 and Metal5 than the floorplan's
+# settings give placement (flow/route_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+
 # Filler cells go in after detailed routing, since the router's antenna
 # repair needs free sites for its diodes. No decap cells.
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
