@@ -77,7 +77,7 @@
       "+test=tiles +then=latency",
       "+test=errors +then=tile_end",
       "+test=backpressure +then=descriptor",
-      "+test=saturation",
+      "+test=saturation +then=rated",
       "+test=gaps +then=recovery",
       "+test=config",
       "+test=reset_clk",

@@ -346,6 +346,36 @@ def case_pause():
     return case
 
 
+def case_rated():
+    case = Case("rated", 122)
+
+    # An F = 4 tile of three lines and an F = 3 tile of four, three times
+    # over. TILE_LEN for the next tile is written during each tile's second
+    # line, so the source never waits for a register write.
+    for _ in range(3):
+        for n, tile_len in enumerate((4, 4, 3)):
+            case.add_line(config(tile_len=tile_len), tile_last=n == 2, rms=1000)
+        for n, tile_len in enumerate((3, 3, 4, 4)):
+            case.add_line(config(tile_len=tile_len), tile_last=n == 3, rms=1000)
+    return case
+
+
+def case_rated_mixed():
+    case = Case("rated_mixed", 123)
+
+    # Tiles of one to five lines at F = 3 or 4 drawn at random, the F of a
+    # tile written ahead of its first line
+    generator = random.Random(124)
+    lines = 0
+    while lines < 24:
+        tile_len = generator.choice((3, 4))
+        count = generator.randint(1, 5)
+        for n in range(count):
+            case.add_line(config(tile_len=tile_len), tile_last=n == count - 1, rms=1000)
+        lines += count
+    return case
+
+
 def case_steady3():
     return steady_tile("steady3", 120, 3, 16)
 
@@ -437,6 +467,8 @@ CASES = (
     case_longline,
     case_longtile,
     case_pause,
+    case_rated,
+    case_rated_mixed,
     case_steady3,
     case_steady4,
     case_workload,

@@ -115,6 +115,7 @@ module oneida_rfi (
     wire        line_ending;
     wire [2:0]  slot_taken;
     wire [2:0]  frame_reach;
+    wire        output_paced;
     wire        fwd_frame_ok;
     wire        fwd_frame_start;
     wire [2:0]  fwd_frame_index;
@@ -142,6 +143,7 @@ module oneida_rfi (
         .line_ending     (line_ending),
         .slot_taken      (slot_taken),
         .frame_reach     (frame_reach),
+        .output_paced    (output_paced),
         .length_error    (length_error),
         .fwd_frame_ok    (fwd_frame_ok),
         .fwd_frame_start (fwd_frame_start),
@@ -240,6 +242,8 @@ module oneida_rfi (
         .line_ending     (line_ending),
         .slot_taken      (slot_taken),
         .frame_reach     (frame_reach),
+        .output_paced    (output_paced),
+        .out_refused     (out_valid & ~out_ready),
         .fwd_frame_ok    (fwd_frame_ok),
         .fwd_frame_start (fwd_frame_start),
         .fwd_frame_index (fwd_frame_index),

@@ -22,6 +22,7 @@ module rfi_input (
     output reg         line_ending,
     input  wire [2:0]  slot_taken,
     input  wire [2:0]  frame_reach,
+    input  wire        output_paced,
     output reg         length_error,
     input  wire        fwd_frame_ok,
     output reg         fwd_frame_start,
@@ -74,14 +75,15 @@ module rfi_input (
     assign slot_free = ((port_line_next - slot_taken) & 3'd4) == 3'd0;
 
     // Sample L - 1 of the open line m waits until the schedule can start
-    // the inverse of line m - 1 soon after it
+    // the inverse of line m - 1 soon after it, unless the output paces the
+    // inverse
     wire [9:0] port_count_next;
     wire       last_next;
     wire       frame_free;
 
     assign port_count_next = port_count + {9'd0, transfer};
     assign last_next  = ~port_discard & ~(transfer & in_line) & (port_count_next == last_count);
-    assign frame_free = ((frame_reach - port_line) & 3'd4) == 3'd0;
+    assign frame_free = output_paced | (((frame_reach - port_line) & 3'd4) == 3'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -24,6 +24,8 @@ module rfi_sched (
     input  wire        line_ending,
     output wire [2:0]  slot_taken,
     output wire [2:0]  frame_reach,
+    output reg         output_paced,
+    input  wire        out_refused,
     output reg         fwd_frame_ok,
     input  wire        fwd_frame_start,
     input  wire [2:0]  fwd_frame_index,
@@ -361,6 +363,17 @@ module rfi_sched (
 
     assign inv_near    = inv_active & ((inv_frame == push_f) | ((inv_frame == push_f - 3'd1) & (&inv_point[7:6])));
     assign frame_reach = inv_line + 3'd2 + {2'd0, inv_near};
+
+    // That hold serves the latency with out_ready high only. Once the sink
+    // has refused an output sample during the current inverse line, the
+    // output paces the inverse and the hold is released, since it would
+    // pass the output's pace back to the input.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            output_paced <= 1'b0;
+        else
+            output_paced <= (output_paced & ~start) | out_refused;
+    end
 
     // ------------------------------------------------------------------------
     // Inverse line descriptor

@@ -93,6 +93,8 @@ module rfi_sched_label_tb;
         .line_ending     (1'b0),
         .slot_taken      (),
         .frame_reach     (),
+        .output_paced    (),
+        .out_refused     (1'b0),
         .fwd_frame_ok    (fwd_frame_ok),
         .fwd_frame_start (fwd_frame_start),
         .fwd_frame_index (fwd_frame_index),
