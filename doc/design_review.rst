@@ -267,6 +267,11 @@ DR35   minor     A long tile-last line has no bound start,      Its bound counts
                  since its flag comes only with ``in_line``.    (5.4).
 DR36   minor     The slot release of 5.2 named a reader that    Release once the inverse of line n - 3 has      ``tiles`` then ``latency``: case
                  never reads a line outside its tile.           passed frame j or has ended (5.2).              ``longtile`` (single-line F = 3 tiles)
+DR37   serious   With source and sink both at one sample every  The hold of DR32 is released once               ``saturation`` then ``rated``: cases
+                 4 cycles, the hold of DR32 stops the source    ``out_ready`` has refused an output sample      ``rated`` and ``rated_mixed``, source at
+                 for about 500 cycles in each F = 3 line after  since the inverse of line n started (5.3).      most 2 samples behind its cadence
+                 an F = 4 tile, since the output paces the
+                 inverse of the F = 4 lines.
 =====  ========  =============================================  ==============================================  ==========================================
 
 No deadlock was found. The inverse waits only for a line at most one behind

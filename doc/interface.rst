@@ -37,7 +37,10 @@ closing sample. After a short line, ``in_ready`` can stay low for up to about
 one line time while the padding is written. ``in_ready`` is also held low
 ahead of the first sample of a line while the inverse is four lines behind,
 and ahead of sample L - 1 of a line while the inverse still has more than 128
-cycles of the line two before it to run (``plan.rst`` section 5.3). When output
+cycles of the line two before it to run, unless ``out_ready`` has refused an
+output sample since that line's inverse started (``plan.rst`` section 5.3). A
+source and a sink that both keep to one sample every 4 cycles see neither
+hold. When output
 samples are waiting, the output port delivers one every 3 cycles on average.
 Lines leave in the order in which they arrived. A line waits for the last
 sample of the next line (sample L - 1 of an over-long line) before its output

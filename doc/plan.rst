@@ -317,7 +317,12 @@ which loads the same descriptor slot, is held at the port until then. Sample
 L - 1 of line n + 2 is held at the port until the inverse of line n is in the
 last quarter of its last frame, so that line n + 1 can start within 128 cycles
 of it. Without that hold, two F = 4 lines that wait for one late close would
-run back to back while a fast source closes the F = 3 lines behind them. Point i of the frame reads bin ``bitrev8(i)`` of lines n - 1, n and n + 1
+run back to back while a fast source closes the F = 3 lines behind them. The
+hold serves the latency bound of 5.4, which holds with ``out_ready`` high, so
+it is released once ``out_ready`` has refused an output sample since the
+inverse of line n started: the output then paces the inverse, and with the
+sink at one sample every 4 cycles the inverse of an F = 4 line takes the
+2,560 cycles of its output while an F = 3 line arrives in 2,048. Point i of the frame reads bin ``bitrev8(i)`` of lines n - 1, n and n + 1
 and is fed only when that bin of frame j has been written for each of the three
 lines. The release counts written words, not cycles, so a pause of the forward
 context delays the inverse and never lets it read an old word. The inverse

@@ -1,0 +1,185 @@
+.. ==========================================================================
+.. 31_release_1_5.rst  schedule faults, functional SDC, R22 to R24
+.. ==========================================================================
+
+==================================================================================
+Run 31: the schedule faults of release 1.4, the functional SDC and runs R22 to R24
+==================================================================================
+
+1. Schedule faults
+==================
+
+Release 1.4 lost and corrupted samples in legal traffic and missed the line
+latency bound. Each fault was first reproduced by a bench case written from
+the specification, then mended in ``rfi_input`` and ``rfi_sched`` (a95f076).
+The mended schedule was read against the requirements and the plan alone,
+which found one more fault of the same kind (case ``pause``, DR32).
+
+Descriptor slots. The port loaded slot ``n mod 4`` at the first sample of a
+line, and the inverse copied its fields only when line n's inverse started.
+A short line n + 3 closed while the two-entry input buffer took the first
+sample of line n + 4, whose descriptor then replaced line n's. The first
+sample of line n + 4 is now held at the port until the inverse of line n
+has copied its descriptor. The other stores indexed by a line number modulo
+their depth were checked against the same assumption: the overlap-add line
+queue (two entries) is written at an inverse start, which needs the line
+before to have fed all its frames, so its drain is two hops behind at most;
+the label queue holds forward frames only; the slot release of the forward
+context counts inverse progress and holds a frame until its slot is read.
+
+One-sample lines. The per-slot tile-last flag gave the descriptor load
+priority over the closing sample. For a line of one sample both fall in the
+same cycle, so the flag stayed 0. The closing sample now wins.
+
+Latency. Three causes were found. A flush frame begun a few points before
+the next line's close ran its 512 cycles, and the lag it left was kept by
+every later line, since a flushing inverse takes exactly the input's line
+time. The discarded samples of a long line n + 1 delayed line n and all
+lines after it. After a late close of an F = 4 tile, two F = 4 inverses ran
+back to back while a fast source closed the F = 3 lines behind them. Line n
+now starts at sample L - 1 of line n + 1, no flush begins while the port is
+in the last hop of a line, and sample L - 1 of line n + 2 is held until the
+inverse of line n is in the last quarter of its last frame. The steady
+latency rises from 555 to 810 cycles, because the wait for a close keeps the
+last two hops of the line before in the pipeline (768 cycles of output).
+
+The runs were chained to existing bench entries, since the bench has twelve
+at most. Before is the RTL of 14e5848 (release 1.4) with the bench of
+49e8e4f; after is 9c0b7c2, in ``signoff run --only lock,design,bench`` of
+that commit (16 of 16 items passed).
+
+=====================  ==========================  ==============================================  ======================
+Run                    Case                        Before                                          After
+=====================  ==========================  ==============================================  ======================
+backpressure,          ``descriptor``              fail, output differs from sample 6,274 on       pass
+descriptor                                         (line 10 built as an F = 3 line)
+backpressure,          ``weights``                 fail, output differs from sample 8,704 on       pass
+descriptor                                         (a line refilled with line n + 4's weights)
+errors, tile_end       ``single``                  fail, output differs from sample 9,216 on       pass
+errors, tile_end       ``single_end``              fail, 0 of 512 samples out 8,704 cycles after   pass, out after 5,911
+                                                   the line's only sample                          cycles
+tiles, latency         ``backlog`` (case a)        pass, 821 cycles                                pass, 822 cycles
+tiles, latency         ``longline`` (case b)       fail, 1,033 cycles                              pass, 810 cycles
+tiles, latency         ``longtile`` (case c)       fail, 1,402 cycles                              pass, 810 cycles
+tiles, latency         ``pause`` (DR32)            fail, 1,118 cycles                              pass, 940 cycles
+gaps, recovery         ``steady3``, ``steady4``    pass, 554 and 555 cycles                        pass, 810 cycles
+                       (stall of 1 to 3 us)
+gaps, recovery         ``steady3`` (stall of 910   fail, 1,043 cycles on 7 lines                   pass, 810 cycles
+                       cycles)
+=====================  ==========================  ==============================================  ======================
+
+Case ``pause`` gives 940 cycles with each of its three pauses; the recovery
+figures count from the second line that closes after the stall. The
+report's figure for case (a), 1,025 to 1,030 cycles, was not reproduced:
+the bench's traffic for that case stays at 821 cycles on the old RTL at every
+start offset, seed, source pattern and tile order that was tried, so case
+``backlog`` does not fail before the mend. The lasting lag that case (a)
+shows arises from a flush begun just ahead of a close, which the stall of
+910 cycles produces reliably; that run fails before the mend. Without the
+hold of sample L - 1 (the first version of the mend) case ``pause`` gave
+1,120 cycles, and with a hold from the second half of the last frame 1,068.
+
+In the mutant draw of the mended RTL (``signoff run --only
+lock,design,bench,coverage,mutants`` on a copy of the tree), ``line_ending``
+stuck at 0 survived until the stall of 910 cycles was added. With it, the
+draw catches 30 of 30 and 18 of 20 control mutants, the two survivors being
+those of run record 30 that the unit testbenches catch.
+
+2. Functional SDC
+=================
+
+``constraints/func.sdc`` applied the functional case analysis only with
+``SIGNOFF_MODE`` set, so the file as delivered, and the Liberty abstracts
+written from it, timed the test ports with 0 ns of external delay. The file
+now holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0 unless
+``TIME_TEST_PORTS=1`` is set and ``SIGNOFF_MODE`` is not, the flow's settings
+set that option, and ``make views`` clears it (09ab97a). The constraint sets
+were compared before and after with a logging stub and with OpenSTA's
+``write_sdc``: the flow's, the repair scripts' and sign-off's are unchanged,
+and the plain read equals sign-off's. R22's resolved SDC of synthesis,
+floorplan and placement is byte for byte that of a build of 14e5848.
+
+3. Global routing of R22
+========================
+
+Run R22, ``make signoff`` in a clean checkout of 49e8e4f (19:35), stopped in
+the global route stage at 20:32:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          294302        135777           46.14%             0 /  3 / 26
+   Metal3          512081        250489           48.92%             1 /  0 /  1
+   Metal4          724186        105526           14.57%             0 /  3 / 137
+   Metal5          874677        170253           19.46%             1 /  2 / 11
+   Total          2405246        662045           27.53%             2 /  8 / 175
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Its resolved SDC up to placement was byte for byte that of trial h0, a
+build of 14e5848 (release 1.4's design) on the same machine, whose global
+route had no overflow. The congestion report placed every overflowing gcell
+in the south band around stage 6 of the FFT, its twiddle multiplier and the
+64-word delay memory (y from 165 to 225 um), one or two tracks over in each,
+while Metal4 was 15% used over the block. The SRAM supply bars run upright
+on Metal4 there, and the flow held back another 15% of Metal4 and Metal5.
+That the schedule's new registers moved enough cells to tip this area over
+is an inference; the placements of h0 and R22 were not compared. Global
+routing alone was run again on R22's tree database with other settings:
+
+=============================================  ==================
+Metal2 / Metal3 / Metal4 / Metal5 held back    Overflow
+=============================================  ==================
+0.65 / 0.50 / 0.15 / 0.15 (R22)                175
+0.55 / 0.45 / 0.15 / 0.15                      37
+0.65 / 0.50 / 0.05 / 0.05                      0
+=============================================  ==================
+
+5a8b66b sets 5% on Metal4 and Metal5 in a hook ahead of the global route
+stage, so that the floorplan's settings, which placement reads, stay as
+they were and R22's placement and tree are rebuilt unchanged. Trial t23
+(the global route stage of 5a8b66b on R22's tree database) routed without
+overflow, with a global route estimate of -1.18 ns setup (tns -7.56 ns)
+that the routed repair works on; it was stopped in detailed routing. Run
+R23, ``make signoff`` in a clean checkout of 5a8b66b (20:46), routed
+globally without overflow and reached one violation in its 17th detailed
+routing iteration; the session ended while it ran, and it left no result.
+
+4. Input held at the rated rate
+===============================
+
+The hold of sample L - 1 (DR32) passed the output's pace back to the input.
+With the sink at one sample every 4 cycles, the overlap-add memory paces
+the inverse: an F = 4 line's inverse takes the 2,560 cycles of its 640
+output samples, while an F = 3 line arrives in 2,048. At sample L - 1 of
+each F = 3 line after an F = 4 tile the inverse of the line two before was
+about 512 cycles short of its last quarter, and the port waited. The hold
+serves only the latency bound, which holds with ``out_ready`` high, so
+``rfi_sched`` now keeps a flag, set when the sink refuses an output sample
+and cleared when the next inverse line starts, and ``rfi_input`` takes
+sample L - 1 without the hold while it is set (9c0b7c2). With ``out_ready``
+high the flag never sets, and every bench run with ``out_ready`` high gave
+the same log, cycle for cycle, before and after. The other hold of the
+port, at the first sample of line n + 4, needs the inverse four lines
+behind; in both cases below no hold of either kind was seen.
+
+Run ``saturation`` then ``rated`` (new) drives a source that offers one
+sample every 4 cycles on a fixed cadence, catching up after a hold, and a
+sink whose ``out_ready`` is high in every fourth cycle. Case ``rated``
+repeats three times an F = 4 tile of three lines and an F = 3 tile of four,
+TILE_LEN written during each tile's second line; case ``rated_mixed`` has
+tiles of one to five lines at F = 3 or 4 drawn at random, TILE_LEN written
+ahead of each tile's first line. The run fails when the source falls more
+than 2 samples behind its cadence. Bench of 9c0b7c2 built with Verilator
+outside ``signoff``, on the RTL of each commit:
+
+==================  ============================  =====================  ========
+RTL                 Case                          Longest hold, behind   Verdict
+==================  ============================  =====================  ========
+14e5848 (1.4)       ``rated``, ``rated_mixed``    0 cycles, 0 samples    pass
+5a8b66b             ``rated``                     567 cycles, 164        fail
+5a8b66b             ``rated_mixed``               567 cycles, 153        fail
+9c0b7c2             ``rated``, ``rated_mixed``    0 cycles, 0 samples    pass
+==================  ============================  =====================  ========
+
+The latency cases of section 1 give the same figures on 9c0b7c2 as on
+a95f076's RTL: (a) 822, (b) 810 and (c) 810 cycles, ``pause`` 940.
