@@ -183,3 +183,46 @@ RTL                 Case                          Longest hold, behind   Verdict
 
 The latency cases of section 1 give the same figures on 9c0b7c2 as on
 a95f076's RTL: (a) 822, (b) 810 and (c) 810 cycles, ``pause`` 940.
+
+5. Run R24
+==========
+
+Run R24 is ``make signoff`` in a clean checkout of 9c0b7c2, with the locked
+limits beside it, started at 03:44 on 8 threads. Global routing ended
+without overflow (total use 23.1%), with a global route estimate of
+-0.317 ns setup (TNS -0.62 ns) and 2.58 mm2 of design area. Detailed
+routing ended with no violation. The routed repair, on the flow's
+extraction at the slow corner in the functional mode:
+
+=======================  ==================  ===============  ============
+Round                    Setup (ns)          Failing          Hold (ns)
+=======================  ==================  ===============  ============
+0 (routed)               -1.127              387              -0.044
+1                        -0.753              29               +0.014
+2                        -0.377              9                +0.032
+3                        -0.428              9                +0.033
+4                        -0.405              8                +0.033
+5                        -0.107              11               +0.033
+clock pin repair, 0      -0.412              8                -0.046
+clock pin repair, 1      -0.419              15               +0.023
+clock pin repair, 2      -0.422              8                +0.030
+=======================  ==================  ===============  ============
+
+Hold is the worse of the two corners. The clock pin stage gave 78
+flip-flops a leaf buffer of their own. The flip-flop skew of the routed
+repair's clock trim, with its late derate, stayed at 0.77 to 0.79 ns from
+round 1 on (earliest 2.182 ns, latest 2.968 ns), against 0.705 ns that
+the trim expected from its changes in round 1.
+
+The failing endpoints are the registers ``u_detect/distance4`` and
+``u_detect/below4``. On the extraction of round 4's input (timed again
+with OpenSTA from the repair's database and SPEF, 5% late derate), the
+worst path, -0.405 ns, starts at ``u_detect/u_stat_ram3/rdata[18]``, a
+``sg13g2_sdfrbpq_1`` beside the SRAM whose output drives 0.245 pF of wire
+(1.235 ns, 1.26 ns edge), and then an ``sg13g2_o21ai_1`` that drives
+0.104 pF (1.845 ns). Neither wire is detoured, so the routed repair's
+rule for failing setup nets (a buffer beside the driver of a wire over
+twice the half perimeter of its pins) does not take them. In round 5 the
+repair's own timing on placement estimates ended at +0.026 ns, and the
+extraction after the route gave -0.107 ns; the same registers fail in
+every round from 2 on.

@@ -88,6 +88,11 @@ R19    routed round 3, stop   360903f        -0.203    -0.27     +0.033     0   
 R20    tree stage (stop)      1916c0d        (none)    (none)    (none)     (none)    (none)  (none)
 R21    routed repair, end     90d7fa7        +0.068    0.00      +0.036     0         (none)  2.59
 R21    sign-off               90d7fa7        +0.068    0.00      +0.036     0         0       2.59
+R22    global route (stop)    49e8e4f        (none)    (none)    (none)     175       (none)  (none)
+t23    global route           5a8b66b ~      -1.18     -7.56     (none)     0         (none)  2.63
+R23    detailed route (lost)  5a8b66b        (none)    (none)    (none)     0         (none)  (none)
+R24    global route           9c0b7c2        -0.317    -0.62     (none)     0         (none)  2.58
+R24    clock pin repair, end  9c0b7c2        -0.422    -2.52     +0.030     0         (none)  (none)
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -180,3 +185,10 @@ stopped, since the pending rows of their commits would have failed their
 sign-off (run record 30, section 3). Run R21, ``make signoff`` and then
 ``make release`` in a clean checkout of 90d7fa7, is release 1.4 (run
 record 30, section 4).
+Run R22, ``make signoff`` in a clean checkout of 49e8e4f, stopped in
+global routing with 175 overflowing gcells; trial t23 ran the global
+route stage of 5a8b66b on R22's tree database (~), and run R23, a clean
+checkout of 5a8b66b, ended with the session in detailed routing (run
+record 31, section 3). Run R24, ``make signoff`` in a clean checkout of
+9c0b7c2, ended its routed repair with setup missed (run record 31,
+section 5).

@@ -31,6 +31,13 @@ clock buffers being the buffers of the clock network below the ports).
 | 1.3 | `82d955e` | R16 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.516 / 0.284 ns | +0.012 ns | +0.034 ns | 2.509 / 1.139 ns | 148.9 mW | 4,156 | 3,885 |
 | 1.4 | `90d7fa7` | R21 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.558 / 0.256 ns | +0.068 ns | +0.036 ns | 2.692 / 1.122 ns | 127.6 mW | 2,337 | 3,365 |
 
+Release 1.5, the RTL of `9c0b7c2` with the schedule described under
+Status, has been laid out once, in run R24 (`make signoff` in a clean
+checkout of that commit). Its routed repair ended with setup at -0.422 ns
+on eight endpoints of `u_detect` on the flow's extraction (run record 31,
+section 5), so it is not signed off, and release 1.4 is the latest build
+that is.
+
 Release 1.4 is run R21: one `make signoff` in a clean checkout of
 `90d7fa7` with the locked limits beside it (06:12 to 09:52), then `make
 release` in the same checkout as soon as it had ended (09:52 to 10:07;
@@ -292,6 +299,23 @@ catches it; `tb/rfi_sched_label_tb.v` catches the older survivor,
 `u_sched.label_read[1]` inverted, by checking the label queue's head in
 every cycle (`make unit`, run on a mutated copy of `rtl/` for each). The
 sign-off draw runs the block's bench and still counts both as survivors.
+
+Release 1.5 changes the schedule (interface section 1, plan sections 5.1
+to 5.4, design review rows DR28 to DR37, run record 31). The first sample
+of a line waits at the port until the inverse of the line four before it
+has copied its descriptor; a one-sample line that closes its tile is taken
+as the tile's last line; the inverse of line n starts at sample L - 1 of
+line n + 1; no flush begins while the port is in the last hop of a line;
+and sample L - 1 of line n + 2 waits until the inverse of line n is in the
+last quarter of its last frame, unless `out_ready` has refused an output
+sample since that inverse started. With `out_ready` high the line latency
+is 810 cycles for steady lines and at most 940 cycles over the bench
+(release 1.4: 653 cycles in steady traffic and up to 1,402 cycles in the
+cases of run record 31); a source and a sink both at one sample every 4
+cycles see no hold of `in_ready` (run `rated`). `constraints/func.sdc`
+read alone is the functional mode, with the test ports held at 0; the
+flow sets `TIME_TEST_PORTS=1` to time them as well, and `make views`
+writes the abstracts from the functional mode.
 
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
