@@ -531,7 +531,9 @@ proc changed_nets {before after} {
 # extracted wire, a net that breaks a limit at slow gets a strong buffer
 # beside its driver, which then drives only that buffer. So does a net on a
 # failing setup path whose routed wire is over twice the half perimeter of its
-# pins. A driver that is as strong already is left to repair.
+# pins, or over 400 um long: such a wire is slow behind a weak driver however
+# straight its route, and sizing in repair alone left these paths failing
+# round after round. A driver that is as strong already is left to repair.
 set fix_cell   sg13g2_buf_8
 set fix_limit  200
 set dbu        [$block getDbUnitsPerMicron]
@@ -617,6 +619,8 @@ foreach scene [get_scenes] {
             set span   [fix_half_perimeter $db_net]
             if {$routed > 2 * $span && $routed > 300 * $dbu} {
                 dict set fix_nets $db_net [list setup $net]
+            } elseif {$routed > 400 * $dbu} {
+                dict set fix_nets $db_net [list setup_long $net]
             }
         }
     }
