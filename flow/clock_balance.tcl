@@ -32,8 +32,43 @@ proc arrival {pin kind} {
     return $value
 }
 
+# Half perimeter of a set of pins, in um
+proc balance_span {pins} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        lassign [$iterm getAvgXY] ok x y
+        if {$ok} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+# -location argument at a net's driver, or nothing for a net without one
+proc balance_driver_location {db_net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            if {$ok} {
+                return [list -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+            }
+        }
+    }
+    return {}
+}
+
 set inserted 0
 set crossing 0
+set wide     0
 set balance_macros [expr {[info procs clock_rows_crosses] ne "" ? [clock_rows_macros $block] : ""}]
 for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
     # Flip-flop clock pins of clk by their leaf net
@@ -43,6 +78,14 @@ for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
     foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        # On the routed database, spare flip-flops neither set the latest
+        # arrival nor move behind a buffer, as in the trim
+        # (flow/clock_trim.tcl): in run R24 the latest flip-flop with spares
+        # was 3.056 ns against 2.870 ns for the trim's registers, and 1,510
+        # leaf nets, most of the tree, were delayed
+        if {!$::clock_balance_estimate && [string match spare_* [$inst getName]]} {
             continue
         }
         # Both ends are late arrivals, so that the derates of the constraints
@@ -84,7 +127,23 @@ for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
         # gate or macro pin on the same net keeps its arrival
         set pins [lmap sink $sinks {lindex $sink 0}]
         incr inserted
-        insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell \
+        # On the routed database, flip-flops that span more than
+        # CLOCK_BALANCE_SPAN um get
+        # CLOCK_LEAF_CELL beside the leaf's driver, which then drives the long
+        # wire with a strong edge: in run R24 sg13g2_buf_2 on four leaf nets
+        # of 490 to 578 um gave their flip-flops 400 to 500 ps edges at
+        # typical, and after the clock pin stage they came 0.6 to 0.7 ns
+        # after the mean flip-flop
+        set buffer_cell $cell
+        set location {}
+        if {!$::clock_balance_estimate && [info exists ::env(CLOCK_BALANCE_SPAN)] && [balance_span $pins] > $::env(CLOCK_BALANCE_SPAN)} {
+            set location [balance_driver_location [dict get $db_nets $net]]
+            if {$location ne ""} {
+                set buffer_cell $::env(CLOCK_LEAF_CELL)
+                incr wide
+            }
+        }
+        insert_buffer -load_pins [get_pins $pins] -buffer_cell $buffer_cell {*}$location \
             -buffer_name ${::clock_balance_prefix}_$inserted -net_name ${::clock_balance_prefix}_net_$inserted
         incr count
     }
@@ -95,4 +154,4 @@ for {set round 1} {$round <= $::clock_balance_rounds} {incr round} {
     }
     estimate_parasitics -placement
 }
-puts "clock_balance: $inserted buffers inserted, $crossing times a leaf net that crosses a tile row left as it was"
+puts "clock_balance: $inserted buffers inserted ($wide beside the driver of a wide leaf), $crossing times a leaf net that crosses a tile row left as it was"

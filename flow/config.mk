@@ -216,6 +216,10 @@ export CLOCK_TRIM_SPAN        = 150
 # routed database (trial rr13), it delayed 92 leaf nets and the second
 # extraction read 0.565 ns against R13's 0.632 ns (run record 28).
 export CLOCK_LEAF_SPREAD_ROUTED = 0.58
+# There, spare flip-flops are left out, and a leaf whose flip-flops span more
+# than CLOCK_BALANCE_SPAN um gets CLOCK_LEAF_CELL beside its driver in place
+# of CLOCK_BALANCE_CELL (flow/clock_balance.tcl).
+export CLOCK_BALANCE_SPAN     = 150
 
 # On the extracted tree, a macro clock pin with less lead than
 # MACRO_CLOCK_LAG_MIN over the mean flip-flop arrival in either corner moves

@@ -58,10 +58,11 @@ route-repair: route
 	cmp -s $(FLOW_RESULTS)/5_6_clock_pin_repair.sdc $(FLOW_RESULTS)/5_route.sdc || \
 	    cp $(FLOW_RESULTS)/5_6_clock_pin_repair.sdc $(FLOW_RESULTS)/5_route.sdc
 
-$(REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl flow/clock_trim.tcl flow/macro_lag.tcl
+$(REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_repair.tcl flow/clock_trim.tcl flow/macro_lag.tcl \
+             flow/clock_balance.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_route_repair
 
-$(CLOCK_PINS): $(REPAIRED) flow/clock_pins.tcl
+$(CLOCK_PINS): $(REPAIRED) flow/clock_pins.tcl flow/clock_rows.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_pins.tcl) RUN_LOG_NAME_STEM=5_5_clock_pins
 
 $(CLOCK_PIN_REPAIRED): $(CLOCK_PINS) flow/route_repair.tcl flow/macro_lag.tcl flow/clock_trim.tcl
