@@ -201,11 +201,30 @@ set zero_index    $index
 # Status bit 3 on the cluster's flip-flop, which is already a clk leaf and a
 # scan chain member. It takes the reset net of the status registers that has
 # the fewest loads, because the nets with eight are at the kit's fanout limit.
+# Where every one of them has eight, as in run R24, it takes the net with room
+# whose driver is nearest to the flip-flop among the nets of the same buffer
+# tree, from the tree's root down through its buffers.
 set status_registers {{u_regs.status[0]} {u_regs.status[1]} {u_regs.status[2]} u_regs.status_read_clear}
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
 set reset ""
 foreach name $status_registers {
     set net [pin_net $name RESET_B]
-    if {$reset eq "" || [llength [$net getITerms]] < [llength [$reset getITerms]]} {
+    if {$reset eq "" || [input_loads $net] < [input_loads $reset]} {
         set reset $net
     }
 }
@@ -213,6 +232,41 @@ foreach name $status_registers {
 set clear [pin_net u_regs.status_read_clear Q]
 set index [nearest_cluster $status_registers]
 set flop    [$block findInst spare_${index}_flop]
+
+if {[input_loads $reset] >= 8} {
+    set root $reset
+    while {[set driver [net_driver $root]] ne "NULL" && [is_buffer [$driver getInst]]} {
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    lassign [centre $flop] fx fy
+    set queue [list $root]
+    set best ""
+    set best_distance ""
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [input_loads $net] < 8} {
+            lassign [centre [$driver getInst]] dx dy
+            set distance [expr {abs($dx - $fx) + abs($dy - $fy)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                lappend queue [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 144 "respin: no net of the status registers' reset tree has room under the fanout limit"
+    }
+    puts [format "respin: status bit 3 takes reset net %s (%d loads), %.0f um from its driver" [$best getName] \
+              [input_loads $best] [ord::dbu_to_microns $best_distance]]
+    set reset $best
+}
 
 # The zero fill runs from the refill to the register file. In run R3 its
 # nor2_1 drove about 1.6 mm alone (3.716 ns of slew at slow against 2.507).
