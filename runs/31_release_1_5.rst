@@ -226,3 +226,81 @@ twice the half perimeter of its pins) does not take them. In round 5 the
 repair's own timing on placement estimates ended at +0.026 ns, and the
 extraction after the route gave -0.107 ns; the same registers fail in
 every round from 2 on.
+
+R24 went on through metal fill and both sign-offs (ended 09:39), then
+``make release`` in the same checkout (09:39 to 09:58):
+
+.. code-block:: text
+
+   SIGNOFF FAIL oneida_rfi (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL oneida_rfi_respin (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+``make release`` gave the same two failures (29 passed in each, the
+record check included). Setup at slow in the functional mode is -0.4248 ns
+on 8 of 21,689 endpoints (TNS -2.541 ns), from
+``u_detect/u_stat_ram3/rdata[21]`` to ``u_detect/distance4[11]``; hold is
++0.030 ns (fast), power 127.45 mW, IR drop 0.128%. The respin's electrical
+failure is one fanout of 9 against 8 at ``fanout29051/X``: every status
+register of the base shares that reset net of 8 loads, and change B's
+sticky status flip-flop took it as the net with the fewest.
+
+The own checks ran on both revisions for the first time; they read:
+
+==========================  ============================================  ============================================
+Check                       Base                                          Respin
+==========================  ============================================  ============================================
+``clock_tree``              fail: insertion 3.150 ns (``spare_359_flop``),  fail: the same figures; mean 2.401 ns,
+                            skew 1.004 ns at slow, 0.360 ns at fast;      ``spare_396_flop`` wired in and counted
+                            macro lead up to 0.435 ns
+                            (``u_delay_ram128``), mean 2.403 ns
+``spare_reach``             pass, least 4 clusters at                     pass, least 4 at the same register
+                            ``u_refill/eff_w_next[0]`` of 16 registers
+``no_topmetal2``            pass                                          pass
+``scan_shift``              pass, 9 chains, 1,557 cycles                  (base only)
+``layer_xor``               pass, 7 base layers and datatypes             (both GDS)
+``utilization``             pass, 52.58% against 52%                      (base only)
+==========================  ============================================  ============================================
+
+6. Clock tree and respin faults of R24
+======================================
+
+R24's final database was timed again with OpenSTA on sign-off's slow
+extraction, without derate, listing every ``clk`` flip-flop pin. Of the
+10,427 sinks (macro pins included), 10,381 arrive before 2.7 ns; the 46
+latest (2.78 to 3.15 ns) all sit behind the clock pin stage's buffers. That
+stage had buffered 78 flip-flops at 152 to 505 ps at typical, 59 of them on
+nets of the routed repair's leaf balancing (``clock_balance_routed0_*``);
+the worst, 400 to 505 ps, were on four leaves of 490 to 578 um behind an
+``sg13g2_buf_2`` of that balancing. The routed balancing had delayed 1,510 leaf nets
+(R21: 92), since it took the latest flip-flop at 3.056 ns where the
+trim, which leaves spares out, saw 2.870 ns: a spare far from its leaf
+set the floor, and almost every leaf was below it.
+
+2358715 leaves spare flip-flops out of the routed balancing and puts
+``sg13g2_buf_8`` beside the leaf's driver for a leaf whose flip-flops span
+more than 150 um; the tree stage's balancing is unchanged. On a copy of
+R24's routed database (trial tr25, 4 threads) the first round then took
+the latest flip-flop at 2.870 ns and delayed 286 leaf nets, 5 of them
+wide. f9387c1 lets change B take, where the status registers' reset nets
+are full, the net of the same reset buffer tree with room whose driver is
+nearest; on R24's base the ECO took ``net29047`` (4 loads, 43 um away).
+
+The setup miss is taken by 22c5906: a net on a failing setup path with
+over 400 um of routed wire gets ``sg13g2_buf_8`` beside its driver. Trial
+tr24 ran the routed repair of that commit on a copy of R24's routed
+database (4 threads), with R24's leaf balancing:
+
+=======  ==================  ===============  ============
+Round    Setup (ns)          Failing          Hold (ns)
+=======  ==================  ===============  ============
+0        -1.127              387              -0.009
+1        -0.267              17               -0.038
+2        -0.186              14               +0.030
+3        -0.302              3                +0.030
+4        +0.062              0                +0.030
+5        +0.062              0                +0.030
+=======  ==================  ===============  ============
+
+Slow corner, functional mode, on the flow's extraction; hold is the slow
+corner's. After round 5 no slew or capacitance limit was broken. The clock
+pin stage and the sign-off were not run on tr24.
