@@ -93,6 +93,9 @@ t23    global route           5a8b66b ~      -1.18     -7.56     (none)     0   
 R23    detailed route (lost)  5a8b66b        (none)    (none)    (none)     0         (none)  (none)
 R24    global route           9c0b7c2        -0.317    -0.62     (none)     0         (none)  2.58
 R24    clock pin repair, end  9c0b7c2        -0.422    -2.52     +0.030     0         (none)  (none)
+R24    sign-off               9c0b7c2        -0.425    -2.54     +0.030     0         0       (none)
+tr24   routed repair          22c5906 ~      +0.062    0.00      +0.030     0         (none)  (none)
+tr25   routed repair          2358715 ~      +0.094    0.00      +0.078     0         (none)  (none)
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -190,5 +193,8 @@ global routing with 175 overflowing gcells; trial t23 ran the global
 route stage of 5a8b66b on R22's tree database (~), and run R23, a clean
 checkout of 5a8b66b, ended with the session in detailed routing (run
 record 31, section 3). Run R24, ``make signoff`` in a clean checkout of
-9c0b7c2, ended its routed repair with setup missed (run record 31,
-section 5).
+9c0b7c2, ended its routed repair with setup missed and failed sign-off
+on setup in both revisions, the respin also on one fanout (run record 31,
+sections 5 and 6). Trials tr24 and tr25 ran the routed repair stage of
+22c5906 and of 2358715 on copies of R24's routed database (~, 4 threads);
+their rows give the stage's last round.

@@ -317,6 +317,18 @@ read alone is the functional mode, with the test ports held at 0; the
 flow sets `TIME_TEST_PORTS=1` to time them as well, and `make views`
 writes the abstracts from the functional mode.
 
+The flow of release 1.5 changes three steps after release 1.4's. The routed
+repair's leaf balancing leaves spare flip-flops out, as the clock trim does,
+and puts `sg13g2_buf_8` beside the driver of a leaf whose flip-flops span more
+than 150 um; in run R24 a spare had set the latest arrival, 1,510 leaf nets
+were delayed and the clock pin stage's buffers behind four wide leaves came
+0.6 to 0.7 ns after the mean flip-flop (insertion 3.150 ns, skew 1.004 ns).
+A net on a failing setup path with over 400 um of routed wire gets
+`sg13g2_buf_8` beside its driver, as a detoured net did already; R24 had
+ended its repair at -0.422 ns behind such wires. Change B's sticky status
+flip-flop takes a reset net with room under the fanout limit of 8, where
+R24's respin had taken a net of 8 loads (run record 31, section 6).
+
 The locked limits plan 64,000 cells, twice the 32,000 of the requirements. Unit
 synthesis gave about 40,000 cells (run 00), because the kit has no full-adder
 cell and the three 16 x 16 twiddle multipliers took about 14,000; the flat
