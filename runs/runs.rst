@@ -95,7 +95,7 @@ R24    global route           9c0b7c2        -0.317    -0.62     (none)     0   
 R24    clock pin repair, end  9c0b7c2        -0.422    -2.52     +0.030     0         (none)  (none)
 R24    sign-off               9c0b7c2        -0.425    -2.54     +0.030     0         0       (none)
 tr24   routed repair          22c5906 ~      +0.062    0.00      +0.030     0         (none)  (none)
-tr25   routed repair          2358715 ~      +0.094    0.00      +0.078     0         (none)  (none)
+tr25   clock pin repair, end  2358715 ~      +0.090    0.00      +0.079     0         (none)  (none)
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -196,5 +196,5 @@ record 31, section 3). Run R24, ``make signoff`` in a clean checkout of
 9c0b7c2, ended its routed repair with setup missed and failed sign-off
 on setup in both revisions, the respin also on one fanout (run record 31,
 sections 5 and 6). Trials tr24 and tr25 ran the routed repair stage of
-22c5906 and of 2358715 on copies of R24's routed database (~, 4 threads);
-their rows give the stage's last round.
+22c5906 and of 2358715 on copies of R24's routed database (~, 4 threads),
+tr25 through the clock pin repair; their rows give the last round.
