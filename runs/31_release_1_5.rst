@@ -283,9 +283,9 @@ R24's routed database (trial tr25, 4 threads) the first round then took
 the latest flip-flop at 2.870 ns and delayed 286 leaf nets, 5 of them
 wide. Its rounds, on the flow's extraction at slow in the functional mode:
 -1.127 ns (387 endpoints), -0.422 (10), +0.017, +0.013, +0.094 and +0.094
-ns, hold +0.078 ns and no slew or capacitance miss at the end. The clock
-pin stage then gave 21 flip-flops a leaf buffer (R24: 78), and the routed
-repair after it ended at +0.090 ns setup and +0.079 ns hold.
+ns, hold +0.031 ns at fast and no slew or capacitance miss at the end. The
+clock pin stage then gave 21 flip-flops a leaf buffer (R24: 78), and the
+routed repair after it ended at +0.090 ns setup and +0.031 ns hold (fast).
 ``scripts/clock_tree.tcl`` on that database, with the flow's last
 extraction of each corner in place of sign-off's, passed: insertion
 2.923 ns at slow (``spare_342_flop``) and 1.390 ns at fast, skew 0.578 and

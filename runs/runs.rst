@@ -95,7 +95,7 @@ R24    global route           9c0b7c2        -0.317    -0.62     (none)     0   
 R24    clock pin repair, end  9c0b7c2        -0.422    -2.52     +0.030     0         (none)  (none)
 R24    sign-off               9c0b7c2        -0.425    -2.54     +0.030     0         0       (none)
 tr24   routed repair          22c5906 ~      +0.062    0.00      +0.030     0         (none)  (none)
-tr25   clock pin repair, end  2358715 ~      +0.090    0.00      +0.079     0         (none)  (none)
+tr25   clock pin repair, end  2358715 ~      +0.090    0.00      +0.031     0         (none)  (none)
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
