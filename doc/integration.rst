@@ -65,16 +65,17 @@ the measured insertion delay in the following table.
 ================  ==============  ==============  ===========  ==============
 Corner            Earliest (ns)   Mean (ns)       Latest (ns)  Skew (ns)
 ================  ==============  ==============  ===========  ==============
-slow, 1.08 V      1.929           2.126           2.497        0.511
-fast, 1.32 V      0.850           0.931           1.128        0.278
+slow, 1.08 V      2.049           2.315           2.923        0.578
+fast, 1.32 V      0.891           0.999           1.390        0.320
 ================  ==============  ==============  ===========  ==============
 
-These are the figures of run R7 (release 1.1) on sign-off's extracted wires,
-measured by ``scripts/clock_tree.tcl``: earliest and skew over the
-flip-flops, latest over every sink (a spare flip-flop). The port budgets
-count from the mean arrival of the port registers, which ``signoff``
-measured at 2.127 ns (slow) and 0.931 ns (fast) in R7, with the port
-registers within 0.176 ns of that mean.
+These are the figures of run R25 (release 1.5) on sign-off's extracted
+wires, measured by ``scripts/clock_tree.tcl``: earliest and skew over the
+flip-flops, latest over every sink (a spare flip-flop). The respin reads
+the same but for its latest sink (2.931 and 1.396 ns) and its fast skew
+(0.326 ns). The port budgets count from the mean arrival of the port
+registers, which ``signoff`` measured at 2.316 ns (slow) and 0.999 ns
+(fast) in R25, with the port registers within 0.134 ns of that mean.
 
 ``reg_clk`` is asynchronous to ``clk``. Every crossing goes through a
 two-stage synchronizer, so no relation between the two clocks is assumed at
@@ -89,8 +90,8 @@ registers on ``in_*`` and leaves 3.2 ns after its output registers on
 ``out_*``. The register port has 20 ns on both sides. Each input is driven by
 the equivalent of ``sg13g2_buf_4`` and each output may see 20 fF.
 
-The worst slack that run R4 measured against these budgets on its final
-layout in the functional mode, with sign-off's extracted parasitics of each
+The worst slack that run R25 (release 1.5) measured against these budgets
+on its final layout in the functional mode, with sign-off's extracted parasitics of each
 corner and propagated clocks (``make -f scripts/checks.mk report-port-slacks``),
 is given for each port group in the following table.
 
@@ -98,24 +99,24 @@ is given for each port group in the following table.
 Ports                   Direction         Setup, slow      Hold, fast
                                           (ns)             (ns)
 ======================  ================  ===============  ===============
-``in_data[31:0]``       input             2.413            0.248
-``in_valid``            input             0.808            0.236
-``in_line``             input             1.330            0.153
-``in_tile``             input             2.179            0.196
-``in_ready``            output            3.230            0.254
-``out_data[31:0]``      output            3.420            0.100
-``out_valid``           output            3.271            0.194
-``out_line``            output            3.413            0.138
-``out_tile``            output            3.496            0.120
-``out_ready``           input             1.475            0.287
-``reg_addr[7:0]``       input             18.604           0.286
-``reg_wdata[23:0]``     input             18.539           0.280
-``reg_req``             input             18.631           0.290
-``reg_we``              input             18.602           0.299
-``reg_rdata``           output            19.090           0.145
-``reg_ack``             output            19.118           0.185
-``rst_n``               input             6.948            (no check)
-``reg_rst_n``           input             6.916            (no check)
+``in_data[31:0]``       input             2.659            0.214
+``in_valid``            input             0.514            0.231
+``in_line``             input             0.772            0.095
+``in_tile``             input             2.620            0.204
+``in_ready``            output            3.085            0.284
+``out_data[31:0]``      output            3.155            0.151
+``out_valid``           output            3.115            0.242
+``out_line``            output            3.268            0.188
+``out_tile``            output            3.302            0.178
+``out_ready``           input             1.261            0.322
+``reg_addr[7:0]``       input             18.565           0.296
+``reg_wdata[23:0]``     input             18.516           0.288
+``reg_req``             input             18.691           0.256
+``reg_we``              input             18.596           0.303
+``reg_rdata``           output            19.084           0.155
+``reg_ack``             output            19.022           0.225
+``rst_n``               input             6.933            (no check)
+``reg_rst_n``           input             6.948            (no check)
 ======================  ================  ===============  ===============
 
 The resets are timed against their 7.35 ns bound. ``reg_wdata[31:24]`` has
@@ -138,13 +139,14 @@ own grid adds to it.
 ======  =================  ==============  =============
 Net     Feed points        Drop (%)        Drop (mV)
 ======  =================  ==============  =============
-VDD     408, 150 um pitch  0.20            2.36
-VSS     385, 150 um pitch  0.21            2.50
+VDD     408, 150 um pitch  0.13            1.55
+VSS     385, 150 um pitch  0.12            1.50
 ======  =================  ==============  =============
 
 The points are written by ``scripts/feed_points.tcl`` into
-``signoff/feed_points.toml``. The figures are those of run R4. The block
-thus uses about 0.2% of the 3% on each rail, which leaves about 2.8% to the
+``signoff/feed_points.toml``. The figures are ``signoff``'s in run R25
+(release 1.5). The block thus uses about 0.13% of the 3% on each rail,
+which leaves about 2.87% to the
 top level's TopMetal2 grid and its bumps, if the top level holds the whole
 path from the bumps to the cells to 3%.
 
