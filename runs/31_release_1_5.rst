@@ -314,3 +314,78 @@ Round    Setup (ns)          Failing          Hold (ns)
 Slow corner, functional mode, on the flow's extraction; hold is the slow
 corner's. After round 5 no slew or capacitance limit was broken. The clock
 pin stage and the sign-off were not run on tr24.
+
+7. Run R25, release 1.5
+=======================
+
+Run R25 is ``make signoff`` in a clean checkout of f9387c1 with the locked
+limits beside it, started at 15:09 on 8 threads, then ``make release`` in
+the same checkout as soon as it had ended. Its routed database (``5_2_route.odb``) is byte for byte R24's, so its
+global route figures are R24's.
+The routed repair and the clock pin stage gave, round by round, the
+figures of trial tr25 (section 6): the routed balancing delayed 286 leaf
+nets, 5 of them wide; setup -1.127, -0.422, +0.017, +0.013, +0.094 and
++0.094 ns; 21 flip-flops got a clock pin buffer; the repair after them
+ended at +0.090 ns setup and +0.031 ns hold (fast). The respin ECO took
+``net29047`` (4 loads) for the status flip-flop's reset, and changes A and
+B took 5 and 21 spare cells.
+
+``signoff`` on the base, in ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS oneida_rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+======================================  ==============================================
+Figure (base, sign-off)                 R25
+======================================  ==============================================
+Setup, func, slow                       +0.0899 ns, ``u_detect/u_stat_ram3/rdata[22]``
+                                        to ``u_detect/below4``
+Hold, fast (func and shift)             +0.0313 ns, ``u_tile_ram2/wdata_q[13]`` to its
+                                        SRAM's ``A_DIN[13]``
+Recovery, slow / removal, fast          +0.239 / +0.389 ns
+Clock pin slew, typical                 139.5 ps (``spare_337_flop``)
+Port register skew, ``clk``, slow       0.134 ns, mean 2.316 ns (fast mean 0.999 ns)
+Worst SRAM output load                  50.17 fF of 64
+IR drop, VDD / VSS                      0.129% / 0.125%
+Power, typical, workload                124.0 mW (clock network 30.3 mW)
+Cells, buffers and ties aside           55,085
+Coverage; mutants                       99.72% lines, 98.89% branches; 100%, control
+                                        19 of 20
+======================================  ==============================================
+
+``signoff`` on the respin, in ``make signoff``, and the release bars of
+``make release`` (20:05 to 20:25):
+
+.. code-block:: text
+
+   SIGNOFF PASS oneida_rfi_respin: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS oneida_rfi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS oneida_rfi_respin: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks of ``make signoff``, on sign-off's extraction of each
+revision:
+
+==========================  ============================================  ============================================
+Check                       Base                                          Respin
+==========================  ============================================  ============================================
+``clock_tree``              pass: insertion 2.923 / 1.390 ns              pass: insertion 2.931 / 1.396 ns,
+                            (``spare_342_flop``), skew 0.578 / 0.320 ns,  skew 0.578 / 0.326 ns, mean 2.315 ns,
+                            mean 2.315 / 0.999 ns; macro leads 0.173 to   ``spare_396_flop`` wired in and counted;
+                            0.376 ns at slow, 0.049 to 0.140 ns at fast   macro leads as the base's
+``spare_reach``             pass: no cell beyond 80 um, 2.92% spares,     pass: 2.89% spares (26 wired in), least 4
+                            least 4 clusters at                           clusters at the same register
+                            ``u_refill/eff_w_next[0]`` of 16 registers
+``no_topmetal2``            pass                                          pass
+``scan_shift``              pass, 9 chains, 1,557 cycles                  (base only)
+``layer_xor``               pass, 7 base layers and datatypes             (both GDS)
+``utilization``             pass, 52.58% against 52%                      (base only)
+==========================  ============================================  ============================================
+
+Slow / fast in the clock row. The skew is 22 ps and the insertion 77 ps
+inside their limits, the least macro lead 49 ps above 0, the hold 31 ps.
+``make -f scripts/checks.mk report-port-slacks`` ran in the checkout while
+the respin's sign-off ran, with its logs outside it; its figures are in
+the integration notes, section 4. ``make pictures PICTURE_RUN=R25`` ran
+there after ``make release``. The hold and clock buffer census of
+``make report-power`` was not run on R25.

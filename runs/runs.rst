@@ -96,6 +96,9 @@ R24    clock pin repair, end  9c0b7c2        -0.422    -2.52     +0.030     0   
 R24    sign-off               9c0b7c2        -0.425    -2.54     +0.030     0         0       (none)
 tr24   routed repair          22c5906 ~      +0.062    0.00      +0.030     0         (none)  (none)
 tr25   clock pin repair, end  2358715 ~      +0.090    0.00      +0.031     0         (none)  (none)
+R25    global route           f9387c1        -0.317    -0.62     (none)     0         (none)  2.58
+R25    clock pin repair, end  f9387c1        +0.090    0.00      +0.031     0         (none)  (none)
+R25    sign-off               f9387c1        +0.090    0.00      +0.031     0         0       (none)
 =====  =====================  =============  ========  ========  =========  ========  ======  ==========
 
 Runs 01 to 03 ran on an RTL between the trial netlist and the freeze, with the
@@ -198,3 +201,5 @@ on setup in both revisions, the respin also on one fanout (run record 31,
 sections 5 and 6). Trials tr24 and tr25 ran the routed repair stage of
 22c5906 and of 2358715 on copies of R24's routed database (~, 4 threads),
 tr25 through the clock pin repair; their rows give the last round.
+Run R25, ``make signoff`` and then ``make release`` in a clean checkout of
+f9387c1, is release 1.5 (run record 31, section 7).

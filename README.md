@@ -9,7 +9,7 @@ neighbouring lines, and resynthesizes each line by overlap-add for the
 range-compression block. It is one flat block on IHP SG13G2 at 136 MHz with 16
 SRAM macros. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Routed oneida_rfi, run R21 (release 1.4), drawn by make pictures](runs/layout_routed.png)
+![Routed oneida_rfi, run R25 (release 1.5), drawn by make pictures](runs/layout_routed.png)
 
 The placed cells by unit with the bands and channels, and the clock tree
 coloured by the arrival of `clk` at each driver, are drawn from the same run
@@ -30,13 +30,31 @@ clock buffers being the buffers of the clock network below the ports).
 | 1.2 | `11a3291` | R14 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.521 / 0.293 ns | +0.011 ns | +0.034 ns | 2.534 / 1.148 ns | 148.9 mW | 4,158 | 3,882 |
 | 1.3 | `82d955e` | R16 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.516 / 0.284 ns | +0.012 ns | +0.034 ns | 2.509 / 1.139 ns | 148.9 mW | 4,156 | 3,885 |
 | 1.4 | `90d7fa7` | R21 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.558 / 0.256 ns | +0.068 ns | +0.036 ns | 2.692 / 1.122 ns | 127.6 mW | 2,337 | 3,365 |
+| 1.5 | `f9387c1` | R25 | `SIGNOFF PASS`, 29 passed, lock included (release bars 30) | `SIGNOFF PASS`, 30 (31) | 0.578 / 0.320 ns (respin 0.578 / 0.326) | +0.090 ns | +0.031 ns | 2.923 / 1.390 ns (respin 2.931 / 1.396) | 124.0 mW | not counted | not counted |
 
-Release 1.5, the RTL of `9c0b7c2` with the schedule described under
-Status, has been laid out once, in run R24 (`make signoff` in a clean
-checkout of that commit). Its routed repair ended with setup at -0.422 ns
-on eight endpoints of `u_detect` on the flow's extraction (run record 31,
-section 5), so it is not signed off, and release 1.4 is the latest build
-that is.
+Release 1.5 is run R25: one `make signoff` in a clean checkout of
+`f9387c1` with the locked limits beside it (15:09 to 20:05), then `make
+release` in the same checkout as soon as it had ended (20:05 to 20:25;
+run record 31, section 7). While its respin was being signed off,
+`make -f scripts/checks.mk report-port-slacks` was run there on the base's
+files, with its logs outside the checkout, and `make pictures
+PICTURE_RUN=R25` ran there after `make release`; nothing else was. It
+gave `SIGNOFF PASS oneida_rfi: 29 passed` and `SIGNOFF PASS
+oneida_rfi_respin: 30 passed`, and the release bars `SIGNOFF PASS
+oneida_rfi: 30 passed` and `SIGNOFF PASS oneida_rfi_respin: 31 passed`,
+with every own check passing on both revisions: `scripts/clock_tree.tcl`
+gives insertion 2.923 / 1.390 ns (respin 2.931 / 1.396 ns, its status
+flip-flop `spare_396_flop` counted), skew 0.578 / 0.320 ns (respin 0.578 /
+0.326 ns) and macro leads of 0.049 to 0.376 ns on both; `spare_reach`
+finds at least 4 clusters within 80 um of every refill weight register on
+both (least at `u_refill/eff_w_next[0]`), with 2.92% spare cells in the
+base and 2.89% in the respin; no TopMetal2 shape in either GDS; the layer
+XOR is clean; changes A and B take 5 and 21 spare cells. Setup is
++0.090 ns at slow, hold +0.031 ns at fast, and it draws 124.0 mW at
+typical on the workload. The skew is 22 ps and the insertion 77 ps inside
+their limits. Run R24, a clean checkout of `9c0b7c2` (the same RTL and
+constraints), missed setup, the clock tree limits and, in the respin, one
+fanout; `f9387c1` adds the three flow changes described under Status.
 
 Release 1.4 is run R21: one `make signoff` in a clean checkout of
 `90d7fa7` with the locked limits beside it (06:12 to 09:52), then `make
@@ -117,55 +135,54 @@ records 22 and 24) and stays buildable from its commit.
 ## Targets and results
 
 The following table sets every target of the specification against the
-figures of run R16 (release 1.3). The figures come from its recorded
+figures of run R25 (release 1.5). The figures come from its recorded
 `signoff` run in both modes at three corners, and from the own scripts on
-its final database with sign-off's extraction. Release 1.4 (run R21) meets
-every one of them as well; its figures are in the releases table above
-and in run record 30, section 5 (setup +0.068 ns, hold +0.036 ns, skew
-0.558 / 0.256 ns, insertion 2.692 / 1.122 ns, least macro clock lead
-0.047 ns, clock pin slew 122.1 ps, IR drop 0.16%, 55,516 cells, 127.6 mW,
-2,337 hold buffers and 3,365 clock buffers, 30 of 30 and 18 of 20
-mutants).
+the final database of each revision with sign-off's extraction (run record
+31, section 7). Releases 1.3 and 1.4 met the same layout targets; their
+figures are in the releases table above and in run records 28 and 30.
+Their schedule exceeds the line latency of 1,024 cycles in the cases of
+run record 31, section 1.
 
-| Target | Limit | Release 1.3 (R16) | Met | Source |
+| Target | Limit | Release 1.5 (R25) | Met | Source |
 |---|---|---|---|---|
-| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.012 ns (`u_sched/label_read[0]` to `u_detect/step_m0[6]`) | yes | `signoff` slack |
-| Recovery and removal | 0 ns | recovery +0.334 ns (slow), removal +0.431 ns (fast) | yes | `signoff` slack |
-| Hold, every corner and mode | 0 ns | +0.034 ns (fast; shift mode +0.034 ns) | yes | `signoff` slack |
+| `clk` setup, slow corner, 5% OCV | 0 ns at 7.35 ns | WNS +0.090 ns (`u_detect/u_stat_ram3/rdata[22]` to `u_detect/below4`) | yes | `signoff` slack |
+| Recovery and removal | 0 ns | recovery +0.239 ns (slow), removal +0.389 ns (fast) | yes | `signoff` slack |
+| Hold, every corner and mode | 0 ns | +0.031 ns (fast; shift mode +0.031 ns) | yes | `signoff` slack |
 | Throughput | 4.0 cycles a sample | 3.989 | yes | bench `workload` |
-| Line latency | 1,024 cycles | 653 | yes | bench, every line of every run |
-| `clk` insertion delay | 3.0 ns | 2.509 ns slow, 1.139 ns fast | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
-| `clk` skew (flip-flops) | 0.6 ns | 0.516 ns slow, 0.284 ns fast | yes | `scripts/clock_tree.tcl` |
-| Macro clock lead | 0 to 0.4 ns ahead of the mean flip-flop | 0.379 ns at most (`u_input/u_frame_ram`, slow), 0.015 ns at least (`u_tile_ram2`, fast); no pin after the mean | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
-| Clock pin slew, typical | 150 ps | 146.3 ps at worst | yes | `signoff` clocks |
-| Port register skew | 2% / 300 ps | 144 ps at slow | yes | `signoff` clocks |
-| Slew, capacitance, fanout | Liberty, SDC | none over (worst SRAM output 59.75 fF of 64) | yes | `signoff` electrical |
+| Line latency | 1,024 cycles | 810 in `signoff`'s bench figure; at most 940 over the latency cases of run record 31 | yes | bench, every line of every run |
+| `clk` insertion delay | 3.0 ns | 2.923 ns slow, 1.390 ns fast (respin 2.931 and 1.396 ns) | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
+| `clk` skew (flip-flops) | 0.6 ns | 0.578 ns slow, 0.320 ns fast (respin 0.578 and 0.326 ns) | yes | `scripts/clock_tree.tcl` |
+| Macro clock lead | 0 to 0.4 ns ahead of the mean flip-flop | 0.376 ns at most (`u_fft/u_delay_ram128`, slow), 0.049 ns at least (`u_stat_ram3`, fast); no pin after the mean; the same on the respin | yes | `scripts/clock_tree.tcl`, sign-off's extraction |
+| Clock pin slew, typical | 150 ps | 139.5 ps at worst | yes | `signoff` clocks |
+| Port register skew | 2% / 300 ps | 134 ps at slow | yes | `signoff` clocks |
+| Slew, capacitance, fanout | Liberty, SDC | none over (worst SRAM output 50.17 fF of 64) | yes | `signoff` electrical |
 | Port buffers | every port | every port | yes | `signoff` electrical |
 | Parasitics | every net extracted | every net | yes | `signoff` parasitics |
 | Routing | no violation, open or short | clean | yes | `signoff` routing |
 | Antennas | ratio 200 | none over | yes | `signoff` antenna |
-| Static IR drop | 3% a rail | VDD 0.16%, VSS 0.18% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
+| Static IR drop | 3% a rail | VDD 0.13%, VSS 0.12% (fed at the assumed TopMetal2 crossings) | yes | `signoff` ir |
 | DRC | clean | no marker (GDS with base and metal fill) | yes | `signoff` drc |
 | LVS | clean | clean (macros as black boxes) | yes | `signoff` lvs |
 | Grid | pins on their nets, straps | pass | yes | `signoff` grid |
-| Starting utilization | 52% at freeze | 52.98% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
+| Starting utilization | 52% at freeze | 52.58% on the current netlist in the frozen outline | yes | `scripts/utilization.tcl` |
 | Outline | rectangle, about 1.5:1 | 2616.96 x 1753.92 um (1.49:1) | yes | locked goal |
-| Spare cells | 2.5%, 80 um reach | 2.74% of 79,582 instances; 71.4 um at worst | yes | `scripts/spare_reach.tcl` |
-| Scan | full scan, every chain | 9 chains shift clean (1,556 cycles) | yes | `scripts/scan_shift.sh` |
-| TopMetal2 | none | none | yes | `scripts/no_topmetal2.py` |
+| Spare cells | 2.5%, 80 um reach | 2.92% of 75,124 instances (respin 2.89%); no cell beyond 80 um; at least 4 clusters within 80 um of every refill weight register on both revisions | yes | `scripts/spare_reach.tcl` |
+| Scan | full scan, every chain | 9 chains shift clean (1,557 cycles) | yes | `scripts/scan_shift.sh` |
+| TopMetal2 | none | none (both revisions) | yes | `scripts/no_topmetal2.py` |
 | Base-layer fill | kit's filler rules | Activ and GatPoly fill drawn | yes | `scripts/fill_base.py`, `signoff` drc |
-| Size | about 32,000 cells (estimate) | 57,438 cells, buffers and ties aside | see status | `signoff` size |
-| Power | at most 157 mW (10% below release 1.1) | 148.9 mW, typical, workload (release 1.1: 174.6 mW) | yes | `signoff` power |
-| Hold and clock buffers | (figure) | 4,156 hold buffers, 3,885 clock buffers (release 1.1: 4,346 and 3,711) | (none) | final database, `make report-power` |
-| Bench, coverage, mutants | pass | runs pass; 99.7% lines, 98.9% branches; 30 of 30 and 19 of 20 mutants | yes | `signoff` |
+| Size | about 32,000 cells (estimate) | 55,085 cells, buffers and ties aside | see status | `signoff` size |
+| Power | at most 157 mW (10% below release 1.1) | 124.0 mW, typical, workload (release 1.1: 174.6 mW) | yes | `signoff` power |
+| Hold and clock buffers | (figure) | not counted for R25 (release 1.4: 2,337 and 3,365) | (none) | final database, `make report-power` |
+| Bench, coverage, mutants | pass | runs pass; 99.7% lines, 98.9% branches; every mutant of the draw and 19 of 20 control mutants (respin 18 of 20) | yes | `signoff` |
 | Equivalence, RTL match, gate simulation, crossings | pass | pass | yes | `signoff` |
 
-`signoff`'s own skew figure over all clock pins is 0.526 ns (R16). The
-skew of the target is taken over the flip-flops, unused spare flip-flops
-aside, by `scripts/clock_tree.tcl`. The latest of every sink at slow is a
-spare flip-flop (`spare_337_flop`, 2.509 ns), which sets the insertion
-figure. The least macro clock lead, 15 ps, and the setup margin, 12 ps,
-are thin. The tile SRAMs of releases 1.1 and 1.2 lagged the mean (up to
+`signoff`'s own skew figure over all clock pins is 0.873 ns (R25), macro
+pins and unused spares included. The skew of the target is taken over the
+flip-flops, unused spare flip-flops aside, by `scripts/clock_tree.tcl`.
+The latest of every sink at slow is a spare flip-flop (`spare_342_flop`,
+2.923 ns), which sets the insertion figure. The skew (22 ps inside the
+limit), the insertion (77 ps), the least macro clock lead (49 ps) and the
+hold margin (31 ps) are thin. The tile SRAMs of releases 1.1 and 1.2 lagged the mean (up to
 0.079 and 0.060 ns), which their checks did not judge: those of
 `f45e1f3` and `11a3291` failed a macro clock pin only after the latest
 flip-flop.
@@ -176,14 +193,18 @@ scheduler's label read pointer. Case `fullscale` in run `saturation` now
 catches the first. The second changes no output (design review, section 6),
 which is reasoned from the RTL and was not proved, since `signoff`'s proof
 of that mutant reached its limit undecided. R9's, R14's and R16's recorded
-runs gave 30 of 30 and 19 of 20 mutants for each revision.
+runs gave 30 of 30 and 19 of 20 mutants for each revision; R25's gave
+every mutant of the draw and 19 of 20 control mutants for the base, 18 of
+20 for the respin (the second survivor, `u_tile.wr_valid`, is described
+under Status).
 
 The metal-only respin (changes A and B, `eco/`) is built by its ECO script
 on the routed base and judged by its own configuration
 (`signoff/oneida_rfi_respin.toml`), which is now run from the project root
 as the base's is, so that its lock check applies. On R9's base (run record
-27), on R14's and on R16's (run record 28) it signs off, with change A on 5 spare
-gates and change B on 21, frozen 6 of 6 and a clean layer XOR.
+27), on R14's and on R16's (run record 28), on R21's (run record 30) and
+on R25's (run record 31) it signs off, with change A on 5 spare gates and
+change B on 21 (23 on R21's), frozen 6 of 6 and a clean layer XOR.
 
 ## Status
 
